@@ -1,0 +1,132 @@
+Design review
+=============
+
+Before design work, three reviewers who had no part in the plan were given
+only the requirements and the plan and asked to break it. They worked concrete
+cases through it step by step, recomputed its budgets and reported only the
+faults they could show with a failing case. The plan was fixed for each of the
+twelve findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A flip's new value never reached the top. A candidate ``{valid, spin}``
+       with an energy change of 0 or -6 fits either spin value. Neither the
+       update bus nor the link message could say which way the spin went. The
+       sweep also had no source bits for the 256 local rows.
+     - medium
+     - The candidate carries the spin's present bit and the top broadcasts its
+       inverse. The top keeps a 256-bit local spin image, toggled on each
+       issued flip, for the sweep.
+     - ``test=anneal`` (flips from -1 and from +1 on the update bus and on
+       ``link_tx_data``, sweep from mixed initial spins against the model),
+       ``test=link_partner``
+   * - R2
+     - ``fakeram_256x64`` has no write mask. Writing word 1 of row 5 after
+       word 0 rewrote the whole 64-bit macro word and destroyed word 0.
+     - medium
+     - The tile access unit reads the word, merges the 32-bit half and writes
+       it back. A write changes only its own 32 bits.
+     - ``test=anneal`` (both halves of one macro word written in either order
+       and read back)
+   * - R3
+     - Capture on a new minimum compares one die's share of the energy. With
+       two dies of one spin each, the host could read a best state of energy
+       +1 although -1 had been visited.
+     - medium
+     - Capture on a new minimum stays and is exact on one die. A capture-mode
+       bit copies spins and running energy at each step end instead, and the
+       host adds the dies' shares.
+     - ``test=capture`` (both modes against the model)
+   * - R4
+     - A die with no link partner stopped after 64 flips, because its TX FIFO
+       never drained and the arbiter holds flips while the FIFO is full.
+     - medium
+     - A link-enable bit in run control keeps the die's flips off the link.
+     - ``test=link_credits`` (link disabled, no credit granted, the schedule
+       runs to its end and raises ``core_irq``)
+   * - R5
+     - A reset of one domain alone broke the two-clock FIFOs. Clearing one
+       pointer mid-traffic let the other side see up to 84 beats or return 64
+       false credits, so old flips were replayed and words overwritten.
+     - high
+     - Each FIFO resets as one unit through synchronized reset requests. Both
+       pointers clear, neither side runs until both are out of reset, flushed
+       beats are returned as credits, and a link reset raises the link fault.
+     - ``test=resets`` (core, AXI and link resets each alone in mid-traffic
+       with both FIFOs partly full, a partner that fails on a lost credit or a
+       repeated message, an access in the first cycle after release)
+   * - R6
+     - Corrections drained only inside trials. A die whose schedule ended, or
+       whose ``core_run`` was low or TX FIFO full, stopped returning credits,
+       and its partners stalled about 136 flips later (128 in the RX FIFO and
+       8 in the queue).
+     - high
+     - Corrections drain in all update cycles that no local flip, sweep row or
+       coupling access uses, whether or not trials issue.
+     - ``test=link_partner`` (schedule ends and ``core_run`` goes low while
+       the partner keeps sending, and credits keep returning)
+   * - R7
+     - With 7 of the 8 queue entries full, a beat with two mapped messages was
+       read and the second message was lost.
+     - medium
+     - A beat is read only while two entries are free after counting the
+       lookups in flight.
+     - ``test=link_credits`` (queue held full by two-message beats, fields
+       against the model), ``test=workload`` (``corrections_per_trial`` still
+       8)
+   * - R8
+     - Clock gates with SE on ``scan_en`` could not be inferred in this flow.
+       Yosys ties SE low, the platform bars ``ICG*`` and ``SDF*``, and a gate
+       with SE low drops the shift edges of its flops.
+     - medium
+     - ICGs are instantiated in the RTL through a wrapper with SE on
+       ``scan_en`` and the enable ORed with the synchronous reset. Our stages
+       set a separate dont-use list.
+     - scan shift simulation through all chains, gated flops included,
+       gate-level simulation
+   * - R9
+     - Writes were refused only for couplings and the map while running. A
+       field or spin write while the update bus loads fields lost a flip or
+       broke the field sums, and a die-number write mid-run mislabelled flips.
+     - medium
+     - The core counts as running from the start of the sweep until the host
+       stops it. Writes to couplings, map, fields, spins, boundary state and
+       die number are refused with SLVERR while running.
+     - ``test=axi_errors`` (each refused window written while running,
+       including during the sweep, returns SLVERR and keeps its contents)
+   * - R10
+     - ``axi_clk`` as a small tree of about 80 ps against ``core_clk`` at
+       about 380 ps at the AXI slave. The hand-over missed hold by about 265 ps
+       on 56 bits and lost about 320 ps of setup in the other direction.
+     - medium
+     - ``axi_clk`` is built to the insertion of ``core_clk`` at the AXI slave,
+       and the flow reports the skew between the two.
+     - CTS run record with the skew between the clocks, sign-off hold at FF
+       on the AXI to core paths
+   * - R11
+     - 5% OCV on two 300 ps clock branches across a tile edge takes about
+       30 ps. A further 40 ps of imbalance between the top and a routed tile
+       failed hold at FF on about 570 edge bits, seen only in a flat run.
+     - medium
+     - The tile's constraints keep about 40 ps of extra hold margin on port
+       paths. The top's latency target comes from the routed tile's measured
+       insertion.
+     - flat timing script, hold at FF on all tile edge paths
+   * - R12
+     - The unit table summed to 19,100 tile cells and 10,800 top cells, not
+       the 25,000 and 12,000 planned, and the choice between 64 and 48 spins
+       per tile rested on a wrong base.
+     - medium
+     - The unit table now sums to the plan. The specification's cell limits
+       stay at twice the estimate, since synthesis settings alone move the
+       count by half.
+     - first synthesis record (cells per unit and the chosen
+       ``SPINS_PER_TILE``)

@@ -1,0 +1,690 @@
+Ising core interface
+====================
+
+The core anneals 256 local spins in four ``spin_tile`` partitions and exchanges
+flips with other dies over a credit-based link. This note specifies what is
+seen at the ports of ``ising_core`` and ``spin_tile`` and in the host
+registers, fully enough to write a testbench from. Where two requests can meet
+on one address or resource, the outcome is stated, or the order is stated to
+be free.
+
+Numbers are two's complement unless marked unsigned. A spin bit of 1 means
+``s = +1`` and 0 means ``s = -1``. Widths and address fields are stated for
+``SPINS_PER_TILE`` = 64, the size that is built.
+
+The host writes a symmetric coupling matrix with a zero diagonal, across dies
+too (``J(i, j) = J(j, i)``, ``J(i, i) = 0``). The energy changes below hold
+only for such a matrix. The host also keeps every bias within
+``2^19 - 1 - 4096`` in magnitude, so that no field can leave its 20 bits
+(512 rows of at most 8 in magnitude add 4,096).
+
+Annealing
+---------
+
+Each spin ``i`` has a signed 20-bit local field ``h_i``. The host writes the
+biases into the fields before a start. A start runs an initialization sweep
+over all 512 source rows and then issues trials.
+
+Sweep
+   Row ``r`` (0 to 255) is the local source spin ``r``. Row ``256 + k`` is
+   boundary slot ``k``. For each row in order 0 to 511 every tile adds
+   ``J(i, r) * s_r`` to ``h_i``, where ``s_r`` is the local spin image bit or
+   the boundary state bit. After the sweep ``h_i = b_i + sum_r J(i, r) * s_r``.
+
+Trial
+   Each spin computes ``e_i = 2 * s_i * h_i`` (21 bits) and its threshold
+   ``t_i = (T * r_i) >> 8``, where ``T`` is the trial's 16-bit unsigned
+   temperature and ``r_i`` a fresh 8-bit noise value. The spin is accepted when
+   ``e_i < t_i``, or when ``e_i = 0`` and ``r_i[0] = 1`` (a tie at zero is
+   accepted on a random bit). At ``T = 0`` this is the majority rule.
+
+Selection
+   Group ``g`` of a tile holds spins ``16g`` to ``16g + 15``. With a 4-bit
+   offset ``o_g``, the group winner is the first accepted spin at index
+   ``(o_g + j) mod 16`` for ``j = 0 .. 15``. With a 2-bit offset ``p``, the
+   tile's candidate is the winner of the first group with a winner at
+   ``(p + j) mod 4``. With a 2-bit offset ``q``, the top picks the first tile
+   with a candidate at ``(q + j) mod 4``.
+
+Flip
+   The picked spin's bit is inverted. Every tile adds ``2 * J(i, r) * s_new``
+   to ``h_i`` for the flipped spin's row ``r``. The running energy adds the
+   flip's ``e`` (its energy change).
+
+Correction
+   A flip received over the link and found in the boundary map becomes a
+   correction ``{slot, value}``. When the value differs from the boundary state
+   bit of that slot, every tile adds ``2 * J(i, 256 + slot) * s_new`` and the
+   bit is set to the value. A correction whose value equals the bit changes
+   nothing, takes no update-bus cycle and is not counted.
+
+Random sources
+~~~~~~~~~~~~~~
+
+Every generator is a xorshift register. The host writes each seed, and a
+zero seed stays zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - generator
+     - width
+     - step
+     - advances
+   * - tile noise
+     - 64
+     - ``x ^= x << 13; x ^= x >> 7; x ^= x << 17``
+     - eight times in each threshold fill
+   * - tile pick
+     - 32
+     - ``x ^= x << 13; x ^= x >> 17; x ^= x << 5``
+     - once at each accept stage
+   * - top pick
+     - 32
+     - same as tile pick
+     - once at each slot that carries candidates
+
+A threshold fill runs eight steps of the noise generator. After step ``j``
+(0 to 7), byte ``m`` of the state (bits ``8m + 7`` to ``8m``) is ``r`` for spin
+``8j + m``, and the fill loads ``t`` and ``r[0]`` of that spin. A fill starts
+after the first row of the sweep and after every accept stage, so each trial
+uses thresholds of its own temperature and fresh noise.
+
+After the tile pick generator advances, its state gives ``o_g`` in bits
+``4g + 3`` to ``4g`` and ``p`` in bits 17 to 16. After the top pick generator
+advances, ``q`` is its bits 1 to 0.
+
+Trials and slots
+~~~~~~~~~~~~~~~~
+
+The top issues one update on the update bus in each core cycle at most. A
+trial slot starts the accept stage of trial ``n`` in every tile and carries
+the flip picked from trial ``n - 1``, if any. Trial 0's slot carries no flip.
+The slot that follows the last trial of the schedule carries the last flip and
+starts no trial. Trial ``n`` uses the temperature of the schedule step that
+contains it.
+
+The flip loop is fixed at 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where
+     - register loaded
+   * - E0
+     - tile
+     - update input register
+   * - E1
+     - tile
+     - owner's spin bit, SRAM address in the selected bank
+   * - E2
+     - tile
+     - 256-bit row register
+   * - E3
+     - tile
+     - fields
+   * - E4
+     - tile
+     - accept flags, tile pick generator
+   * - E5
+     - tile
+     - group winners, with the winner's field
+   * - E6
+     - tile
+     - candidate output register
+   * - E7
+     - tile, top
+     - energy change output register, top candidate input registers
+   * - E8
+     - top
+     - energy change input registers, update output register (next slot)
+   * - E9
+     - tile
+     - update input register (next E0)
+
+Slots are at least 9 cycles apart. The top holds a picked flip, without
+issuing it, while ``core_run`` is low or while the TX FIFO has no room (link
+enabled). Corrections take every cycle that carries no trial slot. A correction entering a tile
+after a trial's E0 reaches the fields after that trial's accept stage, so it
+counts from the next trial.
+
+Energy and best state
+~~~~~~~~~~~~~~~~~~~~~
+
+The running energy starts from the initial energy register at start and adds
+the energy change of every issued flip. At start the best energy takes the
+initial energy and the tiles copy their spins into the best spins.
+
+- Capture on minimum (capture mode 0). When the running energy after a flip
+  is lower than the best energy, the best energy takes it and the tiles copy
+  their spins, which then hold that flip and no later one. This is exact on a
+  single die.
+- Capture at step end (capture mode 1). After the flip from the last trial of
+  each step, the best energy takes the running energy and the tiles copy
+  their spins, whatever the value. On a board the host adds the dies' shares.
+
+Running and refused writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is running from a start until a stop, through the sweep, pauses with
+``core_run`` low and the end of the schedule included. While it runs, writes
+to couplings, the boundary map, fields, spins, the boundary state and the die
+number are refused with SLVERR and change nothing. Reads are always allowed.
+Trials issue only while running, after the sweep, with ``core_run`` high and
+the schedule not ended.
+
+Ports of ising_core
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - ``core_clk`` divided by two, rising edges aligned
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI domain reset, active low
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - link clock, 625 MHz, asynchronous
+   * - ``link_rst_n``
+     - in
+     - 1
+     - async
+     - link domain reset, active low
+   * - ``link_rx_valid``
+     - in
+     - 1
+     - ``link_clk``
+     - a beat is on ``link_rx_data``
+   * - ``link_rx_data``
+     - in
+     - 32
+     - ``link_clk``
+     - two messages
+   * - ``link_rx_credit``
+     - out
+     - 1
+     - ``link_clk``
+     - one pulse returns one beat of credit
+   * - ``link_tx_valid``
+     - out
+     - 1
+     - ``link_clk``
+     - a beat is on ``link_tx_data``
+   * - ``link_tx_data``
+     - out
+     - 32
+     - ``link_clk``
+     - two messages
+   * - ``link_tx_credit``
+     - in
+     - 1
+     - ``link_clk``
+     - one pulse grants one beat of credit
+   * - ``s_axi_*``
+     - 
+     -
+     - ``axi_clk``
+     - AXI4-Lite slave, 18-bit address, 32-bit data
+   * - ``core_run``
+     - in
+     - 1
+     - ``core_clk``
+     - trials may issue while high
+   * - ``core_irq``
+     - out
+     - 1
+     - ``core_clk``
+     - interrupt, level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 19
+     -
+     - chains 0 to 2 core, AXI and link domains; 3 to 18 tile chains
+   * - ``scan_out``
+     - out
+     - 19
+     -
+     - as ``scan_in``
+
+The AXI ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[17:0]``,
+``s_axi_awprot[2:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[17:0]``,
+``s_axi_arprot[2:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``
+and ``s_axi_rresp[1:0]``. ``awprot`` and ``arprot`` are ignored. In the
+functional mode ``scan_en`` and ``test_mode`` are low and ``scan_out`` is
+undefined.
+
+Link
+----
+
+A message is 16 bits: bit 15 valid, bit 14 value, bit 13 reserved (0), bits
+12 to 0 the spin id ``{die[4:0], local_spin[7:0]}``. A beat carries message 0
+in bits 15 to 0 and message 1 in bits 31 to 16. A beat with two invalid
+messages is never sent.
+
+- Transmit. Each issued local flip of a die with the link enabled is sent once,
+  with the die number register as ``die``. Flips are sent in issue order, two
+  in a beat when two are waiting, else one in message 0. A beat is sent only
+  with credit. The transmitter starts with no credit after ``link_rst_n``
+  releases and gains one per ``link_tx_credit`` pulse, up to 64.
+- Receive. The receiver holds 64 beats. After ``link_rst_n`` releases it grants
+  64 credits by pulses on ``link_rx_credit``, then returns one pulse for each
+  beat that it frees. A beat that arrives without credit (FIFO full) is
+  dropped and raises the link fault.
+- Lookup. Each valid message is looked up in the boundary map, at word
+  ``spin_id[12:2]``, entry ``spin_id[1:0]``. Entry ``e`` lies in bits
+  ``9e + 8`` to ``9e`` of the 39-bit word as ``{valid, slot[7:0]}``. A valid
+  entry gives a correction ``{slot, value}`` in an 8-entry queue. A beat is
+  read only while two queue entries are free after counting the lookups in
+  flight, so no message is lost.
+- Drain. While the core is running and the sweep is over, the queue drains
+  into every update-bus cycle that carries no trial slot and no coupling
+  access. While not running, it drains one entry a cycle into the boundary
+  state alone, and the tiles are not touched. During the sweep it holds.
+  The queue drains in arrival order, and message 0 of a beat is the older
+  flip. Corrections to different slots commute, but two to one slot don't,
+  since each sets the bit to its value. Each is applied exactly once, and the
+  boundary bit is compared and written in the drain cycle.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (bypassed while ``test_mode`` is high). Every other register is
+reset synchronously. SRAM contents survive every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - other domains see
+   * - ``core_rst_n``
+     - the core domain: tiles, arbiter, schedule, energy, configuration
+       registers, correction queue, both FIFOs (core side)
+     - AXI ready low; an accepted access that the reset cuts answers SLVERR.
+       The link side discards the TX FIFO and keeps its TX credit count. RX
+       beats that were flushed, or that arrive while either side is in reset,
+       are dropped and counted, and one credit for each is returned once both
+       sides are out of reset
+   * - ``axi_rst_n``
+     - the AXI slave
+     - an access already handed to the core completes there and its response
+       is dropped
+   * - ``link_rst_n``
+     - the link side: credits, TX credit count, both FIFOs (link side)
+     - both FIFOs are flushed, the link fault is raised, and the TX path is
+       full until both sides are out of reset
+
+Each FIFO is reset as one unit, through a handshake between the two sides.
+Its pointers are cleared by that handshake and not directly by either
+domain's reset. Neither side reads or writes it until both sides are out of
+reset. After ``link_rst_n`` releases, exactly 64 initial credits are granted
+once both sides are out of reset, and beats flushed by that reset are not
+credited again. A beat that arrives while the FIFO is held in reset is dropped
+and credited without raising the link fault. Only a beat that arrives at a
+full FIFO outside a reset raises it. The board must release the partner's
+transmitter from link reset no later than this receiver, or the first grant
+pulses are lost. Flips in flight across a link
+reset are lost, so the host restarts the run with a new sweep.
+
+Simultaneous read and write on a FIFO meet on different words, since a word
+is written only while not full and read only while not empty.
+
+AXI4-Lite slave
+---------------
+
+One access is served at a time. A write needs both AW and W, in either order.
+When a write and a read are both waiting in one cycle the write is served
+first. ``RRESP`` and ``BRESP`` are OKAY (0), SLVERR (2) or DECERR (3). Every
+ready output is low while the core domain or the AXI domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+     - effect
+   * - address in no window
+     - DECERR
+     - none, reads return 0
+   * - write with ``WSTRB`` other than ``4'hF``
+     - SLVERR
+     - none
+   * - write to a read-only register
+     - SLVERR
+     - none
+   * - refused write while running
+     - SLVERR
+     - none
+   * - access cut by a core reset
+     - SLVERR
+     - a write may or may not have taken effect
+
+A coupling write reads the 64-bit macro word, merges its 32-bit half and
+writes the word back, so it changes only its own 32 bits. A boundary-map write
+merges its half of the 39-bit word in the same way.
+
+Address map
+~~~~~~~~~~~
+
+Byte addresses, word aligned. Bits 1 to 0 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - window
+     - access
+     - layout
+   * - ``0x00000`` to ``0x0FFFF``
+     - couplings
+     - RW, refused while running
+     - tile ``a[15:14]``, row ``a[13:5]`` (0 to 511), word ``a[4:2]``; word
+       ``w`` holds ``J`` of destination spins ``8w`` to ``8w + 7``, spin
+       ``8w + k`` in bits ``4k + 3`` to ``4k``
+   * - ``0x10000`` to ``0x10FFF``
+     - tile registers
+     - see below
+     - tile ``a[11:10]``, register ``a[8:2]``
+   * - ``0x20000`` to ``0x23FFF``
+     - boundary map
+     - RW, refused while running
+     - entry word ``a[13:3]``; ``a[2] = 0`` bits 31 to 0, ``a[2] = 1`` bits 38
+       to 32 in bits 6 to 0
+   * - ``0x30000`` to ``0x3001F``
+     - boundary state
+     - RW, refused while running
+     - word ``w`` holds slots ``32w`` to ``32w + 31``
+   * - ``0x30020`` to ``0x3003F``
+     - local spin image
+     - RO
+     - word ``w`` holds local spins ``32w`` to ``32w + 31``
+   * - ``0x30100`` to ``0x3013F``
+     - schedule
+     - RW
+     - step ``a[5:2]``: trials in bits 31 to 16, temperature in bits 15 to 0
+   * - ``0x30200`` to ``0x3022F``
+     - control and results
+     - see below
+     -
+
+Tile registers, at ``0x10000 + 0x400 * tile + 4 * index``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - access
+     - content
+   * - 0 to 63
+     - ``FIELD``
+     - RW, refused while running
+     - ``h`` of spin ``index``, sign-extended to 32 bits on read; a write takes
+       bits 19 to 0
+   * - 64, 65
+     - ``SPINS``
+     - RW, refused while running
+     - spins 0 to 31, 32 to 63; a write also sets the local spin image
+   * - 66, 67
+     - ``BEST_SPINS``
+     - RO
+     - best spins 0 to 31, 32 to 63
+   * - 68, 69
+     - ``NOISE_SEED``
+     - RW
+     - noise generator bits 31 to 0, 63 to 32
+   * - 70
+     - ``PICK_SEED``
+     - RW
+     - tile pick generator
+
+Control and results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - ``0x30200``
+     - ``RUN_CONTROL``
+     - RW
+     - 0 start (write 1, reads 0), 1 stop (write 1, reads 0), 2 link enable,
+       3 capture mode, 4 done interrupt enable, 5 link-fault interrupt enable
+   * - ``0x30204``
+     - ``STATUS``
+     - RO, W1C bits 2 and 3
+     - 0 running, 1 sweeping, 2 done, 3 link fault, 4 ``core_run``
+   * - ``0x30208``
+     - ``STEP_COUNT``
+     - RW
+     - 4 to 0, steps in the schedule (0 to 16)
+   * - ``0x3020C``
+     - ``DIE_NUMBER``
+     - RW, refused while running
+     - 4 to 0
+   * - ``0x30210``
+     - ``INITIAL_ENERGY``
+     - RW
+     - signed 32 bits
+   * - ``0x30214``
+     - ``RUNNING_ENERGY``
+     - RO
+     - signed 32 bits
+   * - ``0x30218``
+     - ``BEST_ENERGY``
+     - RO
+     - signed 32 bits
+   * - ``0x3021C``
+     - ``TRIAL_COUNT``
+     - RO
+     - trials issued since start
+   * - ``0x30220``
+     - ``TOP_SEED``
+     - RW
+     - top pick generator
+   * - ``0x30224``
+     - ``FLIP_COUNT``
+     - RO
+     - local flips issued since start
+   * - ``0x30228``
+     - ``CORRECTION_COUNT``
+     - RO
+     - corrections applied to the tiles since start
+   * - ``0x3022C``
+     - ``STEP_INDEX``
+     - RO
+     - 4 to 0, the present schedule step
+
+``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
+refused. ``core_irq`` is ``(done and enable 4) or (link fault and enable 5)``.
+
+Start and stop
+~~~~~~~~~~~~~~
+
+Writing start while not running sets running, clears done, zeroes the trial,
+flip and correction counts, loads the running and best energy from the
+initial energy, copies spins into best spins, and runs the sweep. Start while
+running is ignored. Stop clears running, and a flip in flight completes. A
+write with both start and stop set is a stop. The schedule ends after the
+flip of its last trial, sets done, and running stays set until a stop. Steps
+with a trial count of 0 are skipped, and a step count of 0 ends the schedule
+with no trial.
+
+Orders on one resource
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - host coupling read and update bus, while running
+     - the read takes a cycle with no trial slot, so at most one correction
+       waits a cycle
+   * - host map access and a lookup
+     - the host access goes first and the lookup follows in the next cycle
+   * - host boundary-state write and a draining correction, while stopped
+     - the write goes first, the correction is applied in a later cycle
+   * - host seed write and a threshold fill
+     - the written seed replaces the state, and the fill goes on from it
+   * - schedule or step-count write while running
+     - allowed, read at the next step boundary
+   * - start and stop in one write
+     - stop
+
+Tile interface
+--------------
+
+``spin_tile`` has the parameter ``SPINS_PER_TILE`` (64). Every signal input
+is captured in an input register and every output leaves a register. The
+reset is synchronous, from a register in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock, synchronous reset active low
+   * - ``tile_id``
+     - in
+     - 2
+     - tied at the top
+   * - ``upd_valid``
+     - in
+     - 1
+     - the slot reads a coupling row
+   * - ``upd_trial``
+     - in
+     - 1
+     - trial slot, starts the accept stage
+   * - ``upd_sweep``
+     - in
+     - 1
+     - sweep row, adds ``J * s`` in place of ``2 * J * s``
+   * - ``upd_remote``
+     - in
+     - 1
+     - remote bank (rows 256 to 511)
+   * - ``upd_row``
+     - in
+     - 8
+     - row within the bank
+   * - ``upd_value``
+     - in
+     - 1
+     - the source spin's new bit
+   * - ``temperature``
+     - in
+     - 16
+     - temperature for the next trial's fill
+   * - ``capture``
+     - in
+     - 1
+     - copy spins into best spins
+   * - ``cand_valid``, ``cand_spin``, ``cand_value``
+     - out
+     - 1, 6, 1
+     - candidate at E6
+   * - ``cand_delta``
+     - out
+     - 20
+     - the candidate's ``e / 2 = s * h`` at E7, 0 without a candidate
+   * - ``cfg_valid``
+     - in
+     - 1
+     - access request, one cycle
+   * - ``cfg_write``
+     - in
+     - 1
+     - write
+   * - ``cfg_tile``
+     - in
+     - 2
+     - target tile
+   * - ``cfg_addr``
+     - in
+     - 13
+     - bit 12 = 0 coupling, row ``[11:3]``, word ``[2:0]``; bit 12 = 1
+       register ``[6:0]``
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``rsp_valid``, ``rsp_data``
+     - out
+     - 1, 32
+     - one response to each request of this tile, write or read; 0 otherwise
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - four scan chains
+
+The owner tile of local row ``r`` is ``r[7:6]``, and it writes spin
+``r[5:0]`` at E1 for a slot with ``upd_valid``, ``upd_trial`` clear or set,
+``upd_sweep`` and ``upd_remote`` clear. A coupling access uses the SRAM at the
+same edges as an update (address at E1, data at E2, and for a write the
+merged word written at E3). The top sends a coupling access only in a cycle
+whose update slot has ``upd_valid`` low, and sends no update with
+``upd_valid`` two cycles after a coupling write. A register access acts at
+E1 and answers at E2. A coupling read answers at E3 and a coupling write at
+E4. The top sends a new request only after the previous response.
+
+- Register reads return the value held after E1. Indices 71 to 127 read as 0.
+  Writes to 66, 67 and unused indices change nothing and are answered.
+  ``rsp_data`` is 0 for a write.
+- A ``NOISE_SEED`` write replaces its half of the state, and that half is not
+  stepped in that cycle. A ``PICK_SEED`` write wins over an advance in the same
+  cycle.
+- The temperature is sampled at E2 of the update that starts a fill and held
+  for the whole fill, so the top changes it no earlier than that edge.
+- ``capture`` is sampled at E0, and the best spins load at E1 from the spin
+  bits as they stood before that edge.
+- ``cand_valid``, ``cand_spin`` and ``cand_value`` are one-cycle pulses at E6.
+- The candidate's energy change is taken from the fields as loaded at E4. A correction
+  entering one cycle after the trial slot is therefore in ``cand_delta`` but
+  not in the accept decision. On a die with no corrections the two agree.
