@@ -1,0 +1,29 @@
+// Two-clock behavioural model of fakeregfile_64x64 with the pins of its LEF.
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        wen_in,
+  input  wire        rclk,
+  input  wire [5:0]  raddr_in,
+  input  wire        ren_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:63];
+
+  // A mask bit of 1 writes its data bit.
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

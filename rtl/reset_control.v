@@ -1,0 +1,42 @@
+// Reset synchronizers of the three clock domains and the tile reset register.
+module reset_control (
+  input  wire core_clk,
+  input  wire axi_clk,
+  input  wire link_clk,
+  input  wire core_rst_n,
+  input  wire axi_rst_n,
+  input  wire link_rst_n,
+  input  wire test_mode,
+  output wire core_reset_n,
+  output wire axi_reset_n,
+  output wire link_reset_n,
+  output reg  tile_reset_n
+);
+
+  reset_synchronizer u_core_reset (
+    .clock                (core_clk),
+    .reset_n              (core_rst_n),
+    .test_mode            (test_mode),
+    .synchronized_reset_n (core_reset_n)
+  );
+
+  reset_synchronizer u_axi_reset (
+    .clock                (axi_clk),
+    .reset_n              (axi_rst_n),
+    .test_mode            (test_mode),
+    .synchronized_reset_n (axi_reset_n)
+  );
+
+  reset_synchronizer u_link_reset (
+    .clock                (link_clk),
+    .reset_n              (link_rst_n),
+    .test_mode            (test_mode),
+    .synchronized_reset_n (link_reset_n)
+  );
+
+  // TILE RESET
+  always @(posedge core_clk) begin
+    tile_reset_n <= core_reset_n;
+  end
+
+endmodule
