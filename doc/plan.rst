@@ -491,9 +491,11 @@ Insertion balance
 Port budgets
 ~~~~~~~~~~~~
 
-The tile's port budgets are ours to set. The top's register for each tile port
-sits at the channel crossing, within about 60 um of the tile's pins. Its clock
-to output and that wire take about 0.2 ns (estimate).
+The tile's port budgets are ours to set, and the constraints note derives
+them. Every tile port is registered on both sides, and the top's register for
+each sits at the channel crossing, so the outside share is the top's clock to
+output or setup time, the channel wire, 5% OCV on a 300 ps branch and 30 ps of
+imbalance between the two trees (estimates).
 
 .. list-table::
    :header-rows: 1
@@ -501,14 +503,14 @@ to output and that wire take about 0.2 ns (estimate).
 
    * - tile constraint
      - value
-   * - input and output delay, max
-     - 0.55 ns from the mean clock arrival at the tile's registers
-   * - left inside the tile
-     - 1.0 - 0.03 - 0.55 = 0.42 ns for a buffer and the port register
-   * - input and output delay, min
-     - -0.04 ns, the extra hold margin of R11
+   * - input delay, max and min
+     - 0.25 ns and -0.015 ns from the mean clock arrival
+   * - output delay, max and min
+     - 0.20 ns and -0.045 ns
+   * - hold margin on port paths
+     - about 40 ps beyond the fast corner's own credit (R11)
    * - driver, load
-     - ``BUFx4_ASAP7_75t_R``, 10 fF (estimate, channel wire and one flop)
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
 
 The top's budgets are the specification's. They leave this much inside after
 the 3% setup uncertainty.
