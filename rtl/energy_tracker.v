@@ -50,8 +50,27 @@ module energy_tracker (
     end
   end
 
+  // FLIP DELTA SELECT
+  // The tile select comes from the update register at the channel crossing
+  // and the adder sits in the west strip, so the selected change is
+  // registered before the add. The running energy is off the flip loop.
+  reg [19:0] flip_delta;
+  reg        flip_pending;
+  reg        step_end_pending;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      flip_delta       <= 20'd0;
+      flip_pending     <= 1'b0;
+      step_end_pending <= 1'b0;
+    end else begin
+      flip_delta       <= delta_held[20 * flip_tile +: 20];
+      flip_pending     <= flip_event;
+      step_end_pending <= step_end_event;
+    end
+  end
+
   // RUNNING ENERGY
-  wire [19:0] flip_delta = delta_held[20 * flip_tile +: 20];
   wire [31:0] running_sum = running_energy + {{11{flip_delta[19]}}, flip_delta, 1'b0};
 
   // BEST ENERGY AND CAPTURE
@@ -63,7 +82,7 @@ module energy_tracker (
 
   clock_gate u_energy_gate (
     .clock       (clock),
-    .enable      (load_initial | flip_event | capture_now | ~reset_n),
+    .enable      (load_initial | flip_pending | capture_now | ~reset_n),
     .scan_enable (scan_enable),
     .gated_clock (energy_clock)
   );
@@ -76,7 +95,7 @@ module energy_tracker (
       running_energy <= initial_energy;
       best_energy    <= initial_energy;
     end else begin
-      if (flip_event) begin
+      if (flip_pending) begin
         running_energy <= running_sum;
       end
       if (capture_now) begin
@@ -91,8 +110,8 @@ module energy_tracker (
       step_end_applied <= 1'b0;
       capture          <= 1'b0;
     end else begin
-      flip_applied     <= flip_event;
-      step_end_applied <= step_end_event;
+      flip_applied     <= flip_pending;
+      step_end_applied <= step_end_pending;
       capture          <= load_initial | capture_now;
     end
   end

@@ -35,8 +35,13 @@ module reset_control (
   );
 
   // TILE RESET
+  // Two stages, so that the second can sit at the channel crossing beside the
+  // tiles' reset pins, which need most of a cycle for the tiles' own trees.
+  reg tile_reset_stage_n;
+
   always @(posedge core_clk) begin
-    tile_reset_n <= core_reset_n;
+    tile_reset_stage_n <= core_reset_n;
+    tile_reset_n       <= tile_reset_stage_n;
   end
 
 endmodule
