@@ -1,0 +1,51 @@
+set_thread_count 4
+read_db $::env(INPUT_DB)
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, M5 straps in the open areas, and the die mesh on M8 and M9.
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Cut pitches wider than pdngen's default, which breaks the deck's V6 and V8 spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} {
+    set master [$inst getMaster]
+    set box [lindex [[lindex [[$master findMTerm VDD] getMPins] 0] getGeometry] 0]
+    dict lappend masters [[$box getTechLayer] getName] [$master getName]
+  }
+}
+
+# The tiles bring their supply out on M6 straps, which meet the M9 mesh through stacked vias.
+# The M6 cuts there are bars 0.288 um long, so the pitch across them is 0.34 to keep the V6 spacing.
+define_pdn_grid -name tiles -macro -cells [lsort -unique [dict get $masters M6]] -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch {0.34 0.114}
+
+# The memories have M4 rails, crossed by fine M5 straps over each macro.
+define_pdn_grid -name memories -macro -cells [lsort -unique [dict get $masters M4]] -halo {2 2 2 2}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT_DB)

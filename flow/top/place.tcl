@@ -1,0 +1,65 @@
+set_thread_count 4
+read_db $::env(INPUT_DB)
+source [file dirname [info script]]/libraries.tcl
+read_libraries [design_flavors]
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# GLOBAL PLACEMENT
+remove_buffers
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+report_design_area
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set area [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+  if {[$inst isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+utl::info FLW 20 [format "utilization %.1f%% of the core, cells %.1f%% of the area outside macros" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+
+foreach clock {core_clk axi_clk link_clk} {
+  set worst 1e9
+  set total 0.0
+  set endpoints 0
+  foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr endpoints
+    }
+  }
+  utl::info FLW 21 [format "%s setup at SS: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $clock $worst $total $endpoints]
+  report_checks -path_group $clock -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/5_place_$clock.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.rpt
+report_checks -unconstrained -path_delay max -group_path_count 20 -format end > $reports/5_place_unconstrained.rpt
+
+write_db $::env(OUTPUT_DB)
+source [file dirname [info script]]/picture.tcl
