@@ -1,0 +1,105 @@
+# OWN CHECKS
+# The project's checks beside the sign-off command. They run on the final
+# databases, or on the placed ones with CHECK_STAGE=5_place.
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= final
+KIT_VERILOG = $(PLATFORM_DIR)/verilog
+
+.PHONY: checks scan-shift-tile scan-shift-top four-state flat-timing
+.PHONY: check-cases scan-shift-cases four-state-cases
+checks: scan-shift-tile scan-shift-top four-state flat-timing
+check-cases: scan-shift-cases four-state-cases
+
+# NETLISTS
+$(CHECKS)/spin_tile.%.v: $(TILE_DIR)/%.odb
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+$(CHECKS)/ising_core.%.v: $(TOP_DIR)/%.odb
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+# Liberty gives the functions of the kit's cells for Verilator, which cannot
+# read the UDPs of the kit's Verilog models.
+$(CHECKS)/cells.v: $(BUILD)/platform/asap7.done
+	@mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $(foreach flavor,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavor)VT_TT_nldm_2*)); write_verilog -noattr $@'
+
+# SCAN SHIFT
+SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(CHECKS)/cells.v --threads $(THREADS) --set scan_en=1
+
+scan-shift-tile: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/cells.v
+	$(TIMER) $(SCAN_SHIFT) $< --top spin_tile --work $(CHECKS)/scan_shift_tile \
+		--set core_rst_n=1 2>&1 | tee $(CHECKS)/scan_shift_tile.log
+
+scan-shift-top: $(CHECKS)/ising_core.$(CHECK_STAGE).v $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/cells.v
+	$(TIMER) $(SCAN_SHIFT) $(filter %.$(CHECK_STAGE).v,$^) --top ising_core --work $(CHECKS)/scan_shift_top \
+		--set test_mode=1 --set core_rst_n=1 --set axi_rst_n=1 --set link_rst_n=1 2>&1 | tee $(CHECKS)/scan_shift_top.log
+
+# The chains of the good case pass. One bad case loses a scan input, the other
+# has a clock gate whose test enable is tied low.
+SCAN_CASES := tests/cases/scan_shift
+
+scan-shift-cases: $(CHECKS)/cells.v
+	$(SCAN_SHIFT) $(SCAN_CASES)/chains.v --top scan_case --work $(CHECKS)/cases/chains
+	! $(SCAN_SHIFT) $(SCAN_CASES)/cut_link.v --top scan_case --work $(CHECKS)/cases/cut_link \
+		| tee $(CHECKS)/cases/cut_link.log
+	grep -q 'second_flop (SDFHx1_ASAP7_75t_R) has SI unconnected' $(CHECKS)/cases/cut_link.log
+	! $(SCAN_SHIFT) $(SCAN_CASES)/gate_off.v --top scan_case --work $(CHECKS)/cases/gate_off \
+		| tee $(CHECKS)/cases/gate_off.log
+	grep -q 'gate SE: it passes through tie (TIELOx1_ASAP7_75t_R)' $(CHECKS)/cases/gate_off.log
+	grep -q 'scan_out\[0\]: [1-9][0-9]* of 256 bits wrong' $(CHECKS)/cases/gate_off.log
+
+# FOUR-STATE
+# $(call four_state,FOLDER,RTL) simulates the core in Icarus. The fakeram
+# models are copied without their specify blocks, which Icarus cannot parse.
+FOUR_STATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ising_core.json"))["files"]))')
+
+define four_state
+	@mkdir -p $(1)
+	for macro in fakeram_256x64 fakeram7_2048x39; do \
+		sed '/^ *specify/,/^ *endspecify/d' $(KIT_VERILOG)/$$macro.v > $(1)/$$macro.v; \
+	done
+	iverilog -g2012 -s four_state_tb -o $(1)/four_state.vvp tb/four_state_tb.v $(2) \
+		$(1)/fakeram_256x64.v $(1)/fakeram7_2048x39.v models/fakeregfile_64x64.v \
+		$(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+	vvp -n $(1)/four_state.vvp | tee $(1)/four_state.log
+endef
+
+four-state: $(BUILD)/platform/asap7.done
+	$(call four_state,$(CHECKS)/four_state,$(FOUR_STATE_RTL))
+	tail -n 1 $(CHECKS)/four_state/four_state.log | grep -qx 'FOUR-STATE PASS'
+
+# The bad case is the AXI slave with bvalid left out of its reset.
+UNRESET := $(CHECKS)/cases/unreset_bvalid
+
+four-state-cases: $(BUILD)/platform/asap7.done
+	@mkdir -p $(UNRESET)
+	python3 tests/cases/four_state/unreset_bvalid.py rtl/axi_slave.v $(UNRESET)/axi_slave.v
+	$(call four_state,$(UNRESET),$(subst rtl/axi_slave.v,$(UNRESET)/axi_slave.v,$(FOUR_STATE_RTL)))
+	grep -q '^s_axi_bvalid: unknown' $(UNRESET)/four_state.log
+	tail -n 1 $(UNRESET)/four_state.log | grep -qx 'FOUR-STATE FAIL'
+
+# FLAT TIMING
+# Both levels' netlists in one session for each mode and corner, with the
+# tile's SPEF read for each instance. Placed stages have no clock tree, so
+# their clocks stay ideal. A run without SPEFs or a tree reports and fails.
+TILE_SPEF ?= $(TILE_DIR)/$(CHECK_STAGE).spef
+TOP_SPEF ?= $(TOP_DIR)/$(CHECK_STAGE).spef
+CLOCK_TREE_BUILT = $(if $(filter 2_% 3_% 4_% 5_%,$(CHECK_STAGE)),0,1)
+
+flat-timing: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/ising_core.$(CHECK_STAGE).v $(BUILD)/platform/asap7.done
+	status=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode SDC=constraints/ising_core.$$mode.sdc \
+				CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+				TILE_NETLIST=$(word 1,$^) TOP_NETLIST=$(word 2,$^) \
+				TILE_SPEF=$(wildcard $(TILE_SPEF)) TOP_SPEF=$(wildcard $(TOP_SPEF)) \
+				REPORTS=$(CHECKS)/flat_timing/$$mode/$$corner \
+				$(TIMER) sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+				> $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+			grep -E '^(func|shift) |^FLAT TIMING|^Elapsed' $(CHECKS)/flat_timing_$${mode}_$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
