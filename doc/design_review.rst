@@ -25,17 +25,17 @@ twelve findings below.
      - The candidate carries the spin's present bit and the top broadcasts its
        inverse. The top keeps a 256-bit local spin image, toggled on each
        issued flip, for the sweep.
-     - ``test=anneal`` (flips from -1 and from +1 on the update bus and on
-       ``link_tx_data``, sweep from mixed initial spins against the model),
-       ``test=link_partner``
+     - bench part ``capture`` (every flip on ``link_tx_data`` against the
+       model's, from -1 and from +1), part ``anneal`` (sweep from mixed
+       initial spins, fields against the model)
    * - R2
      - ``fakeram_256x64`` has no write mask. Writing word 1 of row 5 after
        word 0 rewrote the whole 64-bit macro word and destroyed word 0.
      - medium
      - The tile access unit reads the word, merges the 32-bit half and writes
        it back. A write changes only its own 32 bits.
-     - ``test=anneal`` (both halves of one macro word written in either order
-       and read back)
+     - bench run ``axi`` (both halves of one macro word written in either
+       order and read back, local and remote rows)
    * - R3
      - Capture on a new minimum compares one die's share of the energy. With
        two dies of one spin each, the host could read a best state of energy
@@ -44,14 +44,15 @@ twelve findings below.
      - Capture on a new minimum stays and is exact on one die. A capture-mode
        bit copies spins and running energy at each step end instead, and the
        host adds the dies' shares.
-     - ``test=capture`` (both modes against the model)
+     - bench parts ``anneal`` (capture on minimum) and ``capture`` (capture at
+       step end), both against the model
    * - R4
      - A die with no link partner stopped after 64 flips, because its TX FIFO
        never drained and the arbiter holds flips while the FIFO is full.
      - medium
      - A link-enable bit in run control keeps the die's flips off the link.
-     - ``test=link_credits`` (link disabled, no credit granted, the schedule
-       runs to its end and raises ``core_irq``)
+     - bench part ``anneal`` (link disabled, no credit ever granted, the
+       schedule runs to its end and raises ``core_irq``)
    * - R5
      - A reset of one domain alone broke the two-clock FIFOs. Clearing one
        pointer mid-traffic let the other side see up to 84 beats or return 64
@@ -60,9 +61,10 @@ twelve findings below.
      - Each FIFO resets as one unit through synchronized reset requests. Both
        pointers clear, neither side runs until both are out of reset, flushed
        beats are returned as credits, and a link reset raises the link fault.
-     - ``test=resets`` (core, AXI and link resets each alone in mid-traffic
-       with both FIFOs partly full, a partner that fails on a lost credit or a
-       repeated message, an access in the first cycle after release)
+     - bench parts ``reset_core``, ``reset_axi`` and ``reset_link`` (each reset
+       alone in mid-traffic with both FIFOs partly full, a partner that fails
+       on a lost credit or a repeated message, an access in the first cycle
+       after release)
    * - R6
      - Corrections drained only inside trials. A die whose schedule ended, or
        whose ``core_run`` was low or TX FIFO full, stopped returning credits,
@@ -71,7 +73,7 @@ twelve findings below.
      - high
      - Corrections drain in all update cycles that no local flip, sweep row or
        coupling access uses, whether or not trials issue.
-     - ``test=link_partner`` (schedule ends and ``core_run`` goes low while
+     - bench part ``workload`` (schedule ends and ``core_run`` goes low while
        the partner keeps sending, and credits keep returning)
    * - R7
      - With 7 of the 8 queue entries full, a beat with two mapped messages was
@@ -79,9 +81,9 @@ twelve findings below.
      - medium
      - A beat is read only while two entries are free after counting the
        lookups in flight.
-     - ``test=link_credits`` (queue held full by two-message beats, fields
-       against the model), ``test=workload`` (``corrections_per_trial`` still
-       8)
+     - bench part ``workload`` (the sweep holds the queue while two-message
+       beats stream in, then every field is checked against bias plus the
+       couplings of the read-back state, and ``corrections_per_trial`` is 8)
    * - R8
      - Clock gates with SE on ``scan_en`` could not be inferred in this flow.
        Yosys ties SE low, the platform bars ``ICG*`` and ``SDF*``, and a gate
@@ -100,8 +102,9 @@ twelve findings below.
      - The core counts as running from the start of the sweep until the host
        stops it. Writes to couplings, map, fields, spins, boundary state and
        die number are refused with SLVERR while running.
-     - ``test=axi_errors`` (each refused window written while running,
-       including during the sweep, returns SLVERR and keeps its contents)
+     - bench part ``anneal`` and run ``axi`` (each refused window written
+       while running, during the sweep too, returns SLVERR and keeps its
+       contents)
    * - R10
      - ``axi_clk`` as a small tree of about 80 ps against ``core_clk`` at
        about 380 ps at the AXI slave. The hand-over missed hold by about 265 ps

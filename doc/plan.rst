@@ -309,10 +309,11 @@ Throughput targets
      - run
    * - ``cycles_per_trial``
      - at most 9
-     - ``test=workload``, every trial accepts a spin, spacing of trial slots
+     - bench part ``workload``, every trial accepts a spin, spacing of trial
+       slots
    * - ``corrections_per_trial``
      - at least 8
-     - ``test=workload``, link saturated by mapped flips
+     - bench part ``workload``, link saturated by mapped flips
 
 The same run gives the activity for power.
 
@@ -566,8 +567,9 @@ interface*, section "Resets". The design behind it:
   is low while the core or AXI domain is in reset, and no RX credit leaves
   while either side of the RX FIFO is in reset.
 
-``test=resets`` asserts each reset alone in mid-traffic and makes an access in
-the first cycle after it ends. A short four-state simulation checks that no
+The bench parts ``reset_core``, ``reset_axi`` and ``reset_link`` assert each
+reset alone in mid-traffic and make an access in the first cycle after it
+ends. A short four-state simulation checks that no
 control output is unknown after reset.
 
 Scan and clock gating
