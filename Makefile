@@ -105,6 +105,50 @@ $(TILE_DIR)/4_scan.odb: $(TILE_DIR)/stamps/scan
 $(TILE_DIR)/5_place.odb: $(TILE_DIR)/stamps/place
 	$(call tile_stage,5_place,flow/tile/place.tcl)
 
+.PHONY: tile-cts tile-route tile-finish tile-views
+tile-cts: $(TILE_DIR)/6_cts.odb
+tile-route: $(TILE_DIR)/7_route.odb
+tile-finish: $(TILE_DIR)/final.gds
+tile-views: $(TILE_DIR)/views/spin_tile.lef
+
+$(eval $(call stamp,$(TILE_DIR)/stamps/cts,$(TILE_DIR)/5_place.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/route,$(TILE_DIR)/6_cts.odb $(TILE_SDC) flow/tile/route.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/finish,$(TILE_DIR)/7_route.odb $(TILE_SDC) flow/tile/finish.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/views,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/views.sdc flow/common/setup.tcl))
+
+$(TILE_DIR)/6_cts.odb: $(TILE_DIR)/stamps/cts
+	$(call tile_stage,6_cts,flow/tile/cts.tcl)
+
+$(TILE_DIR)/7_route.odb: $(TILE_DIR)/stamps/route
+	$(call tile_stage,7_route,flow/tile/route.tcl)
+
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/stamps/finish
+	$(call tile_stage,8_finish,flow/tile/finish.tcl)
+
+# TILE GDS
+# The .lyt names its LEFs relative to the DEF's folder, so it is written
+# there. The fakeram macros ship no GDS and stay black boxes in the stream.
+TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TILE_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(TILE_DIR)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)
+	GDS_ALLOW_EMPTY='fake.*' $(TIMER) klayout -zz -rd design_name=spin_tile -rd in_def=$(TILE_DIR)/final.def \
+		-rd in_files="$(TILE_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(TILE_DIR)/klayout.lyt \
+		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_DIR)/logs/8_gds.log
+
+# TILE VIEWS
+# One session for each corner, because with several corners loaded every
+# view gets the slow corner's clock-to-output.
+$(TILE_DIR)/views/spin_tile.lef $(TILE_DIR)/views/spin_tile_slow.lib $(TILE_DIR)/views/spin_tile_typical.lib $(TILE_DIR)/views/spin_tile_fast.lib &: $(TILE_DIR)/stamps/views
+	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/logs
+	for corner in slow typical fast; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(TILE_DIR) CORNER=$$corner \
+			$(TIMER) $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/9_views_$$corner.log; \
+	done
+
 # CI FLOW
 # The tile through global placement. It fails on an unconstrained endpoint,
 # an SDC name that matches nothing, an illegal macro or an unconnected supply.
@@ -127,3 +171,30 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
 	$(call synthesize,$(TOP_DIR),flow/top/config.mk,$(TOP_RTL),$(TOP_SDC))
 
 -include flow/top/top.mk
+
+# CI
+# Sign-off runs with --only get their own folders, since a run empties its folder.
+CI_OUT := $(BUILD)/signoff_ci
+
+.PHONY: ci ci-function ci-early ci-checks
+ci: platform ci-function ci-flow ci-early ci-checks
+
+# Simulation jobs are free to use the whole machine, since CI runs alone.
+SIGNOFF_JOBS ?= 12
+
+ci-function:
+	signoff run signoff/spin_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/spin_tile -j $(SIGNOFF_JOBS)
+	signoff run signoff/ising_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/ising_core -j $(SIGNOFF_JOBS)
+
+ci-early: ci-flow top-synth
+	signoff run signoff/spin_tile.toml --early $(TILE_DIR)/5_place.odb --out $(CI_OUT)/spin_tile.early -j $(SIGNOFF_JOBS)
+	signoff run signoff/ising_core.toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ising_core.early -j $(SIGNOFF_JOBS)
+
+ci-checks: ci-flow top-synth
+	scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
+	python3 scripts/check_slvt_share.py $(TILE_DIR)/1_synth.v spin_tile
+	python3 scripts/check_slvt_share.py $(TOP_DIR)/1_synth.v ising_core
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_DIR)/5_place.odb spin_tile
+	$(MAKE) --no-print-directory check-cases four-state
+
+-include flow/checks.mk

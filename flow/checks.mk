@@ -6,9 +6,9 @@ CHECK_STAGE ?= final
 KIT_VERILOG = $(PLATFORM_DIR)/verilog
 
 .PHONY: checks scan-shift-tile scan-shift-top four-state flat-timing
-.PHONY: check-cases scan-shift-cases four-state-cases
+.PHONY: check-cases scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases
 checks: scan-shift-tile scan-shift-top four-state flat-timing
-check-cases: scan-shift-cases four-state-cases
+check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases
 
 # NETLISTS
 $(CHECKS)/spin_tile.%.v: $(TILE_DIR)/%.odb
@@ -103,3 +103,29 @@ flat-timing: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/ising_core.$(CHECK_S
 		done; \
 	done; \
 	exit $$status
+
+# NETLIST AND FLOORPLAN CASES
+# Each bad case must fail its check. The floorplan cases damage a copy of the
+# placed tile, one fault each.
+netlist-cases:
+	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro.v
+	! python3 scripts/check_slvt_share.py tests/cases/slvt_heavy.v spin_tile
+
+FLOORPLAN_CASES := $(notdir $(basename $(wildcard tests/cases/floorplan/spin_tile_*.py)))
+
+floorplan-cases: $(TILE_DIR)/5_place.odb
+	@mkdir -p $(CHECKS)/cases
+	for name in $(FLOORPLAN_CASES); do \
+		openroad -python -no_splash -exit tests/cases/floorplan/$$name.py $< $(CHECKS)/cases/$$name.odb > /dev/null && \
+		! openroad -python -no_splash -exit scripts/check_floorplan.py $(CHECKS)/cases/$$name.odb spin_tile \
+			> $(CHECKS)/cases/$$name.log 2>&1 || { echo "$$name was not caught"; exit 1; }; \
+	done
+	! openroad -python -no_splash -exit scripts/check_floorplan.py $< spin_tile tests/cases/floorplan/spin_tile_routing \
+		> $(CHECKS)/cases/spin_tile_routing.log 2>&1
+
+# The placed tile's CI checks must reject an SDC name that matches nothing.
+flow-cases: $(TILE_DIR)/5_place.odb
+	@mkdir -p $(CHECKS)/cases
+	! PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(TILE_DIR) SDC_FILE=tests/cases/flow/unmatched.sdc STAGE=5_place \
+		$(OPENROAD) flow/common/check_placed.tcl > $(CHECKS)/cases/unmatched_sdc.log 2>&1
+	grep -q 'the SDC has warnings' $(CHECKS)/cases/unmatched_sdc.log
