@@ -49,7 +49,6 @@
       "rtl/tx_packer.v",
       "rtl/update_arbiter.v",
       "rtl/ising_core.v",
-      "models/fakeregfile_64x64.v",
       "tb/link_partner.sv",
       "tb/ising_core_tb.sv"
     ],

@@ -38,6 +38,15 @@ output_ns = [-0.045, 3.0]
 [[macro]]
 name = "fakeram_256x64"
 
+# The tile is tested where it stands in the top's bench, which also needs the
+# top's own macros.
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
