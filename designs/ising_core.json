@@ -78,7 +78,7 @@
     ],
     "seconds": 32,
     "plusargs": [
-      "+test=workload,anneal,capture,reset_axi,reset_link,reset_core",
+      "+test=workload,anneal,capture,boundary,reset_axi,reset_link,reset_core",
       "+test=axi"
     ]
   },

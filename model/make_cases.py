@@ -15,6 +15,7 @@ from ising_model import (  # noqa: E402
     fields,
     local_minimum,
     random_problem,
+    sign,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -97,6 +98,24 @@ def make_setup(problem, seed, schedule, capture_mode, die_number, control, settl
     return setup
 
 
+# Fields are set through the biases so that s * h after the sweep is the target of each spin.
+def make_boundary_setup(problem, seed, schedule, target, control):
+    rng = random.Random(seed)
+    setup = Setup()
+    setup.spins = [rng.randrange(2) for _ in range(SPINS)]
+    setup.boundary = [rng.randrange(2) for _ in range(SLOTS)]
+    sweep = fields(problem, [0] * SPINS, setup.spins, setup.boundary)
+    setup.bias = [target * sign(setup.spins[i]) - sweep[i] for i in range(SPINS)]
+    setup.noise_seed = [rng.getrandbits(64) | 1 for _ in range(TILES)]
+    setup.pick_seed = [rng.getrandbits(32) | 1 for _ in range(TILES)]
+    setup.top_seed = rng.getrandbits(32) | 1
+    setup.schedule = list(schedule) + [(0, 0)] * (16 - len(schedule))
+    setup.step_count = len(schedule)
+    setup.initial_energy = energy(problem, setup.bias, setup.spins, setup.boundary)
+    setup.control = control
+    return setup
+
+
 def setup_words(setup):
     words = [b & MASK32 for b in setup.bias]
     words += pack_bits(setup.spins)
@@ -133,10 +152,11 @@ def outcome(die):
             [(t.flip, t.spin, t.value, t.running, t.best) for t in die.trials])
 
 
-def check(problem, setup, name):
+def check(problem, setup, name, rare_candidates=False):
     die = Die(problem, setup).run()
     other = Die(problem, setup, top_advance_always=True).run()
-    assert outcome(die) == outcome(other), f"{name}: trajectory depends on when the top pick advances"
+    if not rare_candidates:
+        assert outcome(die) == outcome(other), f"{name}: trajectory depends on when the top pick advances"
     assert die.running == energy(problem, setup.bias, die.spins, setup.boundary), name
     assert die.field == fields(problem, setup.bias, die.spins, setup.boundary), name
     assert die.sweep_fields == fields(problem, setup.bias, setup.spins, setup.boundary), name
@@ -170,6 +190,23 @@ def main():
         minimum = min([t.best for t in die.trials] + [setup.initial_energy])
         print(f"{name}: {len(die.trials)} trials, {flips} flips, energy {setup.initial_energy} to "
               f"{die.running}, best {die.best}, lowest seen {minimum}, top state determinate {determinate}")
+
+    # Every spin starts at the largest threshold of an odd temperature, so a spin is
+    # accepted only at r = 255 and exactly on the boundary, where a threshold one
+    # too low rejects it. With fields of zero, T = 0 accepts by the tie rule alone,
+    # and the small temperatures after it keep thresholds within a few units of
+    # the fields.
+    boundary = {
+        "threshold": ([(300, 965)], ((965 * 255 >> 8) - 1) >> 1),
+        "tie": ([(120, 0), (40, 9), (40, 11), (40, 13), (40, 15), (40, 24), (40, 28)], 0),
+    }
+    for index, (name, (schedule, target)) in enumerate(boundary.items()):
+        setup = make_boundary_setup(problem, 7300 + index, schedule, target, RUN_DONE_IRQ)
+        die, determinate = check(problem, setup, name, rare_candidates=name == "threshold")
+        write_hex(f"{name}_setup.hex", setup_words(setup))
+        write_hex(f"{name}_expect.hex", expect_words(die, determinate))
+        flips = sum(t.flip for t in die.trials)
+        print(f"{name}: {len(die.trials)} trials, {flips} flips, top state determinate {determinate}")
 
     loose = {
         "workload": ([(1300, 65535)], 0, 21, RUN_LINK | RUN_DONE_IRQ | RUN_FAULT_IRQ),

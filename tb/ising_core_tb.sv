@@ -273,6 +273,27 @@ module ising_core_tb;
     end
   end
 
+  // A response waiting for its ready holds its code and data.
+  bit b_waiting = 0;
+  bit r_waiting = 0;
+  logic [1:0] b_held;
+  logic [1:0] r_held;
+  logic [31:0] r_data_held;
+
+  always @(negedge axi_clk) begin
+    if (axi_rst_n) begin
+      if (b_waiting && !(s_axi_bvalid && s_axi_bresp === b_held))
+        fail($sformatf("BVALID or BRESP %0d changed before BREADY, %0d was held", s_axi_bresp, b_held));
+      if (r_waiting && !(s_axi_rvalid && s_axi_rresp === r_held && s_axi_rdata === r_data_held))
+        fail($sformatf("RVALID, RRESP or RDATA %h changed before RREADY, %h was held", s_axi_rdata, r_data_held));
+    end
+    b_waiting = axi_rst_n && s_axi_bvalid && !s_axi_bready;
+    r_waiting = axi_rst_n && s_axi_rvalid && !s_axi_rready;
+    b_held = s_axi_bresp;
+    r_held = s_axi_rresp;
+    r_data_held = s_axi_rdata;
+  end
+
   always @(posedge axi_clk) begin
     core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
     axi_reset_edges <= axi_rst_n ? 0 : axi_reset_edges + 1;
@@ -389,6 +410,97 @@ module ising_core_tb;
     write_word(address, data, response);
     if (response != expected)
       fail($sformatf("%s: write to %h answered %0d, expected %0d", what, address, response, expected));
+  endtask
+
+  // Reads offered back to back, ARVALID held high from one address to the next.
+  task automatic read_back_to_back(input int count, input logic [17:0] address [8], input logic [31:0] expected [8],
+                                   input string what);
+    int accepted;
+    int answered;
+    int waited;
+    access_edge();
+    s_axi_araddr = address[0];
+    s_axi_arvalid = 1'b1;
+    read_pending = 1;
+    accepted = 0;
+    answered = 0;
+    waited = 0;
+    while (answered < count) begin
+      @(posedge axi_clk);
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (answered >= accepted)
+          fail($sformatf("%s: read response %0d before its address was taken", what, answered));
+        else if (s_axi_rresp != OKAY)
+          fail($sformatf("%s: read %0d of %h answered %0d", what, answered, address[answered], s_axi_rresp));
+        else
+          check_word($sformatf("%s: read %0d of %h", what, answered, address[answered]), s_axi_rdata,
+                     expected[answered]);
+        answered++;
+      end
+      if (s_axi_arvalid && s_axi_arready)
+        accepted++;
+      #(SKEW);
+      if (accepted < count)
+        s_axi_araddr = address[accepted];
+      else
+        s_axi_arvalid = 1'b0;
+      if (++waited > AXI_TIMEOUT)
+        fatal($sformatf("%s: %0d reads taken, %0d answered", what, accepted, answered));
+    end
+    read_pending = 0;
+    idle_since = $realtime;
+  endtask
+
+  // Writes offered back to back on AW and W, with BREADY low for the first cycles.
+  task automatic write_back_to_back(input int count, input logic [17:0] address [8], input logic [31:0] data [8],
+                                    input logic [1:0] expected [8], input int bready_low, input string what);
+    int address_count;
+    int data_count;
+    int answered;
+    int waited;
+    access_edge();
+    s_axi_awaddr = address[0];
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data[0];
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = bready_low == 0;
+    write_pending = 1;
+    address_count = 0;
+    data_count = 0;
+    answered = 0;
+    waited = 0;
+    while (answered < count) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (answered >= address_count || answered >= data_count)
+          fail($sformatf("%s: write response %0d before its address and data were taken", what, answered));
+        else if (s_axi_bresp != expected[answered])
+          fail($sformatf("%s: write %0d to %h answered %0d, expected %0d", what, answered, address[answered],
+                         s_axi_bresp, expected[answered]));
+        answered++;
+      end
+      if (s_axi_awvalid && s_axi_awready)
+        address_count++;
+      if (s_axi_wvalid && s_axi_wready)
+        data_count++;
+      #(SKEW);
+      if (address_count < count)
+        s_axi_awaddr = address[address_count];
+      else
+        s_axi_awvalid = 1'b0;
+      if (data_count < count)
+        s_axi_wdata = data[data_count];
+      else
+        s_axi_wvalid = 1'b0;
+      if (++waited >= bready_low)
+        s_axi_bready = 1'b1;
+      if (waited > AXI_TIMEOUT)
+        fatal($sformatf("%s: %0d addresses and %0d data taken, %0d answered", what, address_count, data_count,
+                        answered));
+    end
+    write_pending = 0;
+    idle_since = $realtime;
   endtask
 
   function automatic logic [17:0] tile_register(input int tile, input int index);
@@ -784,6 +896,37 @@ module ising_core_tb;
     end
   endtask
 
+  // Every register that a core reset clears reads 0, tiles included.
+  task automatic check_cleared(input string what);
+    logic [17:0] control [10];
+    for (int tile = 0; tile < 4; tile++)
+      for (int index = 0; index <= PICK_SEED; index++)
+        expect_read(tile_register(tile, index), 32'h0, $sformatf("%s: tile %0d register %0d", what, tile, index));
+    for (int w = 0; w < 8; w++) begin
+      expect_read(BOUNDARY_STATE + 18'(4 * w), 32'h0, $sformatf("%s: boundary state word %0d", what, w));
+      expect_read(SPIN_IMAGE + 18'(4 * w), 32'h0, $sformatf("%s: spin image word %0d", what, w));
+    end
+    for (int step = 0; step < 16; step++)
+      expect_read(SCHEDULE + 18'(4 * step), 32'h0, $sformatf("%s: schedule step %0d", what, step));
+    control = '{RUN_CONTROL, STEP_COUNT, DIE_NUMBER, INITIAL_ENERGY, RUNNING_ENERGY, BEST_ENERGY, TRIAL_COUNT,
+                TOP_SEED, FLIP_COUNT, CORRECTION_COUNT};
+    for (int i = 0; i < 10; i++)
+      expect_read(control[i], 32'h0, $sformatf("%s: register at %h", what, control[i]));
+  endtask
+
+  // Host map reads take the map from lookups, so messages wait in the lookup buffer.
+  task automatic read_map_until(input realtime end_time, input string what);
+    int word;
+    word = 0;
+    while ($realtime < end_time) begin
+      word = (word + 37) % 2048;
+      if (!map_word[word][39]) begin
+        expect_read(BOUNDARY_MAP + 18'(word << 3), map_word[word][31:0], {what, ", low half"});
+        expect_read(BOUNDARY_MAP + 18'(word << 3) + 18'd4, {25'b0, map_word[word][38:32]}, {what, ", high half"});
+      end
+    end
+  endtask
+
   // TESTS
   task automatic test_anneal();
     logic [31:0] data;
@@ -816,6 +959,7 @@ module ising_core_tb;
     pause_check("first pause", 1);
     expect_read(coupling_address(3, 401, 5), coupling_word[3 * 4096 + 401 * 8 + 5], "coupling read while running");
     expect_read(coupling_address(0, 17, 0), coupling_word[17 * 8], "coupling read while running");
+    expect_read(coupling_address(1, 300, 1), coupling_word[4096 + 300 * 8 + 1], "remote coupling read while running");
     #900;
     pause_check("second pause", 0);
     set_core_run(0);
@@ -842,6 +986,30 @@ module ising_core_tb;
     check(core_irq == 1'b0, "core_irq stays high after done was cleared");
     read_ok(STATUS, status);
     check(status[2] == 1'b0, "done survives its write-one-to-clear");
+  endtask
+
+  // Cases whose accepts sit on the threshold and tie boundaries, each compared with the model.
+  task automatic test_boundary();
+    string names [2];
+    names = '{"threshold", "tie"};
+    partner_defaults();
+    power_on();
+    load_couplings();
+    for (int i = 0; i < 2; i++) begin
+      load_vectors(names[i], 1);
+      load_setup();
+      start_run(control_word());
+      set_core_run(1);
+      for (int k = 0; k < 24; k++) begin
+        int word;
+        word = (k * 2731 + 977) % 16384;
+        expect_read(18'(word << 2), coupling_word[word], "coupling read during a boundary case");
+      end
+      wait_done(20000, names[i]);
+      check_final(names[i], 1);
+      write_ok(RUN_CONTROL, STOP);
+      set_core_run(0);
+    end
   endtask
 
   task automatic test_capture();
@@ -972,6 +1140,7 @@ module ising_core_tb;
     read_ok(TRIAL_COUNT, data);
     check(int'(data) == trial_total(), $sformatf("TRIAL_COUNT %0d at the end", data));
     credits_while_idle("after the schedule ended");
+    read_map_until($realtime + 1500, "map reads while corrections drain");
 
     // every mapped message applied once, fields consistent
     partner.send_enable = 0;
@@ -988,7 +1157,7 @@ module ising_core_tb;
       read_ok(tile_register(i / 64, FIELD + i % 64), field_before[i]);
     read_ok(CORRECTION_COUNT, corrections[0]);
     partner.send_enable = 1;
-    #600;
+    read_map_until($realtime + 600, "map reads while stopped");
     partner.send_enable = 0;
     wait_partner_credits(5000, "stopped drain");
     repeat (100) @(posedge core_clk);
@@ -1041,10 +1210,7 @@ module ising_core_tb;
     expect_read(coupling_address(2, 40, 1), coupling_word[2 * 4096 + 40 * 8 + 1], "first read after the core reset");
     read_ok(STATUS, data);
     check(data[3:0] == 4'h0, $sformatf("STATUS %h after the core reset", data));
-    expect_read(TRIAL_COUNT, 0, "TRIAL_COUNT after the core reset");
-    expect_read(FLIP_COUNT, 0, "FLIP_COUNT after the core reset");
-    expect_read(DIE_NUMBER, 0, "DIE_NUMBER after the core reset");
-    expect_read(STEP_COUNT, 0, "STEP_COUNT after the core reset");
+    check_cleared("after the core reset");
 
     // flushed receive beats return their credit, the transmit FIFO is gone
     partner.send_enable = 0;
@@ -1074,6 +1240,55 @@ module ising_core_tb;
       expect_write(DIE_NUMBER, 32'h15, OKAY, "first write after the core reset");
       expect_read(DIE_NUMBER, 32'h15, "die number written first after the core reset");
     end
+
+    // Reset the core domain just after a write is accepted.
+    fork
+      write_word(INITIAL_ENERGY, 32'h600D_CAFE, response);
+      begin
+        @(posedge axi_clk iff (s_axi_wvalid && s_axi_wready));
+        #0.3;
+        core_rst_n = 1'b0;
+      end
+    join
+    check(response == SLVERR, $sformatf("write cut by the core reset answered %0d", response));
+    repeat (30) @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    expect_write(DIE_NUMBER, 32'h0B, OKAY, "first write after a cut write");
+    expect_read(DIE_NUMBER, 32'h0B, "die number written first after a cut write");
+    expect_write(TOP_SEED, 32'h0000_2345, OKAY, "second write after a cut write");
+    expect_read(TOP_SEED, 32'h0000_2345, "top seed written after a cut write");
+    expect_read(DIE_NUMBER, 32'h0B, "die number after a cut write");
+
+    // Reset the core domain while a read, then a write, is with the core.
+    fork
+      read_word(tile_register(1, FIELD + 7), data, response);
+      begin
+        @(posedge axi_clk iff (s_axi_arvalid && s_axi_arready));
+        @(posedge axi_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+      end
+    join
+    check(response == SLVERR && data == 32'h0,
+          $sformatf("read cut at the core answered %0d with %h", response, data));
+    repeat (30) @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    fork
+      write_word(INITIAL_ENERGY, 32'h0000_0DAD, response);
+      begin
+        @(posedge axi_clk iff (s_axi_wvalid && s_axi_wready));
+        @(posedge axi_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+      end
+    join
+    check(response == SLVERR, $sformatf("write cut at the core answered %0d", response));
+    repeat (30) @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    expect_read(DIE_NUMBER, 32'h0, "first read after a write cut at the core");
   endtask
 
   task automatic test_reset_axi();
@@ -1210,6 +1425,36 @@ module ising_core_tb;
     write_ok(coupling_address(1, 9, 4), 32'h0F0F_A5A5);
     expect_read(coupling_address(1, 9, 5), 32'hA5A5_0F0F, "coupling half left alone");
 
+    // one half of every macro, read back before the other half is written
+    for (int tile = 0; tile < 4; tile++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int macro = 0; macro < 4; macro++) begin
+          int row;
+          logic [31:0] pattern;
+          row = 256 * bank + 40 * macro + 8 * tile + 3;
+          pattern = 32'h5A3C_96E1 ^ 32'((tile << 12) | (bank << 8) | (macro << 4));
+          write_ok(coupling_address(tile, row, 2 * macro), pattern);
+          expect_read(coupling_address(tile, row, 2 * macro), pattern, "low half written alone");
+          write_ok(coupling_address(tile, row, 2 * macro + 1), ~pattern);
+          expect_read(coupling_address(tile, row, 2 * macro + 1), ~pattern, "high half written after the low");
+          expect_read(coupling_address(tile, row, 2 * macro), pattern, "low half after the high was written");
+          write_ok(coupling_address(tile, row + 1, 2 * macro + 1), pattern);
+          expect_read(coupling_address(tile, row + 1, 2 * macro + 1), pattern, "high half written alone");
+          write_ok(coupling_address(tile, row + 1, 2 * macro), ~pattern);
+          expect_read(coupling_address(tile, row + 1, 2 * macro), ~pattern, "low half written after the high");
+          expect_read(coupling_address(tile, row + 1, 2 * macro + 1), pattern, "high half after the low was written");
+        end
+    for (int tile = 0; tile < 4; tile++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int macro = 0; macro < 4; macro++) begin
+          int row;
+          logic [31:0] pattern;
+          row = 256 * bank + 40 * macro + 8 * tile + 3;
+          pattern = 32'h5A3C_96E1 ^ 32'((tile << 12) | (bank << 8) | (macro << 4));
+          expect_read(coupling_address(tile, row, 2 * macro), pattern, "low half after every macro was written");
+          expect_read(coupling_address(tile, row + 1, 2 * macro), ~pattern, "low half after every macro was written");
+        end
+
     // boundary map halves in both orders
     write_ok(BOUNDARY_MAP + 18'(700 << 3), 32'hCAFE_1234);
     write_ok(BOUNDARY_MAP + 18'(700 << 3) + 18'd4, 32'h55);
@@ -1316,6 +1561,35 @@ module ising_core_tb;
       end
     join
 
+    // back-to-back reads, and writes behind a held response
+    begin
+      logic [17:0] address [8];
+      logic [31:0] expected [8];
+      logic [1:0] responses [8];
+      address = '{INITIAL_ENERGY, TOP_SEED, DIE_NUMBER, 0, INITIAL_ENERGY, 0, TOP_SEED, DIE_NUMBER};
+      address[3] = tile_register(3, NOISE_SEED + 1);
+      address[5] = tile_register(0, PICK_SEED);
+      expected = '{32'h0BEE_F000, 32'h7777_1111, 32'h1F, 32'h8765_4321, 32'h0BEE_F000, 32'h0BAD_F00D, 32'h7777_1111,
+                   32'h1F};
+      read_back_to_back(8, address, expected, "reads back to back");
+      address = '{RUNNING_ENERGY, INITIAL_ENERGY, TOP_SEED, 18'h30230, DIE_NUMBER, FLIP_COUNT, TOP_SEED, 18'h0};
+      expected = '{32'h0, 32'h0000_0033, 32'h0000_4444, 32'h0, 32'h0000_0007, 32'h0, 32'h0000_5555, 32'h0};
+      responses = '{SLVERR, OKAY, OKAY, DECERR, OKAY, SLVERR, OKAY, OKAY};
+      address[7] = coupling_address(2, 5, 2);
+      expected[7] = 32'h1357_9BDF ^ 32'd6;
+      write_back_to_back(8, address, expected, responses, 12, "writes back to back");
+      expect_read(INITIAL_ENERGY, 32'h0000_0033, "INITIAL_ENERGY written back to back");
+      expect_read(TOP_SEED, 32'h0000_5555, "TOP_SEED written twice back to back");
+      expect_read(DIE_NUMBER, 32'h0000_0007, "DIE_NUMBER written back to back");
+      expect_read(coupling_address(2, 5, 2), 32'h1357_9BDF ^ 32'd6, "coupling written back to back");
+      write_back_to_back(2, '{RUNNING_ENERGY, INITIAL_ENERGY, 0, 0, 0, 0, 0, 0}, '{32'h1, 32'h0BEE_F000, 0, 0, 0, 0, 0, 0},
+                         '{SLVERR, OKAY, OKAY, OKAY, OKAY, OKAY, OKAY, OKAY}, 40, "write behind a held SLVERR");
+      address = '{INITIAL_ENERGY, TOP_SEED, DIE_NUMBER, 0, 0, 0, 0, 0};
+      expected = '{32'h0BEE_F000, 32'h7777_1111, 32'h1F, 0, 0, 0, 0, 0};
+      write_back_to_back(3, address, expected, '{OKAY, OKAY, OKAY, OKAY, OKAY, OKAY, OKAY, OKAY}, 0,
+                         "writes back to back, BREADY high");
+    end
+
     // W before AW, and AW before W
     @(posedge axi_clk);
     #(SKEW);
@@ -1420,6 +1694,41 @@ module ising_core_tb;
     expect_write(tile_register(0, FIELD), 32'h5, OKAY, "field write after stop");
     expect_read(tile_register(0, FIELD), 32'h5, "field after stop");
 
+    // steps beyond STEP_COUNT and steps without trials are skipped
+    begin
+      int trials [16];
+      int total;
+      trials = '{3, 0, 2, 0, 0, 4, 1, 0, 5, 0, 2, 0, 0, 1, 0, 3};
+      for (int step = 0; step < 16; step++)
+        write_ok(SCHEDULE + 18'(4 * step), {16'(trials[step]), 16'(97 + 7 * step)});
+      for (int count = 1; count <= 16; count += 5) begin
+        total = 0;
+        for (int step = 0; step < count; step++)
+          total += trials[step];
+        write_ok(STEP_COUNT, 32'(count));
+        set_core_run(1);
+        start_run(control_word());
+        wait_done(5000, $sformatf("schedule of %0d steps", count));
+        expect_read(TRIAL_COUNT, 32'(total), $sformatf("trials of the first %0d steps", count));
+        write_ok(RUN_CONTROL, STOP);
+        write_ok(STATUS, 32'h4);
+      end
+      for (int step = 0; step < 16; step++)
+        write_ok(SCHEDULE + 18'(4 * step), {16'(step == 15 ? 6 : 0), 16'(11 * step)});
+      write_ok(STEP_COUNT, 32'd15);
+      start_run(control_word());
+      wait_done(5000, "schedule whose trials lie beyond STEP_COUNT");
+      expect_read(TRIAL_COUNT, 32'h0, "trials of steps beyond STEP_COUNT");
+      write_ok(RUN_CONTROL, STOP);
+      write_ok(STEP_COUNT, 32'd16);
+      start_run(control_word());
+      wait_done(5000, "schedule with its trials in step 15");
+      expect_read(TRIAL_COUNT, 32'd6, "trials of step 15");
+      write_ok(RUN_CONTROL, STOP);
+      write_ok(STATUS, 32'h4);
+      set_core_run(0);
+    end
+
     // empty schedule
     write_ok(STEP_COUNT, 0);
     start_run(control_word());
@@ -1440,6 +1749,7 @@ module ising_core_tb;
       "workload": test_workload();
       "anneal": test_anneal();
       "capture": test_capture();
+      "boundary": test_boundary();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_link": test_reset_link();
