@@ -183,8 +183,8 @@ ci: platform ci-function ci-flow ci-early ci-checks
 SIGNOFF_JOBS ?= 12
 
 ci-function:
-	signoff run signoff/spin_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/spin_tile -j $(SIGNOFF_JOBS)
-	signoff run signoff/ising_core.toml --only lock,design,bench,mutants --out $(CI_OUT)/ising_core -j $(SIGNOFF_JOBS)
+	signoff run signoff/spin_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/spin_tile -j $(SIGNOFF_JOBS)
+	signoff run signoff/ising_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ising_core -j $(SIGNOFF_JOBS)
 
 ci-early: ci-flow top-synth
 	signoff run signoff/spin_tile.toml --early $(TILE_DIR)/5_place.odb --out $(CI_OUT)/spin_tile.early -j $(SIGNOFF_JOBS)
