@@ -145,7 +145,8 @@ The flip loop is fixed at 9 cycles.
 
 Slots are at least 9 cycles apart. The top holds a picked flip, without
 issuing it, while ``core_run`` is low or while the TX FIFO has no room (link
-enabled). Corrections take every cycle that carries no trial slot. A correction entering a tile
+enabled). Corrections take every other cycle, that is every cycle with no trial
+slot, sweep row or coupling access (see Link). A correction entering a tile
 after a trial's E0 reaches the fields after that trial's accept stage, so it
 counts from the next trial.
 
@@ -274,7 +275,8 @@ Ports of ising_core
      - in
      - 19
      -
-     - chains 0 to 2 core, AXI and link domains; 3 to 18 tile chains
+     - chains 0 to 2 core, AXI and link domains; tile ``t`` has chains
+       ``3 + 4t`` to ``6 + 4t``
    * - ``scan_out``
      - out
      - 19
@@ -327,7 +329,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer (bypassed while ``test_mode`` is high). Every other register is
-reset synchronously. SRAM contents survive every reset.
+reset synchronously, so a domain's clock must run while its reset is low. The
+synchronized reset lasts at least two cycles after the pin is released, and
+the tiles' reset two cycles longer. SRAM contents survive every reset.
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +361,10 @@ Its pointers are cleared by that handshake and not directly by either
 domain's reset. Neither side reads or writes it until both sides are out of
 reset. After ``link_rst_n`` releases, exactly 64 initial credits are granted
 once both sides are out of reset, and beats flushed by that reset are not
-credited again. A beat that arrives while the FIFO is held in reset is dropped
-and credited without raising the link fault. Only a beat that arrives at a
+credited again. While a core reset holds the FIFO, a beat that arrives is
+dropped and credited without raising the link fault. While the link side
+itself is in reset, arriving beats are ignored and earn no credit, since the
+partner's link reset clears its count too. Only a beat that arrives at a
 full FIFO outside a reset raises it. The board must release the partner's
 transmitter from link reset no later than this receiver, or the first grant
 pulses are lost. Flips in flight across a link
@@ -576,8 +582,9 @@ Tile interface
 --------------
 
 ``spin_tile`` has the parameter ``SPINS_PER_TILE`` (64). Every signal input
-is captured in an input register and every output leaves a register. The
-reset is synchronous, from a register in the top.
+but the reset is captured in an input register and every output leaves a
+register. The reset is synchronous. It comes from the second of two registers
+in the top and reaches the tile's flops directly.
 
 .. list-table::
    :header-rows: 1

@@ -128,6 +128,10 @@ holds about 112,000 cells and 35 macros. All counts are estimates until the
 first synthesis. The specification's cell limits are twice these (50,000 and
 24,000), because synthesis settings alone move the count by half.
 
+The present netlists have 46,638 cells in the tile and 17,311 in the top
+besides its macros and the tiles (*Spin tile through placement*, section
+"Synthesis"). Both stay under the limits.
+
 The flip loop
 -------------
 
@@ -182,8 +186,10 @@ them.
      - top to tile
      - update crosses the channel to the four tiles' input registers
 
-Neither the candidate's energy change, which follows one cycle behind the
-candidate, nor the threshold fill, which runs during the trial, is on the loop.
+Neither the candidate's energy change nor the threshold fill, which runs
+during the trial, is on the loop. The energy change leaves the tile one cycle
+behind the candidate as ``cand_delta``, 20 bits carrying ``s * h``, which is
+half of ``e``.
 
 The loop is nine cycles for these reasons:
 
@@ -225,9 +231,13 @@ queue holds.
 - A correction that enters a tile after a trial's E0 is added after that
   trial's accept stage. Boundary fields therefore lag by the link delay plus
   at most one trial.
-- The queue keeps draining while no trial issues (``core_run`` low, schedule
-  ended, TX FIFO full). A stopped die keeps returning credits and does not
-  stall its partners.
+- The queue keeps draining into the tiles while no trial issues
+  (``core_run`` low, schedule ended, TX FIFO full). A stopped die drains it
+  one entry a cycle into the boundary state alone, so it keeps returning
+  credits and does not stall its partners.
+- The queue drains in arrival order, and message 0 of a beat is the older
+  flip. Corrections to different slots commute, but two to one slot do not,
+  since each sets the boundary bit to its value.
 
 Link bandwidth and credits
 --------------------------
@@ -323,6 +333,10 @@ Sizing
 ``SPINS_PER_TILE`` is planned at 64, and 48 is allowed. After the first
 synthesis it is set to whichever of the two lands nearer 25,000 cells per
 tile. A bank has ``SPINS_PER_TILE/16`` macros.
+
+The first synthesis pointed to 48 by this rule, and we kept 64, because at
+48 a board holds only 6,144 spins (*Spin tile through placement*, section
+"Sizing choice"). The design is built at 64.
 
 .. list-table::
    :header-rows: 1
@@ -555,9 +569,10 @@ interface*, section "Resets". The design behind it:
 - Three synchronizers in the west strip, one per domain, assert
   asynchronously and release through two flops. Each sits behind a wrapper,
   and ``test_mode`` bypasses it.
-- All other flops reset synchronously. The core reset reaches each tile from
-  a separate register at the channel crossing and is registered again inside
-  the tile. It is timed as data at 1.0 ns.
+- All other flops reset synchronously. The core reset reaches the tiles from
+  a second register that sits at the channel crossing, and inside each tile
+  it goes straight to the flops through a buffer tree. It is timed as data at
+  1.0 ns.
 - Each FIFO resets as one unit. Each side sends its reset request to the other
   through a synchronizer, both pointers clear, and neither side moves until
   both are out of reset.
@@ -566,6 +581,10 @@ interface*, section "Resets". The design behind it:
 - No port accepts a transfer while the logic behind it is in reset. AXI ready
   is low while the core or AXI domain is in reset, and no RX credit leaves
   while either side of the RX FIFO is in reset.
+- RX beats flushed by a core reset, and beats dropped while the FIFO is held
+  in reset, are each credited once both sides are out of reset. A link reset
+  ends instead with exactly 64 initial credits, and the beats that it flushed
+  are not credited again.
 
 The bench parts ``reset_core``, ``reset_axi`` and ``reset_link`` assert each
 reset alone in mid-traffic and make an access in the first cycle after it
@@ -679,7 +698,7 @@ rounded to the site and row grid.
   port registers, the update decode, the second selection level and the tile
   access unit. The port registers sit beside the north macro row, next to the
   pins.
-- The 154 pins lie on the east edge in its northern third (48.7 um), on
+- The 153 pins lie on the east edge in its northern third (48.7 um), on
   M4, about six tracks (0.29 um) apart, which takes 44 um.
 - Macros sit flush with the north or south core edge. The inner halo is
   rounded so that the first full row starts on the row grid. Tap cells are
@@ -687,6 +706,57 @@ rounded to the site and row grid.
 
 With the macros placed this way the standard cells fill about 42% of each
 group's area and about a third of the east strip (estimate).
+
+Tile as built
+^^^^^^^^^^^^^
+
+Synthesis gave 46,638 cells against the planned 25,000 (42,510 at the first
+synthesis, before the threshold multipliers were split over two stages). The
+floorplan script therefore sizes the core from the netlist and not from the
+estimate. It sums the area of the cells and macros, counting each plain flop
+at the size of the scan flop that replaces it, and keeps 52% and 1:1.2. The
+width is rounded to 0.108 um and the height to 2.16 um, which holds rows and
+M4 tracks alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - planned (estimate)
+     - as built
+   * - cells, macros and clock gates included
+     - 25,000
+     - 46,638
+   * - cells and macros
+     - 9,268 um2
+     - about 10,760 um2
+   * - utilization
+     - 52%
+     - 52.0%
+   * - core
+     - 121.9 x 146.2 um
+     - 131.22 x 157.68 um
+   * - die
+     -
+     - 135.54 x 162.00 um
+   * - middle band
+     - 62.2 um
+     - 73.7 um
+   * - east strip
+     - 23.0 um
+     - 31.9 um
+
+The as-built sizes are from *Spin tile through placement*, section
+"Floorplan and placement". The cell and macro area is 52.0% of that core, and
+the bands follow from the floorplan script's macro pitch of 24.84 um with an
+8.1 um channel. The cells came out smaller on average than we assumed (about
+0.110 um2 against 0.146 um2, derived), so the core grew by 16% in area for 1.9
+times the cells.
+
+The tile grew again with later RTL, to a die of 138.46 x 166.32 um. The top
+was placed with that outline (*Top level through global placement*, section
+"Inputs").
 
 Top
 ~~~
@@ -719,7 +789,7 @@ tiles and the keep-out, not by the top's logic.
 
 - The tiles form a 2 x 2 array in the south-east with 12 um channels, placed
   R0 (south-west), MY (south-east), MX (north-west) and R180 (north-east).
-  Each tile's pin corner then faces the array centre, and the 616 tile pins
+  Each tile's pin corner then faces the array centre, and the 612 tile pins
   face the vertical channel within about 50 um of the crossing.
 - The arbiter, the update output registers and the head of the correction
   queue sit at the channel crossing.
@@ -735,6 +805,49 @@ The 30 x 30 um keep-out for the die's process monitor sits at the top's
 north-east corner, at x and y from 310 to 340 um. The north-east tile ends at
 y = 306.4 um, 3.6 um below it. The keep-out has a placement blockage and
 routing blockages on M1 to M4, and no rails or straps below M5 enter it.
+
+Top as built
+^^^^^^^^^^^^
+
+The floorplan script takes the larger of the two stacks, with a west strip of
+at least 80 um and a north strip of at least 32 um, adds the channel and
+rounds the side up to 2.16 um. With the tile of 138.46 x 166.32 um the height
+governs, so the north strip takes the rounding and the west strip the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - direction
+     - stack
+     - result
+   * - height
+     - tile 166.32 + channel 11.88 + tile 166.32 + north strip 33.5
+     - 378.0 um
+   * - width
+     - west strip 89.2 + tile 138.46 + channel 11.88 + tile 138.46
+     - 378.0 um
+   * - core
+     - square on the height, rounded up to 2.16 um
+     - 378.0 x 378.0 um
+   * - die
+     - core + 2 x 2.16 um edge margin
+     - 382.32 x 382.32 um
+
+These are the figures of *Top level through global placement*, section
+"Floorplan". The channels are 11.88 um (44 rows), so that they stay within
+12 um after the tiles are moved onto tracks.
+
+- The tiles stand R0, MY, MX and R180 at x = 91.37 and 241.70 um and
+  y = 2.16 and 180.36 um.
+- The boundary map sits flush with the west and north core edges and the RX
+  and TX FIFOs below it with 4 um gaps. That leaves about 378.0 - 166.6 -
+  2 x (28 + 4) = 147.4 um in the south of the strip. In the top placement
+  only the AXI slave settled there, and the schedule, host access and spin
+  state logic sat at the height of the FIFOs.
+- The keep-out lies at x and y from 352.32 to 382.32 um. The north-east tile
+  ends at y = 346.68 um, 5.64 um below it. Rows stop short of the keep-out,
+  so no tap or endcap lands in it.
 
 Pins
 ~~~~
@@ -752,7 +865,7 @@ Pins
      - east, northern third
      - all ports
      - M4
-     - 154
+     - 153
    * - top
      - west, beside the FIFOs
      - ``link_rx_*``, ``link_tx_*``, ``link_clk``, ``link_rst_n``
@@ -769,6 +882,12 @@ Pins
 The link pins are on M6 so that they can sit over the FIFOs, whose
 obstructions cover M1 to M4. The south pins take about 80 um at about 0.47 um
 apart, ten M5 tracks. The north edge carries no pins.
+
+As built, the south pins come in two groups. The 34 ports that reach the
+tiles (``core_clk``, ``scan_en``, ``scan_in[18:3]`` and ``scan_out[18:3]``)
+sit at the foot of the channel between the southern tiles, the shortest way
+to the tile pins. The other 136 sit under the west strip. The top placement
+record was made while ``core_clk`` was still in the second group.
 
 Layers
 ~~~~~~
@@ -856,11 +975,13 @@ chosen by slack after the clock tree, RVT first.
 What is not yet measured
 ------------------------
 
-No synthesis, clock tree, timing, power or IR run has been made yet, and no
-figure in this plan is measured. These rest on estimates:
+Apart from the synthesized cell counts in section "Units" and the sizes as
+built in section "Floorplan", which come from the synthesis and placement
+records, no figure in this plan is measured. These
+rest on estimates:
 
-- cell counts per unit and per level, and with them ``SPINS_PER_TILE``, the
-  tile outline and the top square
+- the planned cell counts per unit and per level, and the outline
+  derivations that start from them
 - the average cell area of 0.146 um2 and the flop counts behind the chain
   lengths
 - clock insertion of about 300 ps in the tile and 380 ps at the top, and the

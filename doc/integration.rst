@@ -1,0 +1,417 @@
+Ising core integration
+======================
+
+``ising_core`` anneals 256 spins on one die. Four hardened ``spin_tile``
+blocks of 64 spins sit in a 2 x 2 array under a top that holds the arbiter,
+the link adapter, the schedule and an AXI4-Lite slave. The core talks to the
+host over AXI4-Lite, to the die-to-die PHY over a credit-based link and to the
+tester over 19 scan chains. It is built on ASAP7 for 1.0 GHz at SS, 0.63 V
+and 100 C.
+
+These notes are for the chip team that places the core on the die. What is
+seen at the ports and in the registers is specified in *Ising core
+interface*, and the design behind it in *Ising core plan*. The core is not
+signed off, and the section "Open work" below says what is missing.
+
+Hand-over
+---------
+
+Every view is written by ``make`` under ``build/``, which is not committed.
+The constraint files are part of the checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - view
+     - ``spin_tile``
+     - ``ising_core``
+     - target
+   * - GDS
+     - ``build/spin_tile/final.gds``
+     - ``build/ising_core/final.gds``
+     - ``tile-finish``, ``top-finish``
+   * - LEF
+     - ``build/spin_tile/views/spin_tile.lef``
+     - not built yet
+     - ``tile-views``
+   * - Liberty
+     - ``build/spin_tile/views/spin_tile_slow.lib``, ``_typical.lib``,
+       ``_fast.lib`` (SS, TT, FF)
+     - not built yet
+     - ``tile-views``
+   * - netlist
+     - ``build/spin_tile/final.v``
+     - ``build/ising_core/final.v``
+     - ``tile-finish``, ``top-finish``
+   * - SPEF
+     - ``build/spin_tile/final.spef``
+     - ``build/ising_core/final.spef``
+     - ``tile-finish``, ``top-finish``
+   * - DEF, database
+     - ``build/spin_tile/final.def``, ``final.odb``
+     - ``build/ising_core/final.def``, ``final.odb``
+     - ``tile-finish``, ``top-finish``
+   * - SDC, functional
+     - ``constraints/spin_tile.func.sdc``
+     - ``constraints/ising_core.func.sdc``
+     - in the checkout
+   * - SDC, scan shift
+     - ``constraints/spin_tile.shift.sdc``
+     - ``constraints/ising_core.shift.sdc``
+     - in the checkout
+   * - platform
+     - ``build/platform/asap7``
+     - same
+     - ``platform``
+
+- The top's netlist instantiates ``spin_tile`` four times, so the chip's
+  netlist takes both files. The tile's SPEF is read once for each instance.
+- The tile's Liberty views are timing models of the routed tile with its
+  SPEF, one corner a session. The top's own stages use views of the placed
+  tile (``build/spin_tile/views/placed``, target ``top-tile-views``) until the
+  routed views exist, and ``TOP_VIEWS=build/spin_tile/views`` switches them.
+- The SPEF at each level comes from the kit's one set of extraction rules and
+  serves every corner.
+- The SRAM macros (``fakeram_256x64``, ``fakeram7_2048x39``,
+  ``fakeregfile_64x64``) ship no GDS and stay empty cells in both streams.
+  Their layout comes with the memory release and is merged by the chip. The
+  top's stream merges the tile's GDS when it exists and otherwise leaves
+  ``spin_tile`` empty too.
+- The macros have a typical Liberty view only. Our SDC derates them by 10% at
+  SS and FF, and every figure that passes through them is an estimate.
+- The mode SDCs source the sign-off command's ``sdc.tcl`` for the mean clock
+  arrival that the port delays count from. A chip flow that reads them needs
+  that file, or the same delays written out against its own clocks.
+
+The functional SDC holds ``scan_en`` and ``test_mode`` at 0 and the shift
+SDC holds both at 1, with every clock at 10 ns. *Constraints* gives the
+budgets and each exception with its reason.
+
+Technology set-up
+~~~~~~~~~~~~~~~~~
+
+``flow/setup_platform.sh`` (target ``platform``) copies the ASAP7 platform of
+the installed flow to ``build/platform/asap7`` without any file of the
+withdrawn ``fakeram_256x128``. It fails when the copy still holds such a file
+or when any text file of the copy names the shape. Every stage of ours reads
+the kit from that copy.
+
+- The synthesis recipe fails when a synthesized netlist names
+  ``fakeram_256x128``.
+- ``scripts/check_withdrawn_macro.sh`` takes any number of netlists and fails
+  when one names it. ``make ci`` runs it on both synthesized netlists.
+
+We ask the chip team to build its kit with the same script, or with the same
+exclusion, and to run the check on the chip's own netlist.
+
+Outline
+-------
+
+The sizes below are from the placement records. The top's die follows from
+the tile's outline, so a new tile outline moves the top die with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - value
+     - run
+   * - tile die, core
+     - 135.54 x 162.00 um, 131.22 x 157.68 um (52.0%)
+     - *Spin tile through placement*, section "Floorplan and placement"
+   * - tile outline under the top
+     - 138.46 x 166.32 um
+     - *Top level through global placement*, section "Inputs"
+   * - top die, core
+     - 382.32 um square, 378.0 um square, margin 2.16 um
+     - *Top level through global placement*, section "Floorplan"
+   * - channels between tiles
+     - 11.88 um both ways
+     - same
+   * - west strip, north strip
+     - 89.2 um, 33.5 um
+     - same
+
+The tile grew from the first outline to the second with later RTL, before the
+last top run. Sizes are width by height.
+
+.. list-table:: Tiles in the top
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - origin (um)
+   * - ``u_tile0``
+     - R0
+     - (91.37, 2.16)
+   * - ``u_tile1``
+     - MY
+     - (241.70, 2.16)
+   * - ``u_tile2``
+     - MX
+     - (91.37, 180.36)
+   * - ``u_tile3``
+     - R180
+     - (241.70, 180.36)
+
+The boundary map and the two link FIFOs are flipped (MY) and flush with the
+west core edge. The map is flush with the north core edge, and the RX and TX
+FIFOs sit below it with 4 um gaps.
+
+Pins
+~~~~
+
+The north and east edges carry no pins. The top's pins are placed by
+``flow/top/floorplan.tcl`` in three regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 10 10
+
+   * - edge and span
+     - ports
+     - layer
+     - count
+   * - west, beside the two FIFOs
+     - ``link_rx_*``, ``link_tx_*``, ``link_clk``, ``link_rst_n``
+     - M6
+     - 70
+   * - south, under the west strip
+     - ``s_axi_*``, ``core_run``, ``core_irq``, ``core_rst_n``, ``axi_clk``,
+       ``axi_rst_n``, ``test_mode``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - M5
+     - 136
+   * - south, at the foot of the channel between ``u_tile0`` and ``u_tile1``
+     - ``core_clk``, ``scan_en``, ``scan_in[18:3]``, ``scan_out[18:3]``
+     - M5
+     - 34
+
+- The link pins are on M6 so that they can cross the FIFOs' M1 to M4
+  obstructions.
+- The ports that reach the tiles enter at the channel, the shortest way to
+  the tile pins. The top placement record was made while ``core_clk`` was
+  still among the pins under the west strip.
+- The tile's 153 signal pins are on M4 along the northern third of its east
+  edge (in R0), and its supply pins are its M6 straps.
+
+Keep-out
+~~~~~~~~
+
+The die's process monitor takes a 30 x 30 um square at the north-east corner
+of the top, from (352.32, 352.32) to (382.32, 382.32) um. The north-east tile
+ends at y = 346.68 um, 5.64 um below it.
+
+- The square has a placement blockage and routing obstructions on M1 to M4.
+- Rows stop short of it, so it holds no cell, tap, endcap or rail.
+- Layers from M5 up are not blocked there. The top's M5 straps, its signal
+  routing up to M7 and the M8 and M9 grid may cross the square.
+
+Supply
+------
+
+The core has one supply, ``VDD`` and ``VSS``. The top's grid is a mesh of M8
+and M9 straps, 1.6 um wide at a 21.6 um pitch, with its pins on M9. We expect
+the chip to feed it from above onto the M9 straps across the whole die, from
+the bumps or the chip's upper grid, and not from the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - level
+     - grid
+   * - top
+     - M1 and M2 rails, M5 straps at 5.4 um, M8 and M9 mesh, stacked vias
+       from M9 down to the tiles' M6 straps, M5 straps at 2.16 um over the
+       three SRAMs
+   * - tile
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, M6 straps as its supply
+       pins, nothing above M6, M5 straps across the SRAMs' M4 pins
+
+The static IR drop may be at most 3% per rail, at the typical corner (0.70 V)
+with the workload's activity. A tile's current flows through the top's grid to
+the tile's M6 pins and then through the tile's grid to its rails. The two
+drops are in series and add at a tile's cells, so the 3% is split between the
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - at 0.70 V
+     - measured from
+   * - tile
+     - 1.0%
+     - 7 mV
+     - its M6 supply pins
+   * - top
+     - 2.0%
+     - 14 mV
+     - its M9 supply pins
+   * - sum
+     - 3.0%
+     - 21 mV
+     -
+
+The 3% counts from our M9 pins. Any drop in the chip's grid above them is the
+chip's own. The macros count 1.5 mW each for the 32 coupling macros and 0.8 mW
+each for the other three, 50.4 mW in all. No IR run with the tiles' current
+has been made (see "Open work").
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 48
+
+   * - clock
+     - period
+     - source
+     - what the chip must provide
+   * - ``core_clk``
+     - 1.0 ns
+     - chip clock unit
+     - a clean clock at the pin
+   * - ``axi_clk``
+     - 2.0 ns
+     - ``core_clk`` divided by two in the chip clock unit
+     - its own port, rising edges aligned with ``core_clk`` at our pins
+   * - ``link_clk``
+     - 1.6 ns
+     - die-to-die PHY
+     - the PHY's clock, with its link data and credits
+
+- ``axi_clk`` is declared on its port from the same origin as ``core_clk``,
+  so the hand-over between the AXI slave and the core is timed as
+  synchronous at 1.0 ns in both directions, without a multicycle path. Our
+  ``axi_clk`` tree is built to the same insertion as ``core_clk`` at the AXI
+  slave. The constraints allow no skew between the two at our pins, so any
+  skew the chip leaves there comes out of the hand-over's setup and hold.
+- ``link_clk`` is asynchronous to both. It meets ``core_clk`` only through
+  the two-clock FIFOs and two-flop synchronizers, each crossing bounded to
+  1.0 ns.
+- Port delays count from the mean clock arrival at our registers of the
+  port's clock, so our insertion delay is part of the outside budget.
+
+.. list-table:: Outside budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay, max
+   * - ``link_*``
+     - ``link_clk``
+     - 0.72 ns
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1.0 ns
+   * - ``core_run``, ``core_irq``
+     - ``core_clk``
+     - 0.45 ns
+   * - every port, shift mode
+     - each clock at 10 ns
+     - 3.0 ns
+
+Minimum delays are 0. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver.
+Outputs carry 4 fF, and the AXI and sideband outputs 10 fF.
+
+Resets
+------
+
+``core_rst_n``, ``axi_rst_n`` and ``link_rst_n`` are active low, one for each
+clock domain. Each is asserted asynchronously and released through a
+two-flop synchronizer in its own domain, so the chip may release it without
+regard to the clock. Each can be asserted alone, at any time, and what each
+does alone is specified in *Ising core interface*, section "Resets".
+
+The rest of each domain resets synchronously from its synchronizer, so the
+domain's clock must run while its reset is held.
+
+- No port accepts a transfer while the logic behind it is in reset.
+- SRAM contents survive every reset.
+- ``test_mode`` bypasses the three synchronizers. It must be low in normal
+  operation.
+
+Test
+----
+
+All functional flops are scan flops with a synchronous reset. Only the
+reset synchronizers are outside scan. Clock gates take their test enable
+from ``scan_en``, so gated flops shift. The SRAMs are not in the chains.
+
+Shift runs at 100 MHz on all three clock ports with ``scan_en`` and
+``test_mode`` high. A chain stays in one clock domain and has no lockup
+latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops in the placement records
+   * - 0
+     - ``core_clk``, top
+     - 2,264
+   * - 1
+     - ``axi_clk``, top
+     - 161
+   * - 2
+     - ``link_clk``, top
+     - 168
+   * - 3 to 6, 7 to 10, 11 to 14, 15 to 18
+     - ``core_clk``, ``u_tile0`` to ``u_tile3``, four each
+     - 903 each
+
+Chain 0 sets the shift length, about 23 us a load. The chains are stitched by
+location after placement, so their order and length change with each
+placement. The chip's test flow must read them from the final netlists.
+
+The ASAP7 scan flops (``SDFH``) have an inverting output only, and
+each flop's scan input takes the previous flop's ``QN``. Every flop therefore
+inverts the shifted bit. Pattern generation must allow for the alternating
+polarity along a chain, and a chain of odd length delivers its input
+inverted at ``scan_out``. ``make scan-shift-tile`` and ``scan-shift-top``
+shift through every chain and report each chain's polarity.
+
+Board rules
+-----------
+
+These come from *Ising core interface* and hold for every die on a board.
+
+- The board must release the partner's transmitter from link reset no later
+  than this die's receiver, or the first credit grants are lost (section
+  "Resets").
+- The host writes a symmetric coupling matrix with a zero diagonal, across
+  dies too, and keeps every bias within 2^19 - 1 - 4096 = 520,191 in magnitude
+  (the opening section).
+- Flips in flight across a link reset are lost, and the host then restarts
+  the run with a new sweep.
+- ``core_run`` is sampled on ``core_clk``, so all dies of a board can start on
+  one edge when the board drives it to each die with the sideband budget.
+
+The credit round trip on the two dies is about 19 ns (estimate, *Ising core
+plan*, section "Link bandwidth and credits"). The PHYs and the board's link
+fabric can add about 83 ns before the link falls below its full rate, or
+about 125 ns before corrections fall below 8 per trial. That latency belongs
+to the board and must be confirmed there.
+
+Open work
+---------
+
+The design is not signed off. No ``signoff run`` has passed at either level,
+and the figures stand in ``runs/`` and ``signoff/pending``.
+
+- The top is placed at the real clocks, with one endpoint 0.1 ps short at SS
+  (the tiles' reset pin, *Top level through global placement*, section "Fix
+  and rerun"). Its clock tree, routing and final views are not recorded.
+- The tile is through clock tree and global routing, 17.2 ps short at SS
+  after repair (*Runs*). Its routed figures are not recorded yet.
+- The top's own LEF and Liberty views are not built by ``make``.
+- Hold, flat timing across the hierarchy, IR drop with the tiles' current and
+  power on the workload have not been run on routed databases. The one IR
+  estimate of the placed top (2.1% on ``VDD``, 1.8% on ``VSS`` at SS, without
+  the tiles' current) is not a sign-off figure.
