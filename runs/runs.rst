@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at the slow corner
+(SS) and hold at the fast corner (FF), with 5% derates, 10% on the coupling
+macros and the flow SDC. The macros have a typical view only, so every
+figure here is an estimate. Overflow is the global router's total, and the
+DRC count is the detailed router's last figure. Area is
+``report_design_area``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - spin_tile placement, buffer trees on high-fanout inputs
+     - placement, ideal clocks
+     - +3.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,360
+   * - spin_tile clock tree, before repair
+     - clock tree, placement parasitics
+     - -111.4
+     - -5,917
+     - -66.4
+     - not run
+     - not run
+     - 11,360
+   * - spin_tile clock tree, after repair
+     - clock tree, placement parasitics
+     - +1.6
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 11,619
+   * - spin_tile global route, before repair
+     - global route
+     - -47.1
+     - -518
+     - -7.5
+     - 0
+     - not run
+     - 11,619
+   * - spin_tile global route, after repair
+     - global route
+     - -17.2
+     - -17
+     - +10.0
+     - 0
+     - 0 (detailed route)
+     - 11,628
+   * - spin_tile final
+     - GDS, extracted
+     - -14.6
+     - -15
+     - +5.1
+     - 0
+     - 0
+     - 11,628

@@ -1,0 +1,253 @@
+Spin tile from placement to GDS
+===============================
+
+The spin tile was taken from its placed database through the project's own
+clock tree, routing and finishing stages to GDS, and its hand-off views were
+written from the routed database. Setup is timed at the slow corner (SS,
+0.63 V, 100 C) and hold at the fast corner (FF), with both corners loaded
+for repair, the flow SDC, 5% derates and 10% on the coupling macros. The
+macros have a typical view only, so every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - database
+     - run time
+   * - clock tree and repair
+     - ``tile-cts``
+     - ``6_cts.odb``
+     - 228 s
+   * - global route, repair, fill, detailed route
+     - ``tile-route``
+     - ``7_route.odb``
+     - 6,556 s (detailed route 95 min on 8 threads)
+   * - extraction, reports, GDS
+     - ``tile-finish``
+     - ``final.odb``, ``final.gds``
+     - 118 s and 11 s
+   * - abstract and timing views
+     - ``tile-views``
+     - ``views/``
+     - 50 s a corner
+
+Clock tree
+----------
+
+The tree is built on ``core_clk`` from BUFx12f buffers, with the clock wire
+estimate set to M5's resistance. The coupling macros' clock pins are taken
+off the clock net before the tree is built and put back on the leaf net of
+the ungated register tree that has a flop nearest each pin. The SDC is then
+read again with ``::clock_tree_built`` set, so that clocks propagate and the
+port budgets count from the mean arrival.
+
+The tree builder stopped on its dummy loads once two corners were loaded::
+
+   [ERROR CTS-0118] No phyiscal master cell found for dummy cell INVx2_ASAP7_75t_R.
+
+so the tree is built with ``-dont_use_dummy_load``.
+
+.. list-table:: Clock tree stage (placement parasitics)
+   :header-rows: 1
+
+   * - item
+     - before repair
+     - after repair
+   * - setup WNS, SS
+     - -111.4 ps
+     - +1.6 ps
+   * - setup TNS, SS
+     - -5,917 ps
+     - 0
+   * - hold WNS, FF
+     - -66.4 ps
+     - +10.0 ps
+   * - hold WNS, SS
+     - -103.2 ps
+     - +22.2 ps
+   * - repair
+     -
+     - 14 buffers, 60 resized, 950 hold buffers
+   * - design area
+     - 11,360 um2
+     - 11,619 um2 (53%)
+
+Hold is repaired with 10 ps to spare. The port paths keep their extra 40 ps
+from the SDC's minimum delays (the constraints note, tile port budgets).
+
+Routing
+-------
+
+Signals route on M2 to M6 and the clock on M4 to M6. The global router
+keeps half of M2, 35% of M3 and 15% of M4 to M6 in reserve, because M2 and
+M3 carry the cells' pin access. Global routing had no overflow on its first
+pass, so no cause had to be found at the macros or at the east pin edge::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              305581        125762           41.16%             0 /  0 /  0
+   M3              498138        221889           44.54%             0 /  0 /  0
+   M4              511373        127843           25.00%             0 /  0 /  0
+   M5              569651        124069           21.78%             0 /  0 /  0
+   M6              426856         32050            7.51%             0 /  0 /  0
+
+With global-route parasitics the slow corner read -47.1 ps (TNS -518 ps)
+and the fast corner -7.5 ps of hold. Repair left one endpoint at -17.2 ps,
+the scan enable into a threshold clock gate's SE. The kit has no antenna
+rules and no diode cell, so antenna repair finds nothing (``ANT-0002 Found
+0 net violations``). Fill and decaps are placed before detailed routing, so
+that the router sees the decaps' M1 shapes.
+
+Detailed routing on 8 threads converged in eight passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+   * - 0
+     - 12,483
+     - 25 min
+   * - 1
+     - 1,527
+     - 38 min
+   * - 2
+     - 969
+     - 19 min
+   * - 3
+     - 25
+     - 11 min
+   * - 4 to 7
+     - 2, 1, 1, 0
+     - 2 min
+
+The wire length is 366,278 um with 514,649 vias. The first two passes take
+most of the run.
+
+Final timing
+------------
+
+Extracted with OpenRCX and read for each corner on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup WNS, SS
+     - -14.6 ps
+   * - setup TNS, SS
+     - -14.6 ps (one endpoint)
+   * - hold WNS, FF
+     - +5.1 ps
+   * - hold WNS, SS
+     - +27.5 ps
+   * - setup WNS, FF
+     - +287.8 ps
+   * - design area
+     - 11,628 um2 (54%)
+   * - DRC (router)
+     - 0
+   * - antenna violations
+     - 0
+
+The failing path runs from ``u_access/register_index_1[2]`` to
+``u_access/rsp_data[7]``. The index register drives 85 loads of the read
+multiplexer through three buffers (BUFx3 and two BUFx5), which take 290 ps,
+and the capturing register is clocked 60 ps earlier than the launching one.
+A copy of the index register for each half of the read multiplexer would
+take back most of the buffer chain.
+
+.. list-table:: Clock at the registers, extracted
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+   * - mean arrival at the registers (flow SDC)
+     - 323.8 ps
+     - 175.9 ps
+   * - earliest register
+     - 262.1 ps
+     - 142.0 ps
+   * - latest clock pin (local bank 1 macro)
+     - 442.3 ps
+     - 266.6 ps
+   * - latency skew, macros included
+     - 180.2 ps
+     - 124.5 ps
+
+The macros are clocked latest. Their pins sit at the macros' outer corners,
+29 to 72 um from the nearest ungated flop.
+
+Views
+-----
+
+The abstract and the three timing models are written from ``final.odb``
+and ``final.spef``, one corner a session, from an SDC with the clock
+propagated and no driving cell. The insertion delay below is measured in
+those sessions, from the clock pin without a driver. The top's tree is
+balanced to it (design review, R11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - mean clock arrival
+   * - abstract, supply pins on M6
+     - ``build/spin_tile/views/spin_tile.lef``
+     -
+   * - slow (SS)
+     - ``spin_tile_slow.lib``
+     - 281.2 ps
+   * - typical (TT)
+     - ``spin_tile_typical.lib``
+     - 205.2 ps
+   * - fast (FF)
+     - ``spin_tile_fast.lib``
+     - 161.7 ps
+
+The final layout picture is ``runs/spin_tile_final.png``.
+
+Sign-off
+--------
+
+The first sign-off run on this GDS was stopped after its timing, logic and
+LVS checks, because two of its failures came from net names:
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed
+           fail loop: 4 combinational loops not listed under [[allow]] what = "loop": (place4484), (place4486), (place4492), (place7642, u_field_array.gen_field[26].field[4]$_SDFF_PN0_)
+           fail drivers: 4 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   FAIL  equiv        5 of 7 items passed
+           fail registers: 63 of 3612 registers' next states differ from the synthesised netlist
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_access/_3997_/Y 0.3266 ns (at most 0.32), u_noise/gen_group[3].u_threshold_gate/u_icg/ENA 0.3264 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.014586 ns (at least 0), u_access/register_index_1[2]$_SDFF_PN0_/QN to u_access/rsp_data[7]$_SDFF_PN0_/D
+
+The last flop of each scan chain drives its ``scan_out`` port through a
+buffer that placement added, and the net between them kept the port's name
+(``scan_out[3]``). A Verilog reader takes that name for the port's bit, so
+the buffer looks like a loop and the port like a net with two drivers. The
+63 registers that differ are the ones fed by those four field bits. The
+finishing stage now renames such a net (``scan_out_3_inner``) before it
+writes the database. The geometry is unchanged.
+
+In the second run, on the renamed database, structure and equivalence
+passed, and so did size, placement, grid, design, crossings, coverage, LVS,
+bench, macros, parasitics and corners. Electrical and slack failed as
+before. The sign-off slack equals the flow's to 0.01 ps.
+
+Not run
+-------
+
+- No timing repair after detailed routing, so the -14.6 ps path and the
+  two slew misses (6.6 ps over 320 ps) stand.
+- The reserve on M2 was not varied, so we do not know whether a smaller
+  one shortens the first passes of detailed routing.
+- The second sign-off run had not reached its clocks, routing, DRC, gate
+  simulation, mutants, power and IR checks when this note was written.
