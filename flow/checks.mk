@@ -5,10 +5,10 @@ CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
 KIT_VERILOG = $(PLATFORM_DIR)/verilog
 
-.PHONY: checks scan-shift-tile scan-shift-top four-state flat-timing
-.PHONY: check-cases scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases
-checks: scan-shift-tile scan-shift-top four-state flat-timing
-check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases
+.PHONY: checks scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
+.PHONY: check-cases scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases
+checks: scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
+check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases
 
 # NETLISTS
 $(CHECKS)/spin_tile.%.v: $(TILE_DIR)/%.odb
@@ -129,3 +129,18 @@ flow-cases: $(TILE_DIR)/5_place.odb
 	! PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(TILE_DIR) SDC_FILE=tests/cases/flow/unmatched.sdc STAGE=5_place \
 		$(OPENROAD) flow/common/check_placed.tcl > $(CHECKS)/cases/unmatched_sdc.log 2>&1
 	grep -q 'the SDC has warnings' $(CHECKS)/cases/unmatched_sdc.log
+
+# IR DROP, SLVT, WITHDRAWN MACRO
+# The drop figures come from each level's whole sign-off run.
+ir-sum:
+	python3 scripts/check_ir_sum.py $(BUILD)/signoff/spin_tile/report.json $(BUILD)/signoff/ising_core/report.json
+
+ir-sum-cases:
+	! python3 scripts/check_ir_sum.py tests/cases/ir_sum/tile_report.json tests/cases/ir_sum/top_report.json
+
+slvt-share: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/ising_core.$(CHECK_STAGE).v
+	python3 scripts/check_slvt_share.py $(word 1,$^) spin_tile
+	python3 scripts/check_slvt_share.py $(word 2,$^) ising_core
+
+withdrawn-macro: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/ising_core.$(CHECK_STAGE).v
+	scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v $^
