@@ -105,15 +105,17 @@ $(TILE_DIR)/4_scan.odb: $(TILE_DIR)/stamps/scan
 $(TILE_DIR)/5_place.odb: $(TILE_DIR)/stamps/place
 	$(call tile_stage,5_place,flow/tile/place.tcl)
 
-.PHONY: tile-cts tile-route tile-finish tile-views
+.PHONY: tile-cts tile-route tile-eco tile-finish tile-views
 tile-cts: $(TILE_DIR)/6_cts.odb
 tile-route: $(TILE_DIR)/7_route.odb
+tile-eco: $(TILE_DIR)/8_eco.odb
 tile-finish: $(TILE_DIR)/final.gds
 tile-views: $(TILE_DIR)/views/spin_tile.lef
 
 $(eval $(call stamp,$(TILE_DIR)/stamps/cts,$(TILE_DIR)/5_place.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/route,$(TILE_DIR)/6_cts.odb $(TILE_SDC) flow/tile/route.tcl flow/common/setup.tcl flow/common/corners.tcl))
-$(eval $(call stamp,$(TILE_DIR)/stamps/finish,$(TILE_DIR)/7_route.odb $(TILE_SDC) flow/tile/finish.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/eco,$(TILE_DIR)/7_route.odb $(TILE_SDC) flow/tile/extract.tcl flow/tile/eco.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/finish,$(TILE_DIR)/8_eco.odb $(TILE_SDC) flow/tile/finish.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/views,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/views.sdc flow/common/setup.tcl))
 
 $(TILE_DIR)/6_cts.odb: $(TILE_DIR)/stamps/cts
@@ -121,6 +123,12 @@ $(TILE_DIR)/6_cts.odb: $(TILE_DIR)/stamps/cts
 
 $(TILE_DIR)/7_route.odb: $(TILE_DIR)/stamps/route
 	$(call tile_stage,7_route,flow/tile/route.tcl)
+
+# Extraction drops the router's patches from the database it runs on, so the
+# routed database is extracted in a session of its own.
+$(TILE_DIR)/8_eco.odb: $(TILE_DIR)/stamps/eco
+	$(call tile_stage,8_extract,flow/tile/extract.tcl)
+	$(call tile_stage,8_eco,flow/tile/eco.tcl)
 
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/stamps/finish
 	$(call tile_stage,8_finish,flow/tile/finish.tcl)
@@ -212,3 +220,4 @@ signoff:
 	signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory checks TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	exit $$status
+-include model/model.mk

@@ -13,6 +13,7 @@ model: $(MODEL_DIR)/link_messages $(MODEL_DIR)/link_pipeline
 
 $(MODEL_DIR)/%.c: model/%.m
 	@mkdir -p $(@D)
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	rumur --threads 2 --output $@ $<
 
 $(MODEL_DIR)/link_messages $(MODEL_DIR)/link_pipeline: %: %.c
