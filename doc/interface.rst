@@ -403,6 +403,10 @@ ready output is low while the core domain or the AXI domain is in reset.
      - SLVERR
      - a write may or may not have taken effect
 
+When several cases apply, the first in the table gives the response. Tile
+register indices 71 and above, tile-register addresses with ``a[9]`` set, and
+control offsets ``0x30230`` to ``0x3023C`` are in no window.
+
 A coupling write reads the 64-bit macro word, merges its 32-bit half and
 writes the word back, so it changes only its own 32 bits. A boundary-map write
 merges its half of the 39-bit word in the same way.
@@ -542,7 +546,10 @@ Control and results:
      - 4 to 0, the present schedule step
 
 ``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
-refused. ``core_irq`` is ``(done and enable 4) or (link fault and enable 5)``.
+refused. When a bit is set and cleared in one cycle it stays set.
+``STEP_INDEX`` gives the step of the next trial and reads 16 after the
+schedule has ended and after a core reset. ``STEP_COUNT`` values above 16 act
+as 16 and read back as written. ``core_irq`` is ``(done and enable 4) or (link fault and enable 5)``.
 
 Start and stop
 ~~~~~~~~~~~~~~
