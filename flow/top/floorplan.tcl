@@ -145,9 +145,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # PINS
 # The link ports are on the west edge beside the FIFOs, on M6 so that they
 # can cross the FIFOs' M1 to M4 obstructions. The other ports are on the south
-# edge of the west strip. The scan ports that reach the tiles (their
-# chains and the enable) come in at the foot of the channel between the
-# southern tiles instead, which is the shortest way to the tile pins.
+# edge of the west strip. The ports that reach the tiles (core_clk, their
+# scan chains and the enable) come in at the foot of the channel between the
+# southern tiles instead, which is the shortest way to the tile pins. For
+# core_clk this keeps the trunk to the tiles short, because the top's
+# registers are clocked after the tiles' own insertion delay in any case.
 set link_pins {}
 set south_pins {}
 set channel_pins {}
@@ -161,7 +163,7 @@ foreach port [$block getBTerms] {
   }
   if {[string match link_* $name]} {
     lappend link_pins $name
-  } elseif {[string match scan_* $name] && $to_tile} {
+  } elseif {$to_tile} {
     lappend channel_pins $name
   } else {
     lappend south_pins $name

@@ -7,22 +7,28 @@ TOP_TILE_DATABASE ?= $(TILE_DIR)/5_place.odb
 # switches the top over to those.
 TOP_VIEWS ?= $(TILE_DIR)/views/placed
 TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_VIEWS)/spin_tile.lef
-TOP_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_VIEWS)/spin_tile_slow.lib
+TOP_MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+TOP_LIBS = $(TOP_MEMORY_LIBS) $(TOP_VIEWS)/spin_tile_slow.lib
+TOP_CORNER_LIBS = $(TOP_LIBS) $(TOP_VIEWS)/spin_tile_fast.lib
 
 # $(call top_stage,NAME,SCRIPT,INPUT) runs one OpenROAD stage and keeps its log.
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-		TOP_LEFS='$(TOP_LEFS)' TOP_LIBS='$(TOP_LIBS)' REPORTS_DIR=$(TOP_DIR)/reports \
+		TOP_LEFS='$(TOP_LEFS)' TOP_LIBS='$(TOP_LIBS)' TOP_MEMORY_LIBS='$(TOP_MEMORY_LIBS)' TOP_VIEWS=$(TOP_VIEWS) \
+		REPORTS_DIR=$(TOP_DIR)/reports \
 		INPUT_DB=$(3) OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
 		$(TIMER) $(OPENROAD) $(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log
 endef
 
-.PHONY: top-tile-views top-floorplan top-pdn top-scan top-place
+.PHONY: top-tile-views top-floorplan top-pdn top-scan top-place top-cts top-route top-finish
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-scan: $(TOP_DIR)/4_scan.odb
 top-place: $(TOP_DIR)/5_place.odb
+top-cts: $(TOP_DIR)/6_cts.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-finish: $(TOP_DIR)/final.gds
 
 # TILE VIEWS
 # One session for each corner, because with several corners loaded every
@@ -57,3 +63,34 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/stamps/scan
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/stamps/place
 	$(call top_stage,5_place,flow/top/place.tcl,$(TOP_DIR)/4_scan.odb)
+
+$(eval $(call stamp,$(TOP_DIR)/stamps/cts,$(TOP_DIR)/5_place.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/cts.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TOP_DIR)/stamps/route,$(TOP_DIR)/6_cts.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/route.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TOP_DIR)/stamps/finish,$(TOP_DIR)/7_route.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/finish.tcl flow/top/picture.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/port_nets.tcl))
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call top_stage,6_cts,flow/top/cts.tcl,$(TOP_DIR)/5_place.odb)
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/stamps/route
+	$(call top_stage,7_route,flow/top/route.tcl,$(TOP_DIR)/6_cts.odb)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/finish
+	$(call top_stage,8_finish,flow/top/finish.tcl,$(TOP_DIR)/7_route.odb)
+
+# GDS
+# The .lyt names its LEFs relative to the DEF's folder, so it is written
+# there. The memories ship no GDS and stay empty in the stream. The tile's
+# GDS is merged once it exists, and until then its cell is left empty too.
+TOP_TILE_GDS = $(wildcard $(TILE_DIR)/final.gds)
+TOP_STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(TOP_LEFS)
+TOP_STREAM_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(TOP_TILE_GDS)
+
+$(eval $(call stamp,$(TOP_DIR)/stamps/gds,$(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_LEFS)))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='fake.*$(if $(TOP_TILE_GDS),,|spin_tile)' $(TIMER) klayout -zz -rd design_name=ising_core \
+		-rd in_def=$(TOP_DIR)/final.def -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(TOP_DIR)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/8_gds.log

@@ -1,0 +1,290 @@
+set_thread_count 4
+read_db $::env(INPUT_DB)
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/corners.tcl
+read_top_corners
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK TREES
+# The platform estimates clock wires at 51 ohm/um, while the trees are
+# routed on M5 at 19, so the builder is given the M5 figures.
+set_wire_rc -clock -layer M5
+
+# The builder would put the memories and the tiles on a macro tree of their
+# own, mixed with the clock gates and balanced to the tiles' largest
+# insertion delay, which gave the top's registers 840 ps of latency. The
+# memories and the tiles are taken off here. The memories are hung on the
+# register tree of their clock, and the tiles get a trunk of their own.
+set memory_pins {}
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "CLOCK"} continue
+    if {[[$inst getMaster] getName] eq "spin_tile"} {
+      lappend tile_pins $term
+    } else {
+      lappend memory_pins [list $term [[lindex [[$term getNet] getBTerms] 0] getName]]
+    }
+    $term disconnect
+  }
+}
+
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# MEMORY CLOCK PINS
+# Each memory clock pin joins the ungated leaf net of its clock that has a
+# flop nearest the pin. The map's clock pin sits at its north end, far from
+# any flop, so a spur longer than 30 um gets a buffer at that flop. The long
+# wire then loads the buffer and not the leaf.
+proc leaf_nets {port} {
+  set leaves {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[[$term getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$term getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        dict lappend leaves $net [$term getInst]
+      }
+    }
+  }
+  return $leaves
+}
+
+set spurs {}
+foreach memory_pin $memory_pins {
+  lassign $memory_pin term clock
+  lassign [$term getAvgXY] found x y
+  set nearest ""
+  dict for {net flops} [leaf_nets $clock] {
+    foreach flop $flops {
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+        set spur_start [list [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}]]
+      }
+    }
+  }
+  $term connect $nearest
+  set name [[$term getInst] getName]/[[$term getMTerm] getName]
+  utl::info FLW 41 [format "%s on %s, %.1f um from its nearest flop" $name [$nearest getName] [expr {$best / double($dbu)}]]
+  if {$best > 30 * $dbu} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name] -location $spur_start \
+      -buffer_name [string map {/ _} [[$term getInst] getName]]_clock_buffer]
+    lappend spurs [list [sta::sta_to_db_inst $buffer] $name $clock]
+  }
+}
+
+# TILE TRUNK
+# Two buffers take core_clk from its port at the foot of the channel up to
+# the array centre, where every tile has its clock pin, and a buffer beside
+# each pin drives that tile. Without the last buffers the four pin spurs
+# gave the tile pins 290 ps of slew at SS.
+set port_net [[$block findBTerm core_clk] getNet]
+set register_roots [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+set x 0
+set y 0
+foreach term $tile_pins {
+  $term connect $port_net
+  lassign [$term getAvgXY] found pin_x pin_y
+  set x [expr {$x + $pin_x / double($dbu) / [llength $tile_pins]}]
+  set y [expr {$y + $pin_y / double($dbu) / [llength $tile_pins]}]
+}
+set centre_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location [list $x $y] -buffer_name core_clk_tile_trunk_2 \
+  -load_pins [lmap term $tile_pins {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]]
+foreach term $tile_pins {
+  lassign [$term getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name core_clk_[[$term getInst] getName] -load_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 2.0}]]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $port_location -buffer_name core_clk_tile_trunk_1 \
+  -load_pins [get_pins -of_objects $centre_buffer -filter "direction == input"]
+
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Register clock pins of a clock, without the memories and tiles, whose
+# timing checks make them count as registers too.
+proc register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# SPURS
+# A spur still clocks its memory later than the registers of its clock, so
+# its buffer moves up the tree a level at a time while that brings the
+# memory's clock earlier. Higher nets lie farther away, so it stops where
+# the longer wire costs more than the buffer level it skips.
+foreach spur $spurs {
+  lassign $spur buffer pin clock
+  set target [mean_latency [register_pins $clock] max]
+  set input [$buffer findITerm A]
+  set levels 0
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  while {$arrival > $target} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [$input getNet]
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival >= $previous} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set arrival $previous
+      break
+    }
+    incr levels
+  }
+  utl::info FLW 49 [format "%s %d levels up, clocked at %.1f ps against %.1f ps, slow corner" \
+    $pin $levels $arrival $target]
+}
+
+# ROOT DELAYS
+# delay_root puts buffers between a clock port and the given root loads
+# until the mean late arrival at the registers reaches the target.
+proc delay_root {loads registers target location name} {
+  set count 0
+  set latency [mean_latency $registers max]
+  while {$latency < $target} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+      -buffer_name ${name}_[incr count]]
+    estimate_parasitics -placement
+    set previous $latency
+    set latency [mean_latency $registers max]
+    if {$latency - $target > $target - $previous} {
+      remove_buffers [get_full_name $buffer]
+      incr count -1
+      break
+    }
+    set loads [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  return $count
+}
+
+# The top's registers are clocked with the tiles' registers, which see the
+# tile's own tree after their clock pin. Its latency is taken midway between
+# the fastest and the slowest register in the tile's slow view.
+set view [open $::env(TOP_VIEWS)/spin_tile_slow.lib]
+set text [read $view]
+close $view
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> fastest
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slowest
+set tile_latency [expr {($fastest + $slowest) / 2}]
+set tile_pin_arrival [get_property [get_pins [[[lindex $tile_pins 0] getInst] getName]/core_clk] arrival_max_rise]
+set core_pins [register_pins core_clk]
+set target [expr {$tile_pin_arrival + $tile_latency}]
+utl::info FLW 48 [format "core_clk registers %.1f ps against tile pins %.1f ps and tile tree %.1f ps, slow corner" \
+  [mean_latency $core_pins max] $tile_pin_arrival $tile_latency]
+set count [delay_root $register_roots $core_pins $target $port_location core_clk_delay]
+utl::info FLW 43 "$count delay buffers at the core_clk register root"
+
+# axi_clk and core_clk are timed as synchronous at the AXI slave, so the
+# small axi_clk tree is delayed to core_clk's mean latency at the core
+# registers that exchange data with the slave.
+set slave_pins {}
+foreach {from to end} {axi_clk core_clk endpoint core_clk axi_clk startpoint} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} continue
+    set register [get_cells -of_objects [get_property $path $end]]
+    if {[[[ord::get_db] findMaster [get_property $register ref_name]] isBlock]} continue
+    lappend slave_pins [get_pins [get_full_name $register]/CLK]
+  }
+}
+set slave_pins [lsort -unique $slave_pins]
+set axi_pins [register_pins axi_clk]
+set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set axi_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 2.0}]]
+set axi_roots [get_pins -of_objects [get_nets [[[$block findBTerm axi_clk] getNet] getName]] -filter "direction == input"]
+set count [delay_root $axi_roots $axi_pins [mean_latency $slave_pins max] $axi_location axi_clk_delay]
+utl::info FLW 43 "$count delay buffers at the axi_clk root"
+
+detailed_placement
+estimate_parasitics -placement
+
+# PROPAGATED CLOCKS
+# The SDC is read again with the trees built, so the port budgets count
+# from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+proc report_clock_balance {} {
+  global slave_pins axi_pins
+  foreach scene {slow fast} {
+    report_clock_skew -scenes $scene
+    report_clock_latency -include_internal_latency -scenes $scene
+    foreach clock {core_clk axi_clk link_clk} {
+      utl::info FLW 44 [format "%s mean arrival at %s: %.1f ps" $clock $scene [mean_clock_arrival $clock $scene]]
+    }
+  }
+  foreach {side scene} {max slow min fast} {
+    set core [mean_latency $slave_pins $side]
+    set axi [mean_latency $axi_pins $side]
+    utl::info FLW 45 [format "AXI slave at %s: core_clk %.1f ps, axi_clk %.1f ps, skew %.1f ps" \
+      $scene $core $axi [expr {$axi - $core}]]
+  }
+  foreach tile [get_cells -filter "ref_name == spin_tile" *] {
+    set pin [get_pins [get_full_name $tile]/core_clk]
+    utl::info FLW 46 [format "%s at %.1f ps slow, %.1f ps fast, ahead of the tile's own tree" \
+      [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+report_clock_balance
+report_corner_slack
+report_clock_slack 6_cts_before_repair
+
+# REPAIR
+# Hold is repaired with 15 ps to spare at both corners, for the routing
+# still to come and for the tiles' edges, which only flat timing shows.
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 15 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+set reports $::env(REPORTS_DIR)
+report_design_area
+report_clock_balance
+report_corner_slack
+report_clock_slack 6_cts
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/6_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/6_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
+
+write_db $::env(OUTPUT_DB)

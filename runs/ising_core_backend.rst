@@ -1,0 +1,282 @@
+Top level from placement to GDS
+===============================
+
+We took ``ising_core`` from its placed database through the project's own
+clock tree stage to global route, with the four tiles as hard blocks
+described by the routed tile's views (``build/spin_tile/views``). The route
+stage stopped at its own check before detailed routing, so there is no
+routed database and no GDS yet. Setup
+is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
+(FF), with both corners loaded for repair, the flow SDC, 5% derates and 10%
+on the memories. The memories have a typical view only, so every figure
+below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - database
+     - run time
+   * - floorplan to placement, routed tile views
+     - ``top-place``
+     - ``5_place.odb``
+     - 6 s, 173 s, 12 s, 211 s (-59.2 ps on ``core_clk``, ideal clocks)
+   * - clock trees and repair
+     - ``top-cts``
+     - ``6_cts.odb``
+     - 529 s
+   * - global route, repair, fill, detailed route
+     - ``top-route``
+     - ``7_route.odb``
+     - 694 s to the stop at global route
+   * - extraction, reports, GDS
+     - ``top-finish``
+     - ``final.odb``, ``final.gds``
+     - not run
+
+Clock trees
+-----------
+
+``core_clk`` reaches the top's registers, three memory clock pins and the
+four tiles. Each tile runs its own tree behind its clock pin, so the top's
+registers must be clocked that much after the tile pins to meet the tiles'
+registers (design review, R11). ``axi_clk`` must then follow ``core_clk`` at
+the AXI slave (design review, R10).
+
+The tree is built in four steps.
+
+- The memory and tile clock pins are taken off their nets, and the tree
+  builder runs on what is left, with BUFx12f buffers and the clock wire
+  estimate set to M5's resistance.
+- The memory clock pins go back on the leaf net of their clock with the
+  nearest flop. The map's clock pin lies at its north end, 182 um from any
+  flop, so its spur gets a buffer, which moves up the tree while that makes
+  the map's clock earlier.
+- The tiles get a trunk of their own from the ``core_clk`` port, which now
+  sits at the foot of the channel between the southern tiles: a buffer at
+  the port, one at the array centre and one beside each tile pin.
+- Buffers at the root of the register tree would bring the registers to
+  the tile pin arrival plus the tile's tree latency, taken midway between
+  the fastest and the slowest register in the tile's slow view. Buffers at
+  the ``axi_clk`` root bring its mean latency to ``core_clk``'s at the 57
+  core registers that exchange data with the AXI slave.
+
+.. list-table:: Clock latency after repair (placement parasitics)
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+   * - ``core_clk`` at the tile pins
+     - 239 ps
+     - 128 ps
+   * - tile's own tree, routed view (fastest to slowest register)
+     - 236 to 374 ps
+     - not used
+   * - tile's mean clock arrival, its own views run
+     - 281 ps
+     - 162 ps
+   * - ``core_clk`` mean at the top's registers
+     - 536 ps
+     - 335 ps
+   * - ``core_clk`` at the AXI slave's core registers
+     - 549 ps
+     - 294 ps
+   * - ``axi_clk`` mean at its registers (18 delay buffers)
+     - 569 ps
+     - 247 ps
+   * - skew ``axi_clk`` minus ``core_clk`` at the AXI slave
+     - +20.5 ps
+     - -46.8 ps
+   * - ``link_clk`` mean (west strip tree)
+     - 133 ps
+     - 70 ps
+
+The two clocks at the AXI slave are balanced at SS. At FF the chain of 18
+BUFx2 at the ``axi_clk`` root speeds up more than the ``core_clk`` tree, so
+``axi_clk`` arrives 47 ps early there. The registers of ``core_clk`` sit at
+536 ps against 239 + 281 = 520 ps for the tiles' registers at SS, so the
+top is about 16 ps late on the tile edges.
+
+Tool lines::
+
+   [INFO FLW-0049] u_link/u_boundary_map/u_macro/clk 8 levels up, clocked at 600.1 ps against 551.4 ps, slow corner
+   [INFO FLW-0048] core_clk registers 575.6 ps against tile pins 239.6 ps and tile tree 305.1 ps, slow corner
+   [INFO FLW-0043] 0 delay buffers at the core_clk register root
+   [INFO FLW-0043] 18 delay buffers at the axi_clk root
+   [INFO FLW-0045] AXI slave at slow: core_clk 548.8 ps, axi_clk 569.4 ps, skew 20.5 ps
+   [INFO FLW-0045] AXI slave at fast: core_clk 294.2 ps, axi_clk 247.4 ps, skew -46.8 ps
+
+Runs that decided the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trees were built while the tile was still being routed, first on
+the placed tile's views and then on views that we wrote for trial from the
+tile's clock tree database. Neither set is part of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - run
+     - ``core_clk`` latency, SS
+     - finding
+   * - stock tree, placed tile views
+     - about 2,100 ps
+     - The placed tile has no tree, so its view puts 775 fF on the clock
+       pin. The builder clustered the four tiles under one buffer and
+       inserted 380 delay buffers to balance the rest against them.
+   * - stock tree, trial views of the tile's tree
+     - 790 to 840 ps
+     - The builder mixes the tiles with the 39 clock gates in one macro
+       tree, reaches the tile pins at 387 to 444 ps and balances the
+       registers to the tile's slowest register (434 ps), not its mean.
+       Moving the ``core_clk`` port to the channel foot made it worse.
+   * - tiles on their own trunk, trial views
+     - 590 ps
+     - The map's spur clocked it 165 ps late, which hold repair could not
+       mend on its write data. The spur's buffer now moves up the tree.
+   * - same, routed views (first)
+     - 536 ps
+     - Two buffers fed all four tile pins, with 290 ps of slew at the pins.
+       A buffer beside each pin took it away.
+   * - same, routed views, buffer at each tile pin
+     - 536 ps
+     - this record
+
+Timing after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock tree stage (placement parasitics)
+   :header-rows: 1
+
+   * - item
+     - before repair
+     - after repair
+   * - ``core_clk`` setup WNS, SS
+     - -123.5 ps
+     - -96.5 ps
+   * - ``core_clk`` setup TNS, SS
+     - -27,663 ps
+     - -710 ps (28 endpoints)
+   * - hold WNS, FF
+     - -79.4 ps
+     - +14.7 ps
+   * - hold WNS, SS
+     - -31.2 ps
+     - +36.0 ps
+   * - hold buffers
+     -
+     - 1,591
+   * - design area (tiles included)
+     - 98,502 um2
+     - 98,730 um2
+
+Hold is repaired with 15 ps to spare at both corners. The remaining setup
+misses on ``core_clk`` fall into three groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - path
+     - worst
+     - cause
+   * - ``u_tileN`` to ``scan_out[3..18]``
+     - -96.5 ps
+     - The tile's view gives 666 ps from its clock pin to ``scan_out``,
+       and the top needs three buffers over 170 um from the array centre
+       to the ports at the channel foot, against 500 ps outside.
+   * - ``u_arbiter/cand_valid_held[3]`` to ``u_link/u_lookup/reserved[*]``
+     - -68.1 ps
+     - the correction drain across the die (placement record)
+   * - ``u_reset/tile_reset_n``, ``scan_en``, ``scan_in`` to the tiles
+     - -20.2 ps
+     - the tile's reset and scan enable fan out unregistered inside it
+
+Outside the clock groups, the flow SDC bounds ``scan_en`` into the
+``link_clk`` registers to 1,000 ps, ignoring latency, but counts the input
+from ``core_clk``'s mean arrival (536 ps). The ``scan_en`` net, buffered by
+``repair_design`` from the channel foot, takes longer than the rest, and
+these paths miss by up to 143 ps. Sign-off holds ``scan_en`` by case
+analysis in both modes, so only the flow sees them.
+
+Global route
+------------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with M1 left to the cells'
+pins. The tiles' abstracts block M1 to M6, so only M7 crosses them. Global
+routing adjusts M2 by 0.5, M3 by 0.35 and M4 to M7 by 0.15. It found no
+overflow, and only 4% of the resources are used.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              971647         69341            7.14%             0 /  0 /  0
+   M3             1519467        130869            8.61%             0 /  0 /  0
+   M7             1204565           499            0.04%             0 /  0 /  0
+   Total          7992023        319912            4.00%             0 /  0 /  0
+
+.. list-table:: Global route (global routing parasitics)
+   :header-rows: 1
+
+   * - item
+     - before repair
+     - after repair
+   * - ``core_clk`` setup WNS, SS
+     - -102.2 ps
+     - -102.2 ps
+   * - ``core_clk`` setup TNS, SS
+     - -2,425 ps (86 endpoints)
+     - -2,393 ps (80 endpoints)
+   * - ``axi_clk``, ``link_clk`` setup WNS, SS
+     - +113.1 ps, +372.9 ps
+     - same
+   * - hold WNS, FF
+     - -58.5 ps (262 endpoints)
+     - +10.0 ps
+   * - hold buffers
+     -
+     - 1,182
+
+Setup repair at global route ran for over 15 minutes on the ``scan_en``
+paths into ``link_clk`` without gain (WNS stayed at -206 ps), in two runs,
+the second with ``-max_iterations 300``, which did not stop it. We stopped
+both and left setup repair out of this stage. The stage then
+checks the register paths before detailed routing and stopped::
+
+   [INFO FLW-0051] worst register path at global route: -102.2 ps
+   [ERROR FLW-0050] register paths miss setup by 102.2 ps at global route
+
+With placement parasitics after the tree the worst register paths were
+the correction drain (``u_arbiter/cand_valid_held[3]`` to
+``u_link/u_lookup/reserved[3]``, -68.1 ps) and the tile reset register to
+the tiles' ``core_rst_n`` (-19.2 ps). The correction drain runs from the
+channel crossing to the link adapter in the west strip in one cycle, and it
+grows worse with every stage (-8.8 ps at placement in the placement
+record). It needs a register stage or the drain logic placed with the
+arbiter, which is an RTL change.
+
+Not done
+--------
+
+- Detailed routing, fill, extraction, the final netlist, DEF, SPEF, GDS
+  and the layout picture. ``flow/top/finish.tcl`` and the ``top-finish``
+  GDS rule are written but have not run.
+- Sign-off of the top. The tile's sign-off had not written its report, and
+  there is no GDS to check.
+- The ``scan_en`` bound into ``link_clk`` in the flow SDC. It counts the
+  input from ``core_clk``'s mean arrival (536 ps at SS) and then allows
+  1,000 ps ignoring latency, which leaves about 400 ps for a net that
+  ``repair_design`` buffers as a chain of nine stages from the channel
+  foot. A buffer tree for ``scan_en`` in placement, as the tile has, would
+  shorten it, and the bound itself should be reviewed in the constraints.
+- The tile chains' scan outputs miss their 500 ps budget by up to 96 ps,
+  because the tile's view gives 666 ps from its clock pin to ``scan_out``.
+  Sign-off's functional mode times these ports too.
+- The top's registers sit 16 ps (mean) to 55 ps (midway figure) after the
+  tiles' registers at SS. Only flat timing shows whether the tile edges
+  hold.
+- At FF, ``axi_clk`` reaches the AXI slave 47 ps before ``core_clk``. A
+  delay chain of larger cells would track the tree better across corners.
