@@ -59,11 +59,67 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (detailed route)
      - 11,628
-   * - spin_tile final
+   * - spin_tile final, from ``7_route.odb``
      - GDS, extracted
      - -14.6
-     - -15
+     - -14.6
      - +5.1
      - 0
      - 0
      - 11,628
+   * - spin_tile ECO, after repair
+     - ECO repair, routed SPEF
+     - +5.9
+     - 0
+     - +5.1
+     - not run
+     - not run
+     - not measured
+   * - ising_core placement, routed tile views
+     - placement, ideal clocks
+     - -59.2
+     - -117
+     - not run
+     - not run
+     - not run
+     - 98,502
+   * - ising_core clock tree, stock builder, trial tile views (estimate)
+     - clock tree, placement parasitics
+     - -203.8
+     - -70,778
+     - -194.7
+     - not run
+     - not run
+     - not measured
+   * - ising_core clock tree, own tile trunk, before repair
+     - clock tree, placement parasitics
+     - -123.5
+     - -27,663
+     - -79.4
+     - not run
+     - not run
+     - 98,502
+   * - ising_core clock tree, own tile trunk, after repair
+     - clock tree, placement parasitics
+     - -96.5
+     - -710
+     - +14.7
+     - not run
+     - not run
+     - 98,730
+   * - ising_core global route, before repair
+     - global route
+     - -102.2
+     - -2,425
+     - -58.5
+     - 0
+     - not run
+     - 98,730
+   * - ising_core global route, hold repair only, stopped before detailed route
+     - global route
+     - -102.2
+     - -2,393
+     - +10.0
+     - 0
+     - not run
+     - not measured

@@ -23,6 +23,10 @@ macros have a typical view only, so every figure below is an estimate.
      - ``tile-route``
      - ``7_route.odb``
      - 6,556 s (detailed route 95 min on 8 threads)
+   * - extraction, ECO repair, fill, detailed route
+     - ``tile-eco``
+     - ``8_eco.odb``
+     - extraction 39 s, repair 6 min, detailed route over 30 min
    * - extraction, reports, GDS
      - ``tile-finish``
      - ``final.odb``, ``final.gds``
@@ -125,8 +129,8 @@ Detailed routing on 8 threads converged in eight passes:
 The wire length is 366,278 um with 514,649 vias. The first two passes take
 most of the run.
 
-Final timing
-------------
+Timing after routing
+--------------------
 
 Extracted with OpenRCX and read for each corner on its own:
 
@@ -180,6 +184,112 @@ take back most of the buffer chain.
 
 The macros are clocked latest. Their pins sit at the macros' outer corners,
 29 to 72 um from the nearest ungated flop.
+
+ECO
+---
+
+The remaining misses are repaired on the routed database in
+``flow/tile/eco.tcl``, which reads ``7_route.odb`` and writes
+``8_eco.odb``. The finishing stage now reads ``8_eco.odb``, so the stage
+order is route, ECO, finish. The round follows the ECO notes of
+``signoff help closing``::
+
+   read_spef -corner slow 7_route.spef
+   read_spef -corner fast 7_route.spef
+   remove_fillers
+   global_route -start_incremental
+   repair_design -slew_margin 5 -cap_margin 5
+   repair_timing -setup -setup_margin 5
+   repair_timing -hold -hold_margin 5
+   detailed_placement
+   odb::dbWire_destroy
+   global_route -end_incremental
+   filler_placement
+   global_connect
+   detailed_route
+
+Extraction rewrites the wires of the database it runs on and drops the
+router's patches. The routed DEF had 83,263 patch rectangles, and 158 were
+left after ``extract_parasitics``. The routed database is therefore
+extracted in a session of its own (``flow/tile/extract.tcl``, which writes
+``7_route.spef``), and the ECO reads that SPEF for each corner.
+
+Cells that repair left alone are locked around ``detailed_placement``, so
+only new and resized cells move. Wires are destroyed on every net whose
+pins changed or whose cells moved or were resized. Fill and decaps go in
+before detailed routing, as in the routing stage. Repair sees new nets with
+wire-load models only (``EST-0027``), so it works to a 5 ps margin.
+
+The repair was small:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``repair_design``
+     - 3 slew misses with the 5% margin, 4 buffers on 3 nets
+   * - ``repair_timing -setup``
+     - 4 cells sized up, 1 buffer to split the index register's loads
+   * - ``repair_timing -hold``
+     - nothing under 5 ps
+   * - ``detailed_placement``
+     - 8 cells moved, 2.3 um in all
+   * - wires destroyed
+     - 8 nets
+
+With the routed SPEF on the unchanged nets, repair took the slow corner
+from -14.59 ps to +5.90 ps, and fast-corner hold stayed at +5.07 ps.
+
+Detailed routing runs over the whole die even for this small change. Its
+first pass took 27 minutes and left 479 violations, and each later pass
+also covers the whole die.
+
+.. list-table:: Before and after the ECO, extracted, one session a mode
+   :header-rows: 1
+
+   * - item
+     - ``7_route.odb``
+     - ``8_eco.odb``
+   * - setup WNS, SS, func
+     - -14.59 ps
+     - not yet measured
+   * - setup TNS, SS, func
+     - -14.6 ps
+     - not yet measured
+   * - hold WNS, FF, func
+     - +5.07 ps
+     - not yet measured
+   * - hold WNS, FF, shift
+     - +9.83 ps
+     - not yet measured
+   * - setup WNS, SS, shift
+     - +5,987.8 ps
+     - not yet measured
+   * - slew misses (func and shift)
+     - 2 (326.6 and 326.4 ps, limit 320)
+     - not yet measured
+   * - DRC (router)
+     - 0
+     - not yet measured
+   * - design area
+     - 11,628 um2
+     - not yet measured
+
+The figures are from our own sessions on each database, with both corners
+loaded, the SPEF read for each corner, and ``constraints/spin_tile.func.sdc``
+or ``constraints/spin_tile.shift.sdc``.
+
+A comment in ``flow/tile/cts.tcl`` was edited after the routing run, so its
+stamp changed and a plain ``make tile-eco`` would rerun the tree and routing.
+For this run we gave make ``-o`` for every database from ``1_synth.v`` to
+``7_route.odb``::
+
+   make tile-eco -o build/spin_tile/7_route.odb -o build/spin_tile/6_cts.odb \
+     -o build/spin_tile/5_place.odb -o build/spin_tile/4_scan.odb \
+     -o build/spin_tile/3_pdn.odb -o build/spin_tile/2_floorplan.odb \
+     -o build/spin_tile/1_synth.v
+
 
 Views
 -----
@@ -245,8 +355,10 @@ before. The sign-off slack equals the flow's to 0.01 ps.
 Not run
 -------
 
-- No timing repair after detailed routing, so the -14.6 ps path and the
-  two slew misses (6.6 ps over 320 ps) stand.
+- The ECO's detailed routing had not converged when this note was written,
+  so ``8_eco.odb`` was not measured, and ``final.*``, the GDS and the views
+  still come from ``7_route.odb``. A sign-off run was reading ``final.*``
+  at the time as well.
 - The reserve on M2 was not varied, so we do not know whether a smaller
   one shortens the first passes of detailed routing.
 - The second sign-off run had not reached its clocks, routing, DRC, gate
