@@ -75,6 +75,22 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - not run
      - not measured
+   * - ising_core placement, placed tile views
+     - placement, ideal clocks
+     - -157.6
+     - -2,963
+     - not run
+     - not run
+     - not run
+     - 98,494
+   * - ising_core placement, energy select registered, tile reset staged
+     - placement, ideal clocks
+     - -0.1
+     - -0.1
+     - not run
+     - not run
+     - not run
+     - not measured
    * - ising_core placement, routed tile views
      - placement, ideal clocks
      - -59.2
