@@ -56,11 +56,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 32,
+    "seconds": 48,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload,anneal,capture,boundary,reset_axi,reset_link,reset_core",
-      "+test=axi"
+      "+test=workload,anneal,capture,boundary,reset_axi,reset_link,reset_core,stopped_flip,board_energy,fields_ready,tx_stall",
+      "+test=axi",
+      "+test=credits_core_reset"
     ]
   },
   "spec": "doc/plan.rst",

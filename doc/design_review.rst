@@ -133,3 +133,69 @@ twelve findings below.
        count by half.
      - first synthesis record (cells per unit and the chosen
        ``SPINS_PER_TILE``)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases.
+Each was worked by hand, and each has a directed bench part that runs it on
+the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - outcome
+     - fix or reason
+     - covered by
+   * - R13
+     - A die's core reset held 1 us past both link resets. The partner's 64
+       initial grants would be lost if the credit count waited for the FIFO,
+       and beats that arrive during a long core reset would never be
+       credited. The link would then hang.
+     - already handled
+     - The TX credit count and the RX credit return sit on the link side and
+       count through a core reset. Beats dropped during the reset are counted
+       and credited once the core is out of reset.
+     - bench part ``credits_core_reset``
+   * - R14
+     - A remote flip that reaches a stopped die before its start would add
+       ``2 * J`` to a field that the sweep then completes, counting the
+       source twice.
+     - already handled
+     - While the core is stopped, corrections only set the boundary state
+       bit. The sweep adds each bit's current value once.
+     - bench part ``stopped_flip``
+   * - R15
+     - Two coupled spins on two dies flip within one link delay. Each die
+       adds its change against the other's old spin, so the dies' running
+       energies sum to -3 where the board's energy is +1, and the error stays.
+     - fixed in the specification
+     - The running energy is the die's share and is exact only without
+       remote flips. The host computes the board's energy from the captured
+       spins and the couplings.
+     - bench part ``board_energy``
+   * - R16
+     - The top's power limits give no current to the four tiles, so the top
+       grid's drop would leave out most of the load.
+     - already handled
+     - Sign-off counts each hardened tile at the top with the power of the
+       tile's own run. The top's drop is read from the top's whole run.
+     - top sign-off run, ``ir`` and ``levels``
+   * - R17
+     - A second start after a stop adds the couplings again to fields that
+       already hold them, since the biases live only in the fields.
+     - fixed
+     - A start is refused with SLVERR until every field has been written
+       since the last start or core reset. STATUS bit 5 shows it.
+     - bench part ``fields_ready``
+   * - R18
+     - With the TX FIFO full, a picked candidate waited while corrections
+       changed its field, and then issued a flip that raised the energy at
+       zero temperature.
+     - fixed
+     - A picked flip never waits. A trial starts only while the transmitter
+       can take every flip still to come from it.
+     - bench part ``tx_stall``

@@ -22,7 +22,7 @@ Annealing
 ---------
 
 Each spin ``i`` has a signed 20-bit local field ``h_i``. The host writes the
-biases into the fields before a start. A start runs an initialization sweep
+biases into the fields before each start. A start runs an initialization sweep
 over all 512 source rows and then issues trials.
 
 Sweep
@@ -101,7 +101,9 @@ The top issues one update on the update bus in each core cycle at most. A
 trial slot starts the accept stage of trial ``n`` in every tile and carries
 the flip picked from trial ``n - 1``, if any. Trial 0's slot carries no flip.
 The slot that follows the last trial of the schedule carries the last flip and
-starts no trial. Trial ``n`` uses the temperature of the schedule step that
+starts no trial. A slot may also carry a flip and start no trial, when the
+next trial may not start yet (see below); the next trial then starts at a
+later slot that carries no flip. Trial ``n`` uses the temperature of the schedule step that
 contains it.
 
 The flip loop is fixed at 9 cycles.
@@ -143,9 +145,13 @@ The flip loop is fixed at 9 cycles.
      - tile
      - update input register (next E0)
 
-Slots are at least 9 cycles apart. The top holds a picked flip, without
-issuing it, while ``core_run`` is low or while the TX FIFO has no room (link
-enabled). Corrections take every other cycle, that is every cycle with no trial
+Slots are at least 9 cycles apart. A picked flip issues at the next slot and
+never waits. A slot starts a trial only while ``core_run`` is high and, with
+the link enabled, while the transmitter can take every flip still to come
+from it, that is two flips when the slot carries one and one when it carries
+none. So a candidate never waits while corrections change the fields under
+it, and a trial's fields lag the board's by the link delay plus at most one
+trial. Corrections take every other cycle, that is every cycle with no trial
 slot, sweep row or coupling access (see Link). A correction entering a tile
 after a trial's E0 reaches the fields after that trial's accept stage, so it
 counts from the next trial.
@@ -163,7 +169,15 @@ initial energy and the tiles copy their spins into the best spins.
   single die.
 - Capture at step end (capture mode 1). After the flip from the last trial of
   each step, the best energy takes the running energy and the tiles copy
-  their spins, whatever the value. On a board the host adds the dies' shares.
+  their spins, whatever the value.
+
+The running energy is the die's own share, the sum of its flips' energy
+changes. It is exact on a single die and with the link disabled. On a board,
+two coupled spins on different dies can flip within one link delay, and each
+die then counts its change against the other's old spin, so the shares need
+not add up to the board's energy, and the error stays. The host therefore
+computes the board's energy from the dies' captured spins and the couplings,
+and uses the running and best energies only to choose the capture points.
 
 Running and refused writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +186,7 @@ The core is running from a start until a stop, through the sweep, pauses with
 ``core_run`` low and the end of the schedule included. While it runs, writes
 to couplings, the boundary map, fields, spins, the boundary state and the die
 number are refused with SLVERR and change nothing. Reads are always allowed.
-Trials issue only while running, after the sweep, with ``core_run`` high and
+Trials start only while running, after the sweep, with ``core_run`` high and
 the schedule not ended.
 
 Ports of ising_core
@@ -314,11 +328,13 @@ messages is never sent.
   ``9e + 8`` to ``9e`` of the 39-bit word as ``{valid, slot[7:0]}``. A valid
   entry gives a correction ``{slot, value}`` in an 8-entry queue. A beat is
   read only while two queue entries are free after counting the lookups in
-  flight, so no message is lost.
+  flight, so no message is lost. An entry drained in one cycle counts as free
+  from the next.
 - Drain. While the core is running and the sweep is over, the queue drains
   into every update-bus cycle that carries no trial slot and no coupling
   access. While not running, it drains one entry a cycle into the boundary
-  state alone, and the tiles are not touched. During the sweep it holds.
+  state alone, and the tiles are not touched, so the next start's sweep adds
+  the bit's current value once. During the sweep it holds.
   The queue drains in arrival order, and message 0 of a beat is the older
   flip. Corrections to different slots commute, but two to one slot don't,
   since each sets the bit to its value. Each is applied exactly once, and the
@@ -368,7 +384,13 @@ partner's link reset clears its count too. Only a beat that arrives at a
 full FIFO outside a reset raises it. The board must release the partner's
 transmitter from link reset no later than this receiver, or the first grant
 pulses are lost. Flips in flight across a link
-reset are lost, so the host restarts the run with a new sweep.
+reset are lost, so the host restarts the run, writing every field's bias
+again before the start.
+
+The TX credit count and the RX credit return belong to the link side and
+count through a core reset. Credits granted by the partner while this core is
+in reset are kept, and beats that arrive then are credited once the core is
+out of reset, however long the reset lasts.
 
 Simultaneous read and write on a FIFO meet on different words, since a word
 is written only while not full and read only while not empty.
@@ -397,6 +419,9 @@ ready output is low while the core domain or the AXI domain is in reset.
      - SLVERR
      - none
    * - refused write while running
+     - SLVERR
+     - none
+   * - start with a ``FIELD`` not written since the last start or core reset
      - SLVERR
      - none
    * - access cut by a core reset
@@ -503,7 +528,8 @@ Control and results:
    * - ``0x30204``
      - ``STATUS``
      - RO, W1C bits 2 and 3
-     - 0 running, 1 sweeping, 2 done, 3 link fault, 4 ``core_run``
+     - 0 running, 1 sweeping, 2 done, 3 link fault, 4 ``core_run``, 5 fields
+       ready (every ``FIELD`` written since the last start or core reset)
    * - ``0x30208``
      - ``STEP_COUNT``
      - RW
@@ -527,7 +553,7 @@ Control and results:
    * - ``0x3021C``
      - ``TRIAL_COUNT``
      - RO
-     - trials issued since start
+     - trials started in this run
    * - ``0x30220``
      - ``TOP_SEED``
      - RW
@@ -562,6 +588,13 @@ write with both start and stop set is a stop. The schedule ends after the
 flip of its last trial, sets done, and running stays set until a stop. Steps
 with a trial count of 0 are skipped, and a step count of 0 ends the schedule
 with no trial.
+
+The sweep adds the couplings to what the fields hold, so a start over the
+fields of an earlier run would count them twice. A start while not running is
+therefore refused with SLVERR, and its write changes nothing, unless every
+``FIELD`` of the four tiles has been written since the last start or core
+reset. A start while running and a write of start and stop together are not
+refused, and they leave the record of written fields as it is.
 
 Orders on one resource
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -30,6 +30,7 @@ var
   -- CORRECTION QUEUE
   queued : count_t;
   queue : array[0..QUEUE - 1] of boolean;          -- value for slot 0, oldest first
+  drained_last : boolean;                          -- entry drained last cycle, still reserved
 
   -- BOUNDARY STATE AND FIELDS
   boundary_bit : boolean;
@@ -75,9 +76,12 @@ end;
 
 function queue_room() : boolean;
 var
-  free : -3..QUEUE;
+  free : -4..QUEUE;
 begin
   free := QUEUE - queued;
+  if drained_last then
+    free := free - 1;
+  end;
   if COUNT_LOOKUPS_IN_FLIGHT then
     free := free - messages_in_flight();
   end;
@@ -165,6 +169,7 @@ begin
   for i : 0..QUEUE - 1 do
     undefine queue[i];
   end;
+  drained_last := false;
 
   boundary_bit := false;
   late_valid := false;
@@ -296,6 +301,8 @@ begin
       last_value := correction_value(second);
     end;
   end;
+
+  drained_last := drain;
 
   -- RUN CONTROL
   if sweep_done then

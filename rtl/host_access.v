@@ -135,11 +135,17 @@ module host_access (
   wire read_only = in_image | (in_tile_registers & tile_best_spins) | (in_control & control_read_only);
   wire refused = in_couplings | in_map | in_boundary | (in_tile_registers & tile_refused) | (in_control & (control_index == 4'd3));
 
+  // A start over fields that an earlier sweep has already summed would count
+  // the couplings twice, so it is refused until every field is written again.
+  reg  fields_ready;
+  wire start_unready = in_control & (control_index == 4'd0) & access_data[0] & ~access_data[1] & ~running & ~fields_ready;
+
   // Checks in order: decode, strobes, read-only, running.
   wire [1:0] decode_error = ~decoded ? RESPONSE_DECERR :
                             (access_write & ~access_strobe_full) ? RESPONSE_SLVERR :
                             (access_write & read_only) ? RESPONSE_SLVERR :
                             (access_write & refused & running) ? RESPONSE_SLVERR :
+                            (access_write & start_unready) ? RESPONSE_SLVERR :
                             RESPONSE_OKAY;
   wire decode_ok = decode_error == RESPONSE_OKAY;
 
@@ -309,7 +315,7 @@ module host_access (
   always @(*) begin
     case (control_index)
       4'd0:    local_read_data = {26'd0, fault_interrupt_enable, done_interrupt_enable, capture_mode, link_enable, 2'b00};
-      4'd1:    local_read_data = {27'd0, core_run, link_fault, done, sweeping, running};
+      4'd1:    local_read_data = {26'd0, fields_ready, core_run, link_fault, done, sweeping, running};
       4'd3:    local_read_data = {27'd0, die_number};
       default: local_read_data = initial_energy;
     endcase
@@ -345,6 +351,25 @@ module host_access (
       if (initial_energy_write) begin
         initial_energy <= access_data;
       end
+    end
+  end
+
+  // FIELDS WRITTEN SINCE THE LAST START
+  wire       field_write = in_execute & class_tile_register & access_write & ~tile_index[6];
+  wire [7:0] field_spin = {byte_address[11:10], tile_index[5:0]};
+  reg  [255:0] field_written;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      field_written <= 256'd0;
+      fields_ready  <= 1'b0;
+    end else begin
+      if (start & ~running) begin
+        field_written <= 256'd0;
+      end else if (field_write) begin
+        field_written[field_spin] <= 1'b1;
+      end
+      fields_ready <= &field_written;
     end
   end
 

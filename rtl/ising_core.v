@@ -260,6 +260,7 @@ module ising_core (
   wire        correction_take;
   wire        corrections_active;
   wire        tx_room;
+  wire        tx_room_two;
   wire        tx_push;
   wire        capture;
 
@@ -308,6 +309,7 @@ module ising_core (
     .correction_take    (correction_take),
     .corrections_active (corrections_active),
     .tx_room            (tx_room),
+    .tx_room_two        (tx_room_two),
     .tx_push            (tx_push)
   );
 
@@ -381,6 +383,7 @@ module ising_core (
     .tx_row           (upd_row),
     .tx_value         (upd_value),
     .tx_room          (tx_room),
+    .tx_room_two      (tx_room_two),
     .link_fault_event (link_fault_event),
     .queue_valid      (queue_valid),
     .queue_slot       (queue_slot),

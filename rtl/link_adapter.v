@@ -20,6 +20,7 @@ module link_adapter (
   input  wire [7:0]  tx_row,
   input  wire        tx_value,
   output wire        tx_room,
+  output wire        tx_room_two,
   output wire        link_fault_event,
 
   // CORRECTIONS
@@ -174,6 +175,7 @@ module link_adapter (
     .push                 (tx_push),
     .push_message         (tx_message),
     .room                 (tx_room),
+    .room_two             (tx_room_two),
     .read_pointer_gray_in (tx_read_pointer_gray),
     .write_pointer_gray   (tx_write_pointer_gray),
     .write_enable         (tx_write_enable),

@@ -44,6 +44,7 @@ module rx_lookup (
   reg  [1:0] message_read_pointer;
   reg  [2:0] message_count;
   reg  [3:0] reserved;
+  reg        queue_pop_held;
   reg        lookup_valid;
   reg  [1:0] lookup_entry;
   reg        lookup_value;
@@ -141,14 +142,18 @@ module rx_lookup (
   assign push_value = lookup_value;
 
   // QUEUE RESERVATION
-  // Entries held by the queue plus messages read and not yet looked up.
+  // Entries held by the queue plus messages read and not yet looked up. A
+  // drained entry is released a cycle late, which keeps the drain decision off
+  // this path and can only hold a read back by one cycle.
   wire [1:0] invalid_messages = read_pending ? (2'd2 - {1'b0, message0_valid} - {1'b0, message1_valid}) : 2'd0;
 
   always @(posedge clock) begin
     if (!reset_n) begin
-      reserved <= 4'd0;
+      reserved       <= 4'd0;
+      queue_pop_held <= 1'b0;
     end else begin
-      reserved <= reserved + {2'd0, read_issue, 1'b0} - {2'd0, invalid_messages} - {3'd0, lookup_miss} - {3'd0, queue_pop};
+      queue_pop_held <= queue_pop;
+      reserved       <= reserved + {2'd0, read_issue, 1'b0} - {2'd0, invalid_messages} - {3'd0, lookup_miss} - {3'd0, queue_pop_held};
     end
   end
 

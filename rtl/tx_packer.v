@@ -8,6 +8,7 @@ module tx_packer (
   input  wire        push,
   input  wire [15:0] push_message,
   output reg         room,
+  output reg         room_two,
 
   // TRANSMIT FIFO
   input  wire [6:0]  read_pointer_gray_in,
@@ -69,6 +70,9 @@ module tx_packer (
   end
 
   // STAGING
+  // Room for two flips: an empty stage, or one flip that the next push
+  // completes into a beat the FIFO can take. Only this side fills the FIFO.
+  wire full_next = (write_pointer_next - read_pointer_binary) == 7'd64;
   wire [1:0] count_after_write = beat_write ? 2'd0 : staged_count;
   wire [1:0] count_next = fifo_run ? count_after_write + {1'b0, push} : 2'd0;
 
@@ -78,6 +82,7 @@ module tx_packer (
       staged_first  <= 16'd0;
       staged_second <= 16'd0;
       room          <= 1'b0;
+      room_two      <= 1'b0;
     end else begin
       staged_count <= count_next;
       if (push & (count_after_write == 2'd0)) begin
@@ -87,6 +92,7 @@ module tx_packer (
         staged_second <= push_message;
       end
       room <= fifo_run & (count_next != 2'd2);
+      room_two <= fifo_run & ((count_next == 2'd0) | ((count_next == 2'd1) & ~full_next));
     end
   end
 

@@ -60,6 +60,7 @@ module update_arbiter (
 
   // LINK
   input  wire        tx_room,
+  input  wire        tx_room_two,
   output reg         tx_push
 );
 
@@ -146,20 +147,29 @@ module update_arbiter (
   wire        picked_value = cand_value_held[picked_tile];
 
   // SLOT DECISION
+  // A picked flip never waits, since corrections would change the fields under
+  // it. A trial starts only with room in the transmitter for every flip still
+  // to come, else the slot carries the flip alone and a later slot starts the
+  // trial with no flip.
   wire candidate_any = |cand_valid_held;
   wire carry_flip = ~first_slot & candidate_any;
   wire final_slot = ~has_trial;
   wire loop_ready = first_slot | (loop_count >= 4'd8);
   wire slot_due = in_trials & loop_ready;
-  wire flip_blocked = carry_flip & ((link_enable & ~tx_room) | write_shadow[1]);
-  wire slot_issue = slot_due & core_run_held & ~(final_slot & ~carry_flip) & ~flip_blocked;
+  // The room flags count a push two cycles after its slot, so no trial
+  // starts in the cycle after a flip-only slot.
+  wire link_room = ~link_enable | (carry_flip ? tx_room_two : tx_room);
+  wire trial_start = has_trial & core_run_held & link_room & ~tx_push;
+  wire slot_issue = slot_due & (carry_flip | trial_start) & ~write_shadow[1];
   wire end_without_slot = slot_due & final_slot & ~carry_flip;
   wire schedule_end = (slot_issue & final_slot) | end_without_slot;
 
   // BUS SHARING
   assign coupling_grant = coupling_request & ~slot_issue;
   wire bus_free = ~slot_issue & ~coupling_grant & ~write_shadow[1];
-  wire sweep_issue = (state == STATE_SWEEP) & bus_free;
+  // No slot issues during the sweep, so the sweep takes the bus free of the
+  // slot decision and its row count stays off the candidate path.
+  wire sweep_issue = (state == STATE_SWEEP) & ~coupling_request & ~write_shadow[1];
   assign correction_take = correction_valid & corrections_active & bus_free;
 
   wire [8:0] sweep_row_next = sweep_row + {8'd0, sweep_issue};
@@ -178,7 +188,7 @@ module update_arbiter (
       upd_value  <= 1'b0;
     end else if (slot_issue) begin
       upd_valid  <= carry_flip;
-      upd_trial  <= ~final_slot;
+      upd_trial  <= trial_start;
       upd_sweep  <= 1'b0;
       upd_remote <= 1'b0;
       upd_row    <= carry_flip ? {picked_tile, picked_spin} : 8'd0;
@@ -244,11 +254,9 @@ module update_arbiter (
         end
         STATE_TRIALS: begin
           if (slot_issue) begin
-            first_slot <= 1'b0;
-            loop_count <= 4'd0;
-            if (~final_slot) begin
-              capture_next <= last_of_step;
-            end
+            first_slot   <= ~trial_start;
+            loop_count   <= trial_start ? 4'd0 : 4'd9;
+            capture_next <= trial_start & last_of_step;
           end else if (loop_count != 4'd9) begin
             loop_count <= loop_count + 4'd1;
           end
@@ -279,7 +287,7 @@ module update_arbiter (
     end else begin
       flip_event     <= slot_issue & carry_flip;
       tx_push        <= slot_issue & carry_flip & link_enable;
-      trial_started  <= slot_issue & ~final_slot;
+      trial_started  <= slot_issue & trial_start;
       step_end_event <= (slot_issue | end_without_slot) & capture_next;
       done_pending   <= schedule_end;
       done_event     <= done_pending;

@@ -312,8 +312,8 @@ module ising_core_tb;
     #(SKEW);
   endtask
 
-  task automatic write_strobe(input logic [17:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                              output logic [1:0] response);
+  task automatic serve_write(input logic [17:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response);
     bit address_done;
     bit data_done;
     bit address_taken;
@@ -355,11 +355,7 @@ module ising_core_tb;
     idle_since = $realtime;
   endtask
 
-  task automatic write_word(input logic [17:0] address, input logic [31:0] data, output logic [1:0] response);
-    write_strobe(address, data, 4'hF, response);
-  endtask
-
-  task automatic read_word(input logic [17:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic serve_read(input logic [17:0] address, output logic [31:0] data, output logic [1:0] response);
     int waited;
     access_edge();
     s_axi_araddr = address;
@@ -382,6 +378,53 @@ module ising_core_tb;
     response = s_axi_rresp;
     read_pending = 0;
     idle_since = $realtime;
+  endtask
+
+  // One process serves every access, so the handshake code is built once and not at each call.
+  bit access_request = 0;
+  event access_start;
+  event access_end;
+  bit access_write;
+  logic [17:0] access_address;
+  logic [31:0] access_data;
+  logic [3:0] access_strobe;
+  logic [1:0] access_response;
+
+  initial forever begin
+    while (!access_request)
+      @(access_start);
+    if (access_write)
+      serve_write(access_address, access_data, access_strobe, access_response);
+    else
+      serve_read(access_address, access_data, access_response);
+    access_request = 0;
+    ->access_end;
+  end
+
+  task automatic write_strobe(input logic [17:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              output logic [1:0] response);
+    access_write = 1;
+    access_address = address;
+    access_data = data;
+    access_strobe = strobe;
+    access_request = 1;
+    ->access_start;
+    @(access_end);
+    response = access_response;
+  endtask
+
+  task automatic write_word(input logic [17:0] address, input logic [31:0] data, output logic [1:0] response);
+    write_strobe(address, data, 4'hF, response);
+  endtask
+
+  task automatic read_word(input logic [17:0] address, output logic [31:0] data, output logic [1:0] response);
+    access_write = 0;
+    access_address = address;
+    access_request = 1;
+    ->access_start;
+    @(access_end);
+    data = access_data;
+    response = access_response;
   endtask
 
   task automatic write_ok(input logic [17:0] address, input logic [31:0] data);
@@ -517,6 +560,8 @@ module ising_core_tb;
     partner.grant_cap = 0;
     partner.send_enable = 0;
     partner.send_limit = partner.DEPTH;
+    partner.beat_budget = -1;
+    partner.chosen_beats.delete();
     partner.mapped_traffic = 0;
     partner.check_sequence = 0;
     partner.check_toggle = 0;
@@ -561,9 +606,19 @@ module ising_core_tb;
       end
   endtask
 
-  task automatic load_setup();
+  // Every field is written before each start, or the start is refused.
+  task automatic write_fields(input int skipped = -1);
     for (int spin = 0; spin < 256; spin++)
-      write_ok(tile_register(spin / 64, FIELD + spin % 64), setup_word[spin]);
+      if (spin != skipped)
+        write_ok(tile_register(spin / 64, FIELD + spin % 64), setup_word[spin]);
+  endtask
+
+  task automatic load_setup();
+    write_fields();
+    load_registers();
+  endtask
+
+  task automatic load_registers();
     for (int tile = 0; tile < 4; tile++) begin
       write_ok(tile_register(tile, SPINS), setup_word[256 + 2 * tile]);
       write_ok(tile_register(tile, SPINS + 1), setup_word[257 + 2 * tile]);
@@ -741,14 +796,13 @@ module ising_core_tb;
   task automatic pause_check(input string what, input bit with_fields);
     logic [31:0] status;
     logic [31:0] trials;
-    int applied;
     set_core_run(0);
     repeat (40) @(posedge core_clk);
     read_ok(STATUS, status);
     read_ok(TRIAL_COUNT, trials);
     check(status[4] == 1'b0, {what, ": STATUS does not show core_run low"});
-    applied = status[2] ? int'(trials) : (trials > 0 ? int'(trials) - 1 : 0);
-    replay(applied);
+    // A picked flip issues at the next slot even with core_run low, so every trial counted has applied its flip.
+    replay(int'(trials));
     check_state($sformatf("%s after %0d trials", what, trials), with_fields);
     if (!status[2])
       check(core_irq == 1'b0, {what, ": core_irq before the schedule ends"});
@@ -1707,6 +1761,7 @@ module ising_core_tb;
           total += trials[step];
         write_ok(STEP_COUNT, 32'(count));
         set_core_run(1);
+        write_fields();
         start_run(control_word());
         wait_done(5000, $sformatf("schedule of %0d steps", count));
         expect_read(TRIAL_COUNT, 32'(total), $sformatf("trials of the first %0d steps", count));
@@ -1716,11 +1771,13 @@ module ising_core_tb;
       for (int step = 0; step < 16; step++)
         write_ok(SCHEDULE + 18'(4 * step), {16'(step == 15 ? 6 : 0), 16'(11 * step)});
       write_ok(STEP_COUNT, 32'd15);
+      write_fields();
       start_run(control_word());
       wait_done(5000, "schedule whose trials lie beyond STEP_COUNT");
       expect_read(TRIAL_COUNT, 32'h0, "trials of steps beyond STEP_COUNT");
       write_ok(RUN_CONTROL, STOP);
       write_ok(STEP_COUNT, 32'd16);
+      write_fields();
       start_run(control_word());
       wait_done(5000, "schedule with its trials in step 15");
       expect_read(TRIAL_COUNT, 32'd6, "trials of step 15");
@@ -1731,6 +1788,7 @@ module ising_core_tb;
 
     // empty schedule
     write_ok(STEP_COUNT, 0);
+    write_fields();
     start_run(control_word());
     wait_done(5000, "empty schedule");
     expect_read(TRIAL_COUNT, 0, "trials of an empty schedule");
@@ -1743,19 +1801,809 @@ module ising_core_tb;
     set_core_run(0);
   endtask
 
+  // BOARD HELPERS
+  function automatic int spin_sign(input bit value);
+    return value ? 1 : -1;
+  endfunction
+
+  function automatic int slot_of_remote(input int spin);
+    int spin_id;
+    spin_id = (REMOTE_DIE << 8) | spin;
+    return int'(map_word[spin_id >> 2][9 * (spin_id & 3) +: 8]);
+  endfunction
+
+  function automatic logic [31:0] remote_flip(input int spin, input bit value);
+    return {16'h0, 1'b1, value, 1'b0, 5'(REMOTE_DIE), 8'(spin)};
+  endfunction
+
+  // Send one beat ahead of other traffic and wait until the die has freed it.
+  task automatic send_chosen(input logic [31:0] beat, input string what);
+    partner.chosen_beats.push_back(beat);
+    wait (partner.chosen_beats.size() == 0);
+    wait_partner_credits(2000, what);
+    repeat (50) @(posedge core_clk);
+  endtask
+
+  function automatic int field_of(input int spin, input bit spins [256], input bit boundary [256]);
+    int h;
+    h = bias(spin);
+    for (int row = 0; row < 256; row++)
+      h += coupling(spin, row) * spin_sign(spins[row]);
+    for (int slot = 0; slot < 256; slot++)
+      h += coupling(spin, 256 + slot) * spin_sign(boundary[slot]);
+    return h;
+  endfunction
+
+  // Energy of the die's spins with the remote spins held at the boundary state.
+  function automatic int energy_of(input bit spins [256], input bit boundary [256]);
+    int total;
+    int external;
+    total = 0;
+    for (int a = 0; a < 256; a++) begin
+      external = bias(a);
+      for (int slot = 0; slot < 256; slot++)
+        external += coupling(a, 256 + slot) * spin_sign(boundary[slot]);
+      total -= external * spin_sign(spins[a]);
+      for (int b = a + 1; b < 256; b++)
+        total -= coupling(a, b) * spin_sign(spins[a]) * spin_sign(spins[b]);
+    end
+    return total;
+  endfunction
+
+  // Coupling edits are written through and undone from the vectors at the end of a test.
+  int edited_words [$];
+
+  task automatic edit_coupling(input int destination, input int row, input int value);
+    int index;
+    logic [31:0] word;
+    index = (destination / 64) * 4096 + row * 8 + (destination % 64) / 8;
+    word = coupling_word[index];
+    word[4 * (destination % 8) +: 4] = 4'(value);
+    coupling_word[index] = word;
+    write_ok(18'(index << 2), word);
+    edited_words.push_back(index);
+  endtask
+
+  task automatic restore_couplings();
+    logic [31:0] original [16384];
+    int index;
+    for (int i = 0; i < 16384; i++)
+      original[i] = '0;
+    $readmemh("tests/cases/couplings.hex", original);
+    while (edited_words.size() > 0) begin
+      index = edited_words.pop_back();
+      coupling_word[index] = original[index];
+      write_ok(18'(index << 2), original[index]);
+    end
+  endtask
+
+  task automatic read_best_spins(output bit spins [256]);
+    logic [31:0] data;
+    for (int w = 0; w < 8; w++) begin
+      read_ok(tile_register(w / 2, BEST_SPINS + w % 2), data);
+      for (int b = 0; b < 32; b++)
+        spins[32 * w + b] = data[b];
+    end
+  endtask
+
+  task automatic wait_sweep(input string what);
+    wait_status(1, 0, 5000, {what, ": sweep never ends"});
+  endtask
+
+  task automatic expect_status(input int index, input bit value, input string what);
+    logic [31:0] status;
+    read_ok(STATUS, status);
+    check(status[index] == value, $sformatf("%s: STATUS %h, bit %0d expected %0d", what, status, index, value));
+  endtask
+
+  // TX credits granted and RX beats dropped during core resets
+  task automatic test_credits_core_reset();
+    logic [31:0] trials [2];
+    int pulses;
+    int beats;
+    load_vectors("workload", 0);
+    partner_defaults();
+    partner.grant_mode = partner.GRANT_CAPPED;
+    partner.grant_cap = partner.DEPTH;
+
+    // both link resets release together, the core stays in reset
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    core_run = 1'b0;
+    pulses = partner.credit_pulses;
+    #20.3;
+    link_rst_n = 1'b1;
+    #1500;
+    check(partner.granted == partner.DEPTH,
+          $sformatf("partner granted %0d of its %0d credits during the core reset", partner.granted, partner.DEPTH));
+    check(partner.credit_pulses == pulses,
+          $sformatf("die granted %0d credits with its core in reset", partner.credit_pulses - pulses));
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (10) @(posedge axi_clk);
+    wait_partner_credits(1000, "initial grant after the core reset");
+
+    // exactly 64 beats on the credit kept through the reset
+    arm_toggle();
+    load_setup();
+    start_run(control_word());
+    set_core_run(1);
+    wait_trials(100, 20000);
+    do begin
+      read_ok(TRIAL_COUNT, trials[0]);
+      #500;
+      read_ok(TRIAL_COUNT, trials[1]);
+    end while (trials[1] != trials[0] && int'(trials[1]) < trial_total());
+    check(int'(trials[1]) < trial_total(), "trials never stalled on the 64 credits");
+    check(partner.received_beats == partner.DEPTH,
+          $sformatf("die sent %0d beats on the %0d credits granted during its core reset", partner.received_beats,
+                    partner.DEPTH));
+    check(partner.granted == partner.DEPTH, $sformatf("partner granted %0d credits", partner.granted));
+
+    // beats sent into a core reset, and credits granted during it
+    set_core_run(0);
+    #3.3;
+    core_rst_n = 1'b0;
+    #50;
+    pulses = partner.credit_pulses;
+    beats = partner.sent_beats;
+    partner.mapped_traffic = 0;
+    partner.send_limit = 48;
+    partner.send_enable = 1;
+    partner.grant_cap = partner.DEPTH + 8;
+    #1500;
+    check(partner.sent_beats - beats == 48, $sformatf("%0d beats sent during the core reset", partner.sent_beats - beats));
+    check(partner.credit_pulses == pulses, "credit returned while the core was in reset");
+    check(partner.granted == partner.DEPTH + 8,
+          $sformatf("partner granted %0d of 8 credits during the core reset, the die held the rest unused",
+                    partner.granted - partner.DEPTH));
+    partner.send_enable = 0;
+    core_rst_n = 1'b1;
+    wait_partner_credits(2000, "beats dropped during the core reset");
+    check(partner.credit_pulses - pulses == 48,
+          $sformatf("%0d credits returned for 48 beats dropped in the core reset", partner.credit_pulses - pulses));
+    expect_status(3, 0, "beats dropped in a core reset");
+
+    // the 8 credits granted during the reset carry the next run exactly 8 beats
+    beats = partner.received_beats;
+    arm_toggle();
+    load_setup();
+    start_run(control_word());
+    partner.send_limit = 40;
+    partner.send_enable = 1;
+    set_core_run(1);
+    wait_trials(100, 20000);
+    do begin
+      read_ok(TRIAL_COUNT, trials[0]);
+      #500;
+      read_ok(TRIAL_COUNT, trials[1]);
+    end while (trials[1] != trials[0] && int'(trials[1]) < trial_total());
+    check(int'(trials[1]) < trial_total(), "trials never stalled on the 8 credits");
+    check(partner.received_beats - beats == 8,
+          $sformatf("die sent %0d beats on 8 credits granted during its core reset", partner.received_beats - beats));
+
+    // a long core reset in mid-traffic
+    partner.grant_mode = partner.GRANT_FULL;
+    wait_trials(int'(trials[1]) + 100, 20000);
+    check(partner.credits < partner.DEPTH, "receive FIFO empty before the core reset");
+    set_core_run(0);
+    #3.3;
+    core_rst_n = 1'b0;
+    beats = partner.sent_beats;
+    partner.send_limit = partner.DEPTH;
+    #1500;
+    check(partner.sent_beats - beats >= 24, $sformatf("only %0d beats sent during the core reset", partner.sent_beats - beats));
+    partner.send_enable = 0;
+    core_rst_n = 1'b1;
+    wait_partner_credits(3000, "long core reset in mid-traffic");
+    expect_status(3, 0, "beats dropped in a core reset in mid-traffic");
+
+    // the link still carries a whole run
+    arm_toggle();
+    load_setup();
+    start_run(control_word());
+    set_core_run(1);
+    wait_done(20000, "run after the core resets");
+    check_flips_sent("run after the core resets");
+    set_core_run(0);
+  endtask
+
+  // A remote flip received while stopped reaches the next sweep once.
+  // A positive offset delays the host write, a negative one the flip.
+  task automatic write_beside_flip(input int offset, input int word, input logic [31:0] value, input logic [31:0] beat);
+    @(posedge core_clk);
+    fork
+      begin
+        repeat (offset > 0 ? offset : 0) @(posedge core_clk);
+        write_ok(BOUNDARY_STATE + 18'(4 * word), value);
+      end
+      begin
+        repeat (offset < 0 ? -offset : 0) @(posedge core_clk);
+        partner.chosen_beats.push_back(beat);
+      end
+    join
+    wait (partner.chosen_beats.size() == 0);
+    wait_partner_credits(2000, "flip beside a boundary write");
+    repeat (50) @(posedge core_clk);
+  endtask
+
+  task automatic test_stopped_flip();
+    localparam int SPIN = 77;
+    localparam int REMOTE = 10;
+    int slot;
+    int word;
+    int outcome [25];
+    int switched;
+    bit stood;
+    logic [31:0] data;
+    logic [31:0] marker;
+    logic [31:0] corrections;
+    load_vectors("anneal", 0);
+    partner_defaults();
+    power_on();
+    load_couplings();
+    load_map();
+
+    // only the slot's row couples to SPIN, with J = +1
+    slot = slot_of_remote(REMOTE);
+    word = slot / 32;
+    for (int row = 0; row < 512; row++)
+      if (row != 256 + slot && coupling(SPIN, row) != 0)
+        edit_coupling(SPIN, row, 0);
+    edit_coupling(SPIN, 256 + slot, 1);
+    setup_word[SPIN] = 0;
+    setup_word[264 + word][slot % 32] = 1'b0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        load_setup();
+        start_run(control_word());
+        set_core_run(1);
+        wait_done(20000, "run before the stopped flip");
+        write_ok(RUN_CONTROL, STOP);
+        set_core_run(0);
+      end
+      read_ok(CORRECTION_COUNT, corrections);
+      load_setup();
+      expect_read(BOUNDARY_STATE + 18'(4 * word), setup_word[264 + word], "boundary state written to -1");
+      send_chosen(remote_flip(REMOTE, 1), "stopped flip");
+      read_ok(BOUNDARY_STATE + 18'(4 * word), data);
+      check(data[slot % 32] == 1'b1, $sformatf("pass %0d: boundary slot %0d is -1 after the flip to +1", pass, slot));
+      expect_read(tile_register(SPIN / 64, FIELD + SPIN % 64), 32'h0, "field touched by a flip while stopped");
+      expect_read(CORRECTION_COUNT, corrections, "correction counted while stopped");
+      start_run(control_word());
+      wait_sweep("stopped flip");
+      read_ok(tile_register(SPIN / 64, FIELD + SPIN % 64), data);
+      check(data == 32'h1, $sformatf("pass %0d: field of spin %0d after the sweep is %0d, bias 0 plus J = 1 expected",
+                                     pass, SPIN, $signed(data)));
+      write_ok(RUN_CONTROL, STOP);
+    end
+
+    // Host writes of -1 from 24 cycles before to 24 cycles after the flip to +1 arrives. A
+    // write that lands first is undone by the correction, a later one stands, and the other
+    // bits of the word always take the write.
+    stood = 0;
+    switched = 0;
+    for (int step = 0; step < 25; step++) begin
+      int offset;
+      offset = 2 * step - 24;
+      write_ok(BOUNDARY_STATE + 18'(4 * word), 32'h0);
+      marker = 32'h5A00_0000 ^ 32'(step * 32'h0001_0203);
+      marker[slot % 32] = 1'b0;
+      write_beside_flip(offset, word, marker, remote_flip(REMOTE, 1));
+      read_ok(BOUNDARY_STATE + 18'(4 * word), data);
+      outcome[step] = data[slot % 32];
+      data[slot % 32] = 1'b0;
+      check_word($sformatf("boundary word %0d beside a flip at offset %0d", word, offset), data, marker);
+      if (stood && outcome[step] == 1)
+        fail($sformatf("boundary slot %0d took a flip that met a write at offset %0d, after an earlier write at %0d stood",
+                       slot, offset, switched));
+      if (!stood && outcome[step] == 0) begin
+        stood = 1;
+        switched = offset;
+      end
+    end
+    $display("stopped_flip: a boundary write started %0d cycles after the flip's beat is queued stands over the flip",
+             switched);
+    check(outcome[0] == 1 && outcome[24] == 0, "boundary write and flip never met, widen the offsets");
+
+    // the sweep takes the bit left by a write and a flip that meet
+    load_setup();
+    write_beside_flip(switched, word, 32'h0, remote_flip(REMOTE, 1));
+    read_ok(BOUNDARY_STATE + 18'(4 * word), data);
+    start_run(control_word());
+    wait_sweep("sweep after the boundary writes");
+    expect_read(tile_register(SPIN / 64, FIELD + SPIN % 64), data[slot % 32] ? 32'h1 : 32'hFFFF_FFFF,
+                "field after the sweep against the boundary bit read before the start");
+    write_ok(RUN_CONTROL, STOP);
+    restore_couplings();
+  endtask
+
+  // Two flips that cross on the link: each die counts its own share.
+  task automatic test_board_energy();
+    localparam int SPIN = 200;
+    localparam int REMOTE = 33;
+    localparam int PINNED = 100000;
+    int slot;
+    int initial_energy;
+    int board;
+    int die_share;
+    int partner_share;
+    logic [31:0] data;
+    logic [31:0] running;
+    logic [31:0] best;
+    bit spins [256];
+    bit boundary [256];
+    bit captured [256];
+    load_vectors("anneal", 0);
+    partner_defaults();
+    partner.grant_mode = partner.GRANT_FULL;
+    power_on();
+    load_couplings();
+    load_map();
+
+    // SPIN and REMOTE couple to each other alone, with J = -1
+    slot = slot_of_remote(REMOTE);
+    for (int row = 0; row < 512; row++)
+      if (coupling(SPIN, row) != 0)
+        edit_coupling(SPIN, row, 0);
+    for (int destination = 0; destination < 256; destination++) begin
+      if (coupling(destination, SPIN) != 0)
+        edit_coupling(destination, SPIN, 0);
+      if (coupling(destination, 256 + slot) != 0)
+        edit_coupling(destination, 256 + slot, 0);
+    end
+    edit_coupling(SPIN, 256 + slot, -1);
+
+    // Every other spin is held by a bias far beyond its couplings, so only SPIN flips at T = 0.
+    setup_word[256 + SPIN / 32][SPIN % 32] = 1'b1;
+    setup_word[264 + slot / 32][slot % 32] = 1'b1;
+    for (int i = 0; i < 256; i++) begin
+      spins[i] = initial_spin(i);
+      boundary[i] = initial_boundary(i);
+      setup_word[i] = i == SPIN ? 0 : spin_sign(spins[i]) * PINNED;
+    end
+    initial_energy = energy_of(spins, boundary);
+    setup_word[285] = 1;
+    setup_word[286] = initial_energy;
+    setup_word[287] = 12;
+    setup_word[290] = {16'd1, 16'd0};
+    for (int step = 1; step < 16; step++)
+      setup_word[290 + step] = 0;
+    load_setup();
+    arm_toggle();
+    start_run(LINK_ENABLE | 32'h8);
+    wait_sweep("board energy");
+
+    // both dies start on one edge, so neither has seen the other's flip
+    check(partner.received_messages == 0, "die flipped before its first trial");
+    set_core_run(1);
+    partner.chosen_beats.push_back(remote_flip(REMOTE, 0));
+    wait_done(5000, "board energy");
+    wait_partner_credits(2000, "board energy");
+    repeat (200) @(posedge link_clk);
+    expect_read(FLIP_COUNT, 32'h1, "flips of the die");
+    check(partner.received_messages == 1 && partner.received_log[0] == {1'b1, 1'b0, 1'b0, 5'd12, 8'(SPIN)},
+          $sformatf("die sent %0d messages, first %h, the flip of spin %0d to -1 expected", partner.received_messages,
+                    partner.received_log[0], SPIN));
+    expect_read(CORRECTION_COUNT, 32'h1, "corrections of the crossing flip");
+    read_ok(RUNNING_ENERGY, running);
+    read_ok(BEST_ENERGY, best);
+    read_best_spins(captured);
+
+    // host side: the board's energy from the captured spins of both dies
+    boundary[slot] = 1'b0;
+    board = energy_of(captured, boundary);
+    // The partner's flip of +1 saw the die's spin at +1 through J = -1, so its share is 2 * (+1) * (-1).
+    die_share = int'(running) - initial_energy;
+    partner_share = -2;
+    $display("board_energy: initial %0d, die share %0d, partner share %0d, shares add to %0d", initial_energy, die_share,
+             partner_share, initial_energy + die_share + partner_share);
+    $display("board_energy: host computation from the captured spins gives %0d", board);
+    check(captured[SPIN] == 1'b0, "captured spins miss the die's flip");
+    check_word("running energy, the die's share", running, 32'(initial_energy - 2));
+    check_word("best energy captured at the step end", best, 32'(initial_energy - 2));
+    check(board == initial_energy, $sformatf("board energy %0d from the captured spins, %0d expected", board,
+                                             initial_energy));
+    set_core_run(0);
+    write_ok(RUN_CONTROL, STOP);
+    restore_couplings();
+  endtask
+
+  // A start needs every field written since the last start or core reset.
+  task automatic test_fields_ready();
+    localparam int SKIPPED = 200;
+    logic [31:0] data;
+    bit best [256];
+    load_vectors("anneal", 1);
+    partner_defaults();
+    power_on();
+    expect_status(5, 0, "after a core reset");
+    load_couplings();
+    load_map();
+    write_fields(SKIPPED);
+    load_registers();
+    expect_status(5, 0, "one field unwritten");
+
+    // refused, and nothing changes
+    expect_write(RUN_CONTROL, control_word() | START, SLVERR, "start with one field unwritten");
+    repeat (600) @(posedge core_clk);
+    expect_status(0, 0, "refused start");
+    expect_status(1, 0, "refused start");
+    expect_read(RUNNING_ENERGY, 32'h0, "running energy after a refused start");
+    expect_read(BEST_ENERGY, 32'h0, "best energy after a refused start");
+    expect_read(TRIAL_COUNT, 32'h0, "trials after a refused start");
+    read_best_spins(best);
+    for (int i = 0; i < 256; i++)
+      if (best[i] != 1'b0) begin
+        fail($sformatf("best spin %0d copied by a refused start", i));
+        break;
+      end
+    for (int i = 0; i < 256; i++)
+      model_fields[i] = i == SKIPPED ? 0 : bias(i);
+    check_fields("fields after a refused start");
+    expect_write(RUN_CONTROL, control_word() | START | STOP, OKAY, "start and stop with one field unwritten");
+    expect_status(0, 0, "start and stop");
+
+    // ready once the last field is written
+    write_ok(tile_register(SKIPPED / 64, FIELD + SKIPPED % 64), setup_word[SKIPPED]);
+    expect_status(5, 1, "every field written");
+    expect_write(RUN_CONTROL, control_word() | START | STOP, OKAY, "start and stop with every field written");
+    expect_status(0, 0, "start and stop");
+    expect_status(5, 1, "start and stop is no start");
+    start_run(control_word());
+    expect_status(0, 1, "start with every field written");
+    expect_status(5, 0, "fields ready after a start");
+    wait_sweep("fields ready");
+    for (int i = 0; i < 256; i++)
+      model_fields[i] = int'(expect_word[i]);
+    check_fields("fields after the sweep");
+    set_core_run(1);
+    wait_done(20000, "fields ready");
+    check_final("fields ready", 1);
+    write_ok(RUN_CONTROL, STOP);
+    set_core_run(0);
+
+    // a second start over the swept fields is refused
+    expect_write(RUN_CONTROL, control_word() | START, SLVERR, "second start without writing the fields");
+    repeat (600) @(posedge core_clk);
+    expect_status(0, 0, "refused second start");
+    expect_status(2, 1, "refused second start");
+    expect_read(TRIAL_COUNT, 32'(trial_total()), "trials after a refused second start");
+    expect_read(FLIP_COUNT, 32'(model_flips), "flips after a refused second start");
+    expect_read(RUNNING_ENERGY, 32'(model_running), "running energy after a refused second start");
+    for (int i = 0; i < 256; i++)
+      model_fields[i] = int'(expect_word[256 + i]);
+    check_fields("fields after a refused second start");
+    write_fields(SKIPPED);
+    expect_write(RUN_CONTROL, control_word() | START, SLVERR, "second start with one field unwritten");
+
+    // rewritten fields sweep to bias plus couplings
+    write_ok(tile_register(SKIPPED / 64, FIELD + SKIPPED % 64), setup_word[SKIPPED]);
+    start_run(control_word());
+    wait_sweep("restart");
+    check_field_invariant("fields after a restart");
+    write_ok(RUN_CONTROL, STOP);
+
+    // a core reset forgets the writes
+    write_fields();
+    expect_status(5, 1, "every field written again");
+    #3.3;
+    core_rst_n = 1'b0;
+    #25.1;
+    core_rst_n = 1'b1;
+    expect_status(5, 0, "after a core reset");
+    load_registers();
+    expect_write(RUN_CONTROL, control_word() | START, SLVERR, "start after a core reset");
+    expect_status(0, 0, "start after a core reset");
+  endtask
+
+  // QUIET WINDOWS
+  // Each window opens with no flip pending and no correction left, and runs at T = 0 with
+  // no correction, so every flip in it lowers the energy and the running energy follows.
+  int window_count = 0;
+  int window_flips = 0;
+  int window_first [8];
+  int window_last [8];
+  bit window_spins [8][256];
+  bit window_boundary [8][256];
+
+  task automatic drain_corrections(input string what);
+    logic [31:0] corrections [2];
+    partner.send_enable = 0;
+    wait_partner_credits(5000, what);
+    repeat (100) @(posedge core_clk);
+    read_ok(CORRECTION_COUNT, corrections[0]);
+    #200;
+    read_ok(CORRECTION_COUNT, corrections[1]);
+    check(corrections[1] == corrections[0], {what, ": corrections still draining"});
+    check_boundary_expected(what);
+  endtask
+
+  task automatic quiet_window(input string what, input bit release_credit);
+    logic [31:0] running [2];
+    logic [31:0] flips [2];
+    logic [31:0] corrections [2];
+    bit spins [2][256];
+    bit boundary [256];
+    int change;
+    read_ok(RUNNING_ENERGY, running[0]);
+    read_ok(FLIP_COUNT, flips[0]);
+    read_ok(CORRECTION_COUNT, corrections[0]);
+    read_spins(spins[0]);
+    read_boundary(boundary);
+    if (release_credit)
+      partner.grant_cap += 16;
+    else
+      set_core_run(1);
+    #1500;
+    set_core_run(0);
+    repeat (40) @(posedge core_clk);
+    read_ok(RUNNING_ENERGY, running[1]);
+    read_ok(FLIP_COUNT, flips[1]);
+    read_ok(CORRECTION_COUNT, corrections[1]);
+    read_spins(spins[1]);
+    check(corrections[1] == corrections[0], {what, ": corrections in a quiet window"});
+    change = energy_of(spins[1], boundary) - energy_of(spins[0], boundary);
+    check(int'(running[1] - running[0]) == change,
+          $sformatf("%s: running energy moved %0d over %0d flips, the state's energy %0d", what,
+                    int'(running[1] - running[0]), flips[1] - flips[0], change));
+    window_first[window_count] = int'(flips[0]);
+    window_last[window_count] = int'(flips[1]);
+    window_spins[window_count] = spins[0];
+    window_boundary[window_count] = boundary;
+    window_count++;
+    window_flips += int'(flips[1] - flips[0]);
+  endtask
+
+  // Replay each window's flips from the link in issue order.
+  task automatic check_window_flips();
+    bit spins [256];
+    bit boundary [256];
+    logic [15:0] message;
+    int spin;
+    int e;
+    for (int w = 0; w < window_count; w++) begin
+      spins = window_spins[w];
+      boundary = window_boundary[w];
+      for (int n = window_first[w]; n < window_last[w]; n++) begin
+        message = partner.received_log[n];
+        spin = int'(message[7:0]);
+        e = 2 * spin_sign(spins[spin]) * field_of(spin, spins, boundary);
+        if (e > 0)
+          fail($sformatf("window %0d: flip %0d of spin %0d raised the energy by %0d at T = 0 with no correction", w, n,
+                         spin, e));
+        spins[spin] = message[14];
+      end
+    end
+  endtask
+
+  task automatic wait_stall(input int limit_ns, input string what);
+    logic [31:0] trials [2];
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    read_ok(TRIAL_COUNT, trials[1]);
+    do begin
+      trials[0] = trials[1];
+      #300;
+      read_ok(TRIAL_COUNT, trials[1]);
+      read_ok(STATUS, status);
+      if (status[2])
+        fatal({what, ": schedule ended before the transmitter filled"});
+      if ($realtime > deadline)
+        fatal($sformatf("%s: trials still starting after %0d ns", what, limit_ns));
+    end while (trials[1] != trials[0]);
+    $display("tx_stall: %s at trial %0d", what, trials[1]);
+  endtask
+
+  task automatic test_tx_stall();
+    localparam int TRIALS = 2500;
+    logic [31:0] trials [2];
+    logic [31:0] flips [2];
+    int mapped;
+    load_vectors("workload", 0);
+    partner_defaults();
+    partner.grant_mode = partner.GRANT_CAPPED;
+    partner.grant_cap = 4;
+    window_count = 0;
+    window_flips = 0;
+    power_on();
+    arm_toggle();
+    arm_mapped_traffic();
+    load_couplings();
+    load_map();
+    load_setup();
+    write_ok(STEP_COUNT, 1);
+    write_ok(SCHEDULE, {16'(TRIALS), 16'd0});
+    start_run(control_word());
+    wait_sweep("tx_stall");
+    set_core_run(1);
+
+    // TX fills, then every slot is corrected once while the trials wait
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        partner.send_enable = 1;
+      set_core_run(1);
+      wait_stall(20000, $sformatf("transmitter full, round %0d", round));
+      read_ok(TRIAL_COUNT, trials[0]);
+      read_ok(FLIP_COUNT, flips[0]);
+      mapped = partner.sent_mapped;
+      partner.beat_budget = 128;
+      partner.send_enable = 1;
+      wait (partner.beat_budget == 0);
+      drain_corrections("stalled transmitter");
+      partner.beat_budget = -1;
+      check(partner.sent_mapped - mapped >= 256, "fewer corrections than slots while stalled");
+      read_ok(TRIAL_COUNT, trials[1]);
+      read_ok(FLIP_COUNT, flips[1]);
+      check(trials[1] == trials[0], $sformatf("%0d trials started while the transmitter was full", trials[1] - trials[0]));
+      check(flips[1] == flips[0], $sformatf("%0d flips issued while the transmitter was full", flips[1] - flips[0]));
+      quiet_window($sformatf("after a stalled transmitter, round %0d", round), 1);
+    end
+
+    // core_run low for a long time while corrections drain
+    partner.grant_mode = partner.GRANT_FULL;
+    for (int round = 0; round < 3; round++) begin
+      partner.send_enable = 1;
+      set_core_run(1);
+      #600;
+      set_core_run(0);
+      repeat (40) @(posedge core_clk);
+      read_ok(TRIAL_COUNT, trials[0]);
+      read_ok(FLIP_COUNT, flips[0]);
+      partner.beat_budget = 128;
+      wait (partner.beat_budget == 0);
+      #1000;
+      drain_corrections("core_run low");
+      partner.beat_budget = -1;
+      read_ok(TRIAL_COUNT, trials[1]);
+      read_ok(FLIP_COUNT, flips[1]);
+      check(trials[1] == trials[0], $sformatf("%0d trials started with core_run low", trials[1] - trials[0]));
+      check(flips[1] == flips[0], $sformatf("%0d flips issued with core_run low", flips[1] - flips[0]));
+      quiet_window($sformatf("after core_run low, round %0d", round), 0);
+    end
+    $display("tx_stall: %0d flips in %0d quiet windows", window_flips, window_count);
+    check(window_flips >= window_count, $sformatf("only %0d flips in %0d quiet windows", window_flips, window_count));
+
+    // the run completes with traffic, and the state follows every flip
+    partner.send_enable = 1;
+    set_core_run(1);
+    wait_done(40000, "tx_stall");
+    drain_corrections("tx_stall end");
+    check_flips_sent("tx_stall");
+    expect_read(CORRECTION_COUNT, 32'(partner.sent_mapped), "corrections against mapped messages sent");
+    check_field_invariant("fields after the stalls");
+    check_window_flips();
+    set_core_run(0);
+    write_ok(RUN_CONTROL, STOP);
+  endtask
+
+  // Each test runs in a process of its own, which keeps every simulator function small.
+  int running_test = -1;
+  event test_start;
+  event test_end;
+
+  initial forever begin
+    while (running_test != 0)
+      @(test_start);
+    test_workload();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 1)
+      @(test_start);
+    test_anneal();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 2)
+      @(test_start);
+    test_capture();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 3)
+      @(test_start);
+    test_boundary();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 4)
+      @(test_start);
+    test_reset_core();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 5)
+      @(test_start);
+    test_reset_axi();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 6)
+      @(test_start);
+    test_reset_link();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 7)
+      @(test_start);
+    test_axi();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 8)
+      @(test_start);
+    test_credits_core_reset();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 9)
+      @(test_start);
+    test_stopped_flip();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 10)
+      @(test_start);
+    test_board_energy();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 11)
+      @(test_start);
+    test_fields_ready();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 12)
+      @(test_start);
+    test_tx_stall();
+    running_test = -1;
+    ->test_end;
+  end
+
   task automatic run_test(input string name);
+    string names [13];
+    int found;
+    names = '{"workload", "anneal", "capture", "boundary", "reset_core", "reset_axi", "reset_link", "axi",
+              "credits_core_reset", "stopped_flip", "board_energy", "fields_ready", "tx_stall"};
     test_name = name;
-    case (name)
-      "workload": test_workload();
-      "anneal": test_anneal();
-      "capture": test_capture();
-      "boundary": test_boundary();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "reset_link": test_reset_link();
-      "axi": test_axi();
-      default: fatal({"no test named ", name});
-    endcase
+    found = -1;
+    for (int i = 0; i < 13; i++)
+      if (names[i] == name)
+        found = i;
+    if (found < 0)
+      fatal({"no test named ", name});
+    running_test = found;
+    ->test_start;
+    @(test_end);
   endtask
 
   // +test=NAME or a comma-separated list run in order, sharing one load of the couplings

@@ -17,6 +17,7 @@ module link_partner (
   localparam int GRANT_NONE = 0;
   localparam int GRANT_FULL = 1;
   localparam int GRANT_CAPPED = 2;
+  localparam int LOG_DEPTH = 16384;
 
   int errors = 0;
   int reset_cycles = 0;
@@ -29,6 +30,7 @@ module link_partner (
   int dropped_beats = 0;
   bit send_enable = 0;
   int send_limit = DEPTH;           // beats in the die at most
+  int beat_budget = -1;             // beats still to send, -1 without a limit
   bit mapped_traffic = 0;
   bit send_without_credit = 0;
   int next_remote = 0;
@@ -36,6 +38,7 @@ module link_partner (
   bit boundary_expect [256];
   int slot_of [256];
   bit [31:0] unmapped_state = 32'h1234_5678;
+  logic [31:0] chosen_beats [$];    // sent ahead of other traffic
 
   // RECEIVING FROM THE DIE
   int grant_mode = GRANT_NONE;
@@ -54,6 +57,7 @@ module link_partner (
   logic [15:0] expect_message [4096];
   bit check_toggle = 0;
   bit spin_state [256];
+  logic [15:0] received_log [LOG_DEPTH];
 
   task automatic fail(input string text);
     errors++;
@@ -99,6 +103,8 @@ module link_partner (
 
   task automatic check_message(input logic [15:0] message);
     int found;
+    if (received_messages < LOG_DEPTH)
+      received_log[received_messages] = message;
     received_messages++;
     if (message[13] !== 1'b0)
       fail($sformatf("reserved bit set in message %h", message));
@@ -163,9 +169,16 @@ module link_partner (
         dropped_beats++;
         rx_valid <= 1'b1;
         rx_data <= stray_beat();
-      end else if (send_enable && credits > 0 && DEPTH - credits < send_limit) begin
+      end else if (chosen_beats.size() > 0 && credits > 0) begin
         credits--;
         sent_beats++;
+        rx_valid <= 1'b1;
+        rx_data <= chosen_beats.pop_front();
+      end else if (send_enable && beat_budget != 0 && credits > 0 && DEPTH - credits < send_limit) begin
+        credits--;
+        sent_beats++;
+        if (beat_budget > 0)
+          beat_budget--;
         rx_valid <= 1'b1;
         rx_data <= next_beat();
       end
