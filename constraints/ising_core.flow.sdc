@@ -61,12 +61,13 @@ set_output_delay {*}$outside -min 0 [get_ports core_irq]
 
 # SCAN PORTS
 # Chain 1 shifts on axi_clk, chain 2 on link_clk, the others on core_clk. The
-# chains carry nothing in this mode, and half of each period is given to the
-# outside only so that no endpoint is left unconstrained.
+# chains carry nothing in this mode and are budgeted only so that no endpoint
+# is left unconstrained. A core chain leaves a tile's last flop and its clock
+# tree, so its outside share is 350 ps.
 set axi_chain [get_ports {scan_in[1] scan_out[1]}]
 set link_chain [get_ports {scan_in[2] scan_out[2]}]
 set core_chains [delete_from_list [get_ports {scan_in[*] scan_out[*]}] [concat $axi_chain $link_chain]]
-foreach {clock chains budget} [list core_clk $core_chains 500 axi_clk $axi_chain 1000 link_clk $link_chain 800] {
+foreach {clock chains budget} [list core_clk $core_chains 350 axi_clk $axi_chain 1000 link_clk $link_chain 800] {
   set outside [at_mean_arrival $clock]
   set inputs [get_ports -filter "direction == input" $chains]
   set outputs [get_ports -filter "direction == output" $chains]
@@ -78,16 +79,14 @@ foreach {clock chains budget} [list core_clk $core_chains 500 axi_clk $axi_chain
 
 # SCAN ENABLE
 # The scan enable is left free, so that the flow repairs hold on the shift
-# paths as well. The tester holds it for many cycles around each shift, so
-# no outside delay is charged and the tiles' own budget for it holds.
+# paths as well. It changes only between shift and capture, which run at the
+# 100 MHz shift rate, so its paths are bounded at three core periods rather
+# than timed at one. It comes from the tester and not from core_clk, so the
+# bound ignores clock latency and holds for the link clock domain too.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-
-# The scan enable comes from the tester and not from core_clk, so its paths
-# into the link clock domain are bounded rather than timed from core_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks link_clk]
-
+set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en]
 # Hold has no meaning from core_clk to the unrelated link clock.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks link_clk]
 

@@ -112,7 +112,7 @@ registers of its clock.
      - 0
    * - other ``scan_in``, ``scan_out``
      - ``core_clk``
-     - 500
+     - 350
      - 3000
      - 0
    * - ``core_rst_n``, ``axi_rst_n``, ``link_rst_n``
@@ -121,8 +121,11 @@ registers of its clock.
      - 3000
      - 0
 
-The scan ports carry nothing in the functional mode. We give them half of
-their chain's period there, so that no endpoint is left unconstrained. In
+The scan ports carry nothing in the functional mode. We give them a share
+of their chain's period there only so that no endpoint is left
+unconstrained. A core chain's ``scan_out`` leaves a tile's last flop behind
+the tile's clock tree, about 290 ps after the tile's clock pin, so the
+outside gets 350 ps of the core period. In
 shift, ``test_mode`` routes each reset pin past its synchronizer, so the
 resets are timed as data of their own domain. In the flow file ``scan_en``
 has no outside delay, because it holds its value through each shift and each
@@ -245,10 +248,11 @@ There are no clock groups, no disabled arcs and no full false paths.
    * - ``set_false_path -hold`` on the same paths
      - all three, top
      - hold has no meaning between unrelated clocks
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``scan_en`` to
-       ``link_clk``
+   * - ``set_max_delay 3000 -ignore_clock_latency`` from ``scan_en``
      - ``flow``, top
-     - ``scan_en`` comes from the tester, not from ``core_clk``
+     - ``scan_en`` changes only between shift and capture, which run at the
+       100 MHz shift rate, and it comes from the tester, not from
+       ``core_clk``. Sign-off holds it by case analysis in both modes
    * - ``set_false_path -hold`` on the same paths
      - ``flow``, top
      - as above

@@ -20,8 +20,8 @@ sdc = ["constraints/ising_core.shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
 
 # MACROS
 [[macro]]
