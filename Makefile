@@ -105,17 +105,19 @@ $(TILE_DIR)/4_scan.odb: $(TILE_DIR)/stamps/scan
 $(TILE_DIR)/5_place.odb: $(TILE_DIR)/stamps/place
 	$(call tile_stage,5_place,flow/tile/place.tcl)
 
-.PHONY: tile-cts tile-route tile-eco tile-finish tile-views
+.PHONY: tile-cts tile-route tile-eco tile-vt tile-finish tile-views
 tile-cts: $(TILE_DIR)/6_cts.odb
 tile-route: $(TILE_DIR)/7_route.odb
 tile-eco: $(TILE_DIR)/8_eco.odb
+tile-vt: $(TILE_DIR)/8_vt.odb
 tile-finish: $(TILE_DIR)/final.gds
 tile-views: $(TILE_DIR)/views/spin_tile.lef
 
 $(eval $(call stamp,$(TILE_DIR)/stamps/cts,$(TILE_DIR)/5_place.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/route,$(TILE_DIR)/6_cts.odb $(TILE_SDC) flow/tile/route.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/eco,$(TILE_DIR)/7_route.odb $(TILE_SDC) flow/tile/extract.tcl flow/tile/eco.tcl flow/common/setup.tcl flow/common/corners.tcl))
-$(eval $(call stamp,$(TILE_DIR)/stamps/finish,$(TILE_DIR)/8_eco.odb $(TILE_SDC) flow/tile/finish.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/vt,$(TILE_DIR)/8_eco.odb $(TILE_SDC) flow/tile/vt_extract.tcl flow/tile/vt_swap.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/finish,$(TILE_DIR)/8_vt.odb $(TILE_SDC) flow/tile/finish.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/views,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/views.sdc flow/common/setup.tcl))
 
 $(TILE_DIR)/6_cts.odb: $(TILE_DIR)/stamps/cts
@@ -129,6 +131,12 @@ $(TILE_DIR)/7_route.odb: $(TILE_DIR)/stamps/route
 $(TILE_DIR)/8_eco.odb: $(TILE_DIR)/stamps/eco
 	$(call tile_stage,8_extract,flow/tile/extract.tcl)
 	$(call tile_stage,8_eco,flow/tile/eco.tcl)
+
+# The last setup and slew misses are mended by threshold swaps, which keep
+# every wire, on parasitics extracted from the ECO's database.
+$(TILE_DIR)/8_vt.odb: $(TILE_DIR)/stamps/vt
+	$(call tile_stage,8_vt_extract,flow/tile/vt_extract.tcl)
+	$(call tile_stage,8_vt,flow/tile/vt_swap.tcl)
 
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/stamps/finish
 	$(call tile_stage,8_finish,flow/tile/finish.tcl)

@@ -75,6 +75,22 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - not run
      - not measured
+   * - spin_tile ECO, from ``8_eco.odb``
+     - ECO detailed route, extracted
+     - -9.7
+     - -26.2
+     - +5.1
+     - not run
+     - 0
+     - 11,629
+   * - spin_tile threshold swap, from ``8_vt.odb``
+     - GDS, extracted
+     - +12.5
+     - 0
+     - +5.1
+     - not run
+     - 0 (no wire changed)
+     - 11,629
    * - ising_core placement, placed tile views
      - placement, ideal clocks
      - -157.6
@@ -139,3 +155,35 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - not run
      - not measured
+   * - ising_core placement, drain release registered, sweep off the slot decision, routed tile views
+     - placement, ideal clocks
+     - +15.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ising_core clock tree, scan enable timed at one core period, before repair
+     - clock tree, placement parasitics
+     - -174.4
+     - -88,054
+     - -86.3
+     - not run
+     - not run
+     - not measured
+   * - ising_core clock tree, scan enable bounded at three periods, before repair
+     - clock tree, placement parasitics
+     - -86.0
+     - -801
+     - -97.0
+     - not run
+     - not run
+     - not measured
+   * - ising_core clock tree, scan enable bounded at three periods, after repair
+     - clock tree, placement parasitics
+     - -0.4
+     - -0.4
+     - +14.9
+     - not run
+     - not run
+     - 98,918

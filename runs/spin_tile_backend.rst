@@ -241,55 +241,66 @@ The repair was small:
 With the routed SPEF on the unchanged nets, repair took the slow corner
 from -14.59 ps to +5.90 ps, and fast-corner hold stayed at +5.07 ps.
 
-Detailed routing runs over the whole die even for this small change. Its
-first pass took 27 minutes and left 479 violations, and each later pass
-also covers the whole die.
+Detailed routing runs over the whole die even for this small change. It
+took 61 minutes on 4 threads (3,634 s for the stage) in five passes, with
+479, 273, 268, 2 and 0 violations.
 
-.. list-table:: Before and after the ECO, extracted, one session a mode
+The ECO's own estimate of +5.9 ps did not hold once the new wires were
+extracted. The finishing stage read -9.69 ps on six paths from
+``core_rst_n`` into the field array's clock gate enables, and the slew miss
+on ``u_access/_3997_/Y`` (an INVx1 driving ``rsp_data[10]``) stayed at
+326.6 ps.
+
+Threshold swap
+--------------
+
+``flow/tile/vt_swap.tcl`` mends the last misses without new routing. The
+flavours share one layout apart from the implant, so a swap keeps every
+wire. The stage extracts ``8_eco.odb`` in a session of its own
+(``flow/tile/vt_extract.tcl``), reads that SPEF for each corner, and swaps
+every data cell on a failing setup path to its SLVT twin, then the driver
+of each slew miss. Clock cells and registers are left alone. One round of
+15 cells on the reset paths (the reset buffer tree, an inverter and the
+enable ORs of the field clock gates) and the one inverter were enough. The
+finishing stage now reads ``8_vt.odb``.
+
+.. list-table:: Before and after the ECO and the swap, extracted, flow SDC
    :header-rows: 1
 
    * - item
      - ``7_route.odb``
      - ``8_eco.odb``
-   * - setup WNS, SS, func
+     - ``8_vt.odb``
+   * - setup WNS, SS
      - -14.59 ps
-     - not yet measured
-   * - setup TNS, SS, func
+     - -9.69 ps
+     - +12.54 ps
+   * - setup TNS, SS
      - -14.6 ps
-     - not yet measured
-   * - hold WNS, FF, func
+     - -26.2 ps
+     - 0
+   * - hold WNS, FF
      - +5.07 ps
-     - not yet measured
-   * - hold WNS, FF, shift
-     - +9.83 ps
-     - not yet measured
-   * - setup WNS, SS, shift
-     - +5,987.8 ps
-     - not yet measured
-   * - slew misses (func and shift)
-     - 2 (326.6 and 326.4 ps, limit 320)
-     - not yet measured
+     - +5.08 ps
+     - +5.08 ps
+   * - hold WNS, SS
+     - +27.5 ps
+     - +27.3 ps
+     - +27.3 ps
+   * - slew misses
+     - 2 (326.6 ps, limit 320)
+     - 1 (326.6 ps)
+     - 0
    * - DRC (router)
      - 0
-     - not yet measured
-   * - design area
-     - 11,628 um2
-     - not yet measured
-
-The figures are from our own sessions on each database, with both corners
-loaded, the SPEF read for each corner, and ``constraints/spin_tile.func.sdc``
-or ``constraints/spin_tile.shift.sdc``.
+     - 0
+     - 0 (no wire changed)
 
 A comment in ``flow/tile/cts.tcl`` was edited after the routing run, so its
-stamp changed and a plain ``make tile-eco`` would rerun the tree and routing.
-For this run we gave make ``-o`` for every database from ``1_synth.v`` to
-``7_route.odb``::
-
-   make tile-eco -o build/spin_tile/7_route.odb -o build/spin_tile/6_cts.odb \
-     -o build/spin_tile/5_place.odb -o build/spin_tile/4_scan.odb \
-     -o build/spin_tile/3_pdn.odb -o build/spin_tile/2_floorplan.odb \
-     -o build/spin_tile/1_synth.v
-
+stamp changed and a plain ``make tile-finish`` would rerun the tree and
+routing. For these runs we gave make ``-o`` for the database before the
+stage that ran, for example
+``make -o build/spin_tile/8_vt.odb tile-finish tile-views``.
 
 Views
 -----

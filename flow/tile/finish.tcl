@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 
-read_db $design_dir/8_eco.odb
+read_db $design_dir/8_vt.odb
 read_corner_libraries {slow SS fast FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
