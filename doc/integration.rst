@@ -390,6 +390,14 @@ These come from *Ising core interface* and hold for every die on a board.
   (the opening section).
 - Flips in flight across a link reset are lost, and the host then restarts
   the run with a new sweep.
+- The host writes every field's bias before each start, a restart included.
+  A start is refused with SLVERR until all 256 fields have been written
+  since the last start or core reset (STATUS bit 5, section "Start and
+  stop").
+- Each die's running and best energies are its own share. The host computes
+  the board's energy from the dies' captured spins and the couplings,
+  because coupled spins on two dies can flip within one link delay (section
+  "Energy and best state").
 - ``core_run`` is sampled on ``core_clk``, so all dies of a board can start on
   one edge when the board drives it to each die with the sideband budget.
 

@@ -232,8 +232,11 @@ queue holds.
   trial's accept stage. Boundary fields therefore lag by the link delay plus
   at most one trial.
 - The queue keeps draining into the tiles while no trial issues
-  (``core_run`` low, schedule ended, TX FIFO full). A stopped die drains it
-  one entry a cycle into the boundary state alone, so it keeps returning
+  (``core_run`` low, schedule ended, TX FIFO full). A picked flip never
+  waits through such a pause, since the fields under it would change. A
+  trial starts only while the transmitter can take every flip still to come
+  from it, and a flip in flight issues at its slot. A stopped die drains the
+  queue one entry a cycle into the boundary state alone, so it keeps returning
   credits and does not stall its partners.
 - The queue drains in arrival order, and message 0 of a beat is the older
   flip. Corrections to different slots commute, but two to one slot do not,
@@ -641,7 +644,9 @@ register, the best spins, and at the top the schedule table and the boundary
 state.
 
 ``scan_en`` is left free in the flow's constraints so that shift paths get
-hold repair. Sign-off holds it by case analysis in each mode. The scan shift
+hold repair, and its own paths are bounded at three core periods, since it
+changes only between shift and capture at the 100 MHz shift rate. Sign-off
+holds it by case analysis in each mode. The scan shift
 simulation runs through all 19 chains, gated flops included, and the
 gate-level simulation covers the gates in functional mode.
 

@@ -95,6 +95,6 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives each 
 
 # POWER
 [power]
-workload = "test=workload,anneal,capture,boundary,reset_axi,reset_link,reset_core,stopped_flip,board_energy,fields_ready,tx_stall"
+workload = "+test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
