@@ -280,3 +280,106 @@ Not done
   hold.
 - At FF, ``axi_clk`` reaches the AXI slave 47 ps before ``core_clk``. A
   delay chain of larger cells would track the tree better across corners.
+
+Second pass, frozen RTL
+-----------------------
+
+We took the top through the same stages again on the RTL of the second
+plan review and on the views of the tile after its threshold swap
+(``build/spin_tile/views``). Three changes came from the first pass.
+
+- The RX lookup releases a drained queue entry one cycle late, so the
+  correction drain decision no longer reaches the reservation count across
+  the die. The pipeline model carries the late release and still passes.
+- The sweep takes the update bus without waiting for the slot decision,
+  which was a false path from the candidate registers to the sweep word.
+- The core scan chains' ports get 350 ps outside instead of 500, and the
+  flow bounds ``scan_en`` at three core periods (constraints note). Timed at
+  one period, 1,865 SE endpoints failed after the tree and repair ran for
+  over 20 minutes without gain, so we stopped that run.
+
+.. list-table:: Second pass, slow corner setup and fast corner hold
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - placement, ideal clocks
+     - +14.4 ps
+     - 0
+     - not run
+   * - clock tree, before repair
+     - -85.8 ps
+     - -2,606 ps (55 endpoints)
+     - -94.1 ps
+   * - clock tree, after repair (2,114 hold buffers)
+     - +0.3 ps
+     - 0
+     - +14.8 ps
+   * - global route, after hold repair (913 hold buffers)
+     - -64.9 ps
+     - -807 ps (43 endpoints)
+     - +9.9 ps
+
+At the AXI slave ``axi_clk`` arrives 12.7 ps after ``core_clk`` at SS and
+42.4 ps before it at FF. The register tree sits at 575 ps against the tile
+pins at 239 ps plus the tile's tree of 305 ps at SS::
+
+   [INFO FLW-0048] core_clk registers 575.2 ps against tile pins 239.0 ps and tile tree 305.3 ps, slow corner
+   [INFO FLW-0045] AXI slave at slow: core_clk 537.3 ps, axi_clk 550.0 ps, skew 12.7 ps
+   [INFO FLW-0045] AXI slave at fast: core_clk 280.9 ps, axi_clk 238.5 ps, skew -42.4 ps
+
+Global routing found no overflow and used 4.1% of the resources. The
+stage's own check passed, so detailed routing ran::
+
+   [INFO FLW-0051] worst register path at global route: -64.9 ps
+
+Detailed routing on 8 threads converged in five passes (6,614, 866, 630,
+21 and 0 violations), with no antenna violation. The route stage took
+5,324 s, most of it in the first three passes.
+
+Extracted, the slow corner read -103.6 ps (TNS -239 ps) on the tiles'
+``scan_out`` paths to the top's ports. The register paths had met. The
+threshold swap stage (``flow/top/vt_swap.tcl``, the same
+``flow/common/threshold_swap.tcl`` as the tile's) swapped 96 cells on those
+paths to SLVT in one round, with no new wire::
+
+   round 1: 94 cells to SLVT
+   round 2: 0 cells to SLVT
+   cells swapped: 96
+   slow setup: worst slack -0.03 ps, total negative slack -0.0 ps
+
+The first attempt crashed in ``dbInst::swapMaster`` because the top's
+database held no SLVT abstracts. The stage now reads that LEF first.
+
+.. list-table:: Top after routing, extracted, flow SDC
+   :header-rows: 1
+
+   * - item
+     - ``7_route.odb``
+     - ``8_vt.odb`` (final)
+   * - ``core_clk`` setup WNS, SS
+     - -103.6 ps
+     - -0.03 ps (1 endpoint, a tile's ``scan_out`` port path)
+   * - setup TNS, SS
+     - -239 ps
+     - -0.0 ps
+   * - hold WNS, FF
+     - +2.6 ps
+     - +2.6 ps
+   * - ``axi_clk``, ``link_clk`` setup WNS, SS
+     - not recorded
+     - +302.0 ps, +354.1 ps
+   * - slew misses
+     - not recorded
+     - 1 pin, 321.3 ps against 320 ps (``u_host/_3160_/B``)
+   * - DRC (router), antennas
+     - 0, 0
+     - 0 (no wire changed)
+   * - design area (tiles included)
+     - 98,997 um2
+     - 98,997 um2
+
+.. image:: ising_core_final.png
+   :width: 480

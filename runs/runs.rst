@@ -91,6 +91,14 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - 0 (no wire changed)
      - 11,629
+   * - spin_tile whole sign-off run on ``8_vt.odb``
+     - sign-off, OPEN on clocks
+     - +12.5
+     - 0
+     - +5.1
+     - not run
+     - 0 (sign-off DRC passed)
+     - 11,629
    * - ising_core placement, placed tile views
      - placement, ideal clocks
      - -157.6

@@ -21,13 +21,14 @@ define top_stage
 		$(TIMER) $(OPENROAD) $(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log
 endef
 
-.PHONY: top-tile-views top-floorplan top-pdn top-scan top-place top-cts top-route top-finish
+.PHONY: top-tile-views top-floorplan top-pdn top-scan top-place top-cts top-route top-vt top-finish
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-scan: $(TOP_DIR)/4_scan.odb
 top-place: $(TOP_DIR)/5_place.odb
 top-cts: $(TOP_DIR)/6_cts.odb
 top-route: $(TOP_DIR)/7_route.odb
+top-vt: $(TOP_DIR)/8_vt.odb
 top-finish: $(TOP_DIR)/final.gds
 
 # TILE VIEWS
@@ -66,7 +67,8 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/stamps/place
 
 $(eval $(call stamp,$(TOP_DIR)/stamps/cts,$(TOP_DIR)/5_place.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/cts.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TOP_DIR)/stamps/route,$(TOP_DIR)/6_cts.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/route.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl))
-$(eval $(call stamp,$(TOP_DIR)/stamps/finish,$(TOP_DIR)/7_route.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/finish.tcl flow/top/picture.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/port_nets.tcl))
+$(eval $(call stamp,$(TOP_DIR)/stamps/vt,$(TOP_DIR)/7_route.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/vt_extract.tcl flow/top/vt_swap.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/threshold_swap.tcl))
+$(eval $(call stamp,$(TOP_DIR)/stamps/finish,$(TOP_DIR)/8_vt.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/finish.tcl flow/top/picture.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/port_nets.tcl))
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call top_stage,6_cts,flow/top/cts.tcl,$(TOP_DIR)/5_place.odb)
@@ -74,8 +76,14 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/stamps/cts
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_stage,7_route,flow/top/route.tcl,$(TOP_DIR)/6_cts.odb)
 
+# The last setup and slew misses are mended by threshold swaps, which keep
+# every wire, on parasitics extracted in a session of their own.
+$(TOP_DIR)/8_vt.odb: $(TOP_DIR)/stamps/vt
+	$(call top_stage,8_vt_extract,flow/top/vt_extract.tcl,$(TOP_DIR)/7_route.odb)
+	$(call top_stage,8_vt,flow/top/vt_swap.tcl,$(TOP_DIR)/7_route.odb)
+
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/finish
-	$(call top_stage,8_finish,flow/top/finish.tcl,$(TOP_DIR)/7_route.odb)
+	$(call top_stage,8_finish,flow/top/finish.tcl,$(TOP_DIR)/8_vt.odb)
 
 # GDS
 # The .lyt names its LEFs relative to the DEF's folder, so it is written
