@@ -383,3 +383,56 @@ database held no SLVT abstracts. The stage now reads that LEF first.
 
 .. image:: ising_core_final.png
    :width: 480
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/ising_core.toml --record`` on ``8_vt.odb`` and its GDS,
+with the routed tile's views and GDS, on 10 jobs. Checks that had reported
+when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup and hold met in func at SS and FF. Reset removal in shift
+       misses by 92.6 ps (SS), 67.6 ps (TT) and 51.3 ps (FF) on ``axi_rst_n``
+       into its synchronizer, where ``test_mode`` drives the pin as data.
+       The flow times no shift mode, so no hold buffer went there.
+   * - electrical
+     - one pin at 321.3 ps against 320 ps (``u_host/_3160_/B``)
+   * - clocks
+     - port skew 61.9 ps at ``u_host/core_idle`` (1 of 4 port registers) and
+       clock-pin slew 90.7 ps at TT on 2 pins
+   * - structure
+     - 10 unread AXI inputs (address bits 1 to 0, protection bits). They are
+       now listed under ``[[allow]]``, and a run of structure alone passed
+   * - lock, design, equiv, crossings, parasitics, grid, corners, bench,
+       constrained, exceptions, sdc
+     - passed
+
+The project's own checks on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, ``make scan-shift-top``
+     - SCAN PASS, all 19 chains (3 own, 16 through the tiles), 171 s
+   * - scan shift, ``make scan-shift-tile``
+     - SCAN PASS, all 4 chains
+   * - SLVT share
+     - 0.0% tile (16 of 48,032 cells), 0.5% top (96 of 21,077)
+   * - withdrawn macro
+     - no netlist names ``fakeram_256x128``
+   * - flat timing, ``make flat-timing``
+     - FLAT TIMING FAIL in every run. Func at FF: setup +33.8 ps, hold
+       -3.3 ps on 45 endpoints, tile edges +69.1 ps. Shift at FF: hold
+       -10.2 ps on 51 endpoints. Shift at SS: hold -7.3 ps on 2 endpoints
+       and a setup figure of -1.3e36 ps that we have not explained. Every
+       run also reports 76 drivers without parasitics, 16 combinational
+       loops from ``check_setup`` and "clocks are ideal", although the
+       netlists have their trees and the run propagates the clocks

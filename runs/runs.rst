@@ -195,3 +195,27 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - not run
      - 98,918
+   * - ising_core global route, second pass, after hold repair
+     - global route
+     - -64.9
+     - -807
+     - +9.9
+     - 0
+     - not run
+     - not measured
+   * - ising_core routed, second pass, ``7_route.odb``
+     - detailed route, extracted
+     - -103.6
+     - -239
+     - +2.6
+     - 0
+     - 0
+     - 98,997
+   * - ising_core threshold swap, ``8_vt.odb``
+     - GDS, extracted
+     - -0.03
+     - -0.0
+     - +2.6
+     - 0
+     - 0 (no wire changed)
+     - 98,997

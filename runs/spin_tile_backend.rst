@@ -374,3 +374,32 @@ Not run
   one shortens the first passes of detailed routing.
 - The second sign-off run had not reached its clocks, routing, DRC, gate
   simulation, mutants, power and IR checks when this note was written.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/spin_tile.toml --record`` on ``8_vt.odb`` and its GDS,
+on the RTL of commit 6f87f5c, took 38 minutes on 6 jobs::
+
+   SIGNOFF OPEN spin_tile (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, corners, parasitics, electrical
+     - passed, setup +12.5 ps at SS, hold +5.1 ps at FF
+   * - drc, lvs, routing, grid, placement
+     - passed
+   * - bench, gatesim, rtl, equiv, coverage, mutants
+     - passed (mutants 28 of 30 and 17 of 20 in control)
+   * - power, ir
+     - passed, 48.2 mW on the workload window, 0.33% drop
+   * - clocks
+     - open, port skew 56.5 ps against 50 ps and clock-pin slew 119.6 ps at TT
+       on 4 pins, both in ``signoff/pending``
+
+The power workload is named by its plusargs (``+test=workload``). The
+bench's run names are cut at 100 characters, so the name of the long run no
+longer matched, and the first attempt stopped power and ir with an error.

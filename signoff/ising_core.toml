@@ -23,6 +23,12 @@ modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "the slave serves word-aligned accesses and every access is allowed, so address bits 1 to 0 and the protection bits carry nothing (interface, AXI4-Lite slave)"
+
 # MACROS
 [[macro]]
 name = "spin_tile"
