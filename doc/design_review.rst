@@ -182,8 +182,9 @@ the design.
        grid's drop would leave out most of the load.
      - already handled
      - Sign-off counts each hardened tile at the top with the power of the
-       tile's own run. The top's drop is read from the top's whole run.
-     - top sign-off run, ``ir`` and ``levels``
+       tile's own run (48.2 mW each). The top's drop is read from the top's
+       whole run.
+     - top sign-off run, ``power`` and ``ir`` (2.083%, open)
    * - R17
      - A second start after a stop adds the couplings again to fields that
        already hold them, since the biases live only in the fields.

@@ -409,9 +409,16 @@ when this record was written:
    * - structure
      - 10 unread AXI inputs (address bits 1 to 0, protection bits). They are
        now listed under ``[[allow]]``, and a run of structure alone passed
-   * - lock, design, equiv, crossings, parasitics, grid, corners, bench,
-       constrained, exceptions, sdc
+   * - ir
+     - VDD drops 2.083% (14.6 mV) at the TX FIFO macro in the west strip,
+       against 2.0%. Each tile counts with its own run's 48.2 mW
+   * - power, lock, size, placement, design, equiv, crossings, parasitics,
+       grid, corners, bench, constrained, exceptions, sdc, gatesim,
+       coverage, macros, rtl, routing, lvs
      - passed
+   * - drc, mutants, levels, record
+     - not finished when this record was written (DRC at 33 of 305
+       windows after 12 minutes)
 
 The project's own checks on the final netlists:
 
@@ -429,10 +436,12 @@ The project's own checks on the final netlists:
    * - withdrawn macro
      - no netlist names ``fakeram_256x128``
    * - flat timing, ``make flat-timing``
-     - FLAT TIMING FAIL in every run. Func at FF: setup +33.8 ps, hold
-       -3.3 ps on 45 endpoints, tile edges +69.1 ps. Shift at FF: hold
+     - Func at SS passes: setup +4.2 ps (tile edges +11.0 ps), hold
+       +31.0 ps. The other three runs fail. Func at FF: setup +33.8 ps,
+       hold -3.3 ps on 45 endpoints, tile edges +69.1 ps. Shift at FF: hold
        -10.2 ps on 51 endpoints. Shift at SS: hold -7.3 ps on 2 endpoints
-       and a setup figure of -1.3e36 ps that we have not explained. Every
-       run also reports 76 drivers without parasitics, 16 combinational
-       loops from ``check_setup`` and "clocks are ideal", although the
-       netlists have their trees and the run propagates the clocks
+       and a setup figure of -1.3e36 ps that we have not explained. These
+       three runs also report "clocks are ideal", although the netlists
+       have their trees and the script propagates the clocks, and the func
+       FF run reports 16 combinational loops from ``check_setup``. Every run
+       reports 76 drivers without parasitics (unloaded outputs)
