@@ -414,9 +414,9 @@ when this record was written:
        against 2.0%. Each tile counts with its own run's 48.2 mW
    * - power, lock, size, placement, design, equiv, crossings, parasitics,
        grid, corners, bench, constrained, exceptions, sdc, gatesim,
-       coverage, macros, rtl, routing, lvs
+       coverage, macros, rtl, routing, lvs, mutants
      - passed
-   * - drc, mutants, levels, record
+   * - drc, levels, record
      - not finished when this record was written (DRC at 33 of 305
        windows after 12 minutes)
 
