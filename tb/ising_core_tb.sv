@@ -1897,6 +1897,16 @@ module ising_core_tb;
   endtask
 
   // TX credits granted and RX beats dropped during core resets
+  // Returns once the trial count stands still for 500 ns or the schedule ends.
+  task automatic wait_trial_stall(output logic [31:0] count);
+    logic [31:0] previous;
+    do begin
+      read_ok(TRIAL_COUNT, previous);
+      #500;
+      read_ok(TRIAL_COUNT, count);
+    end while (count != previous && int'(count) < trial_total());
+  endtask
+
   task automatic test_credits_core_reset();
     logic [31:0] trials [2];
     int pulses;
@@ -1930,11 +1940,7 @@ module ising_core_tb;
     start_run(control_word());
     set_core_run(1);
     wait_trials(100, 20000);
-    do begin
-      read_ok(TRIAL_COUNT, trials[0]);
-      #500;
-      read_ok(TRIAL_COUNT, trials[1]);
-    end while (trials[1] != trials[0] && int'(trials[1]) < trial_total());
+    wait_trial_stall(trials[1]);
     check(int'(trials[1]) < trial_total(), "trials never stalled on the 64 credits");
     check(partner.received_beats == partner.DEPTH,
           $sformatf("die sent %0d beats on the %0d credits granted during its core reset", partner.received_beats,
@@ -1974,11 +1980,7 @@ module ising_core_tb;
     partner.send_enable = 1;
     set_core_run(1);
     wait_trials(100, 20000);
-    do begin
-      read_ok(TRIAL_COUNT, trials[0]);
-      #500;
-      read_ok(TRIAL_COUNT, trials[1]);
-    end while (trials[1] != trials[0] && int'(trials[1]) < trial_total());
+    wait_trial_stall(trials[1]);
     check(int'(trials[1]) < trial_total(), "trials never stalled on the 8 credits");
     check(partner.received_beats - beats == 8,
           $sformatf("die sent %0d beats on 8 credits granted during its core reset", partner.received_beats - beats));
