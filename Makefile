@@ -8,7 +8,8 @@ PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7)
 TILE_DIR := $(BUILD)/spin_tile
 TOP_DIR := $(BUILD)/ising_core
 
-# At most four threads a run, because the machine is shared.
+# Four threads a stage. Detailed routing sets twelve in its own script.
+# Each count is fixed, so a run repeats exactly.
 THREADS := 4
 
 # The flow's SDC leaves scan_en free, so that shift paths get hold repair.

@@ -96,8 +96,12 @@ set_false_path -hold -from [get_ports scan_en] -to [get_clocks link_clk]
 set resets [get_ports {core_rst_n axi_rst_n link_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 
-# The synchronizer takes up the release, so removal is not checked at the pin.
-set_false_path -hold -from $resets
+# In shift, test_mode hands each reset to the tester, who releases it as
+# data on its clock, so removal at the synchronizer pins is timed here too
+# and the flow buffers those pins.
+foreach {port clock} {core_rst_n core_clk axi_rst_n axi_clk link_rst_n link_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+}
 
 # LINK_CLK AND CORE_CLK CROSSINGS
 # The two clocks are unrelated and meet only at the first stage of a

@@ -127,7 +127,8 @@ unconstrained. A core chain's ``scan_out`` leaves a tile's last flop behind
 the tile's clock tree, about 290 ps after the tile's clock pin, so the
 outside gets 350 ps of the core period. In
 shift, ``test_mode`` routes each reset pin past its synchronizer, so the
-resets are timed as data of their own domain. In the flow file ``scan_en``
+resets are timed as data of their own domain, and removal at the
+synchronizers' reset pins counts. The flow file times that removal too. In the flow file ``scan_en``
 has no outside delay, because it holds its value through each shift and each
 capture.
 
@@ -239,8 +240,11 @@ There are no clock groups, no disabled arcs and no full false paths.
      - ``func``, ``flow``, top
      - asserted asynchronously, the pin's wire to its synchronizer is bounded
    * - ``set_false_path -hold`` from the three reset pins
-     - ``func``, ``flow``, top
-     - the synchronizer takes up the release, so removal is not checked at the pin
+     - ``func``, top
+     - the synchronizer takes up the release, so removal is not checked at the pin.
+       The flow file instead gives each reset pin an input delay of 0 on its
+       clock, as shift does, so that the flow buffers the synchronizers'
+       reset pins for removal in shift
    * - ``set_max_delay 1000 -ignore_clock_latency`` between ``link_clk`` and
        the first stages of the ``core_clk`` synchronizers, and back
      - all three, top

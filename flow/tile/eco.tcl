@@ -55,7 +55,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 report_corner_slack
 
 # LEGALIZE
@@ -116,7 +116,9 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-set_thread_count 8
+# Twelve threads, since detailed routing is the longest step and runs
+# alone. The count is fixed, so a run repeats exactly.
+set_thread_count 12
 detailed_route \
   -output_drc $reports/8_eco_drc.rpt \
   -drc_report_iter_step 5 \

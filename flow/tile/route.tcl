@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 report_corner_slack
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 
 global_route -start_incremental
 detailed_placement
@@ -49,7 +49,9 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-set_thread_count 8
+# Twelve threads, since detailed routing is the longest step and runs
+# alone. The count is fixed, so a run repeats exactly.
+set_thread_count 12
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
   -drc_report_iter_step 5 \

@@ -3,6 +3,7 @@ read_db $::env(INPUT_DB)
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../common/corners.tcl
+source [file dirname [info script]]/../common/clock_trim.tcl
 read_top_corners
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -261,6 +262,16 @@ proc report_clock_balance {} {
       [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
 }
+# CLOCK TRIM
+# The routed top had one port register 62 ps early and two clock pins over
+# the TT slew limit, both on long leaf wires.
+foreach clock {core_clk axi_clk link_clk} {
+  trim_port_skew $clock 35
+}
+mend_clock_slew 65
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_balance
 report_corner_slack
 report_clock_slack 6_cts_before_repair

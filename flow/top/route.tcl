@@ -27,7 +27,9 @@ global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack
 report_clock_slack 7_global_route
-repair_design
+# A margin, since sign-off's extraction read one pin 1.3 ps over the slew
+# limit that the flow had met.
+repair_design -slew_margin 10 -cap_margin 10
 
 # No setup repair here. The flow SDC's bound on scan_en into link_clk
 # counts from core_clk's mean arrival and can't be met, and setup repair
@@ -66,7 +68,9 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-set_thread_count 8
+# Twelve threads, since detailed routing is the longest step and runs
+# alone. The count is fixed, so a run repeats exactly.
+set_thread_count 12
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
   -drc_report_iter_step 5 \

@@ -65,7 +65,7 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/stamps/scan
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/stamps/place
 	$(call top_stage,5_place,flow/top/place.tcl,$(TOP_DIR)/4_scan.odb)
 
-$(eval $(call stamp,$(TOP_DIR)/stamps/cts,$(TOP_DIR)/5_place.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/cts.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TOP_DIR)/stamps/cts,$(TOP_DIR)/5_place.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/cts.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/clock_trim.tcl))
 $(eval $(call stamp,$(TOP_DIR)/stamps/route,$(TOP_DIR)/6_cts.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/route.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TOP_DIR)/stamps/vt,$(TOP_DIR)/7_route.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/vt_extract.tcl flow/top/vt_swap.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/threshold_swap.tcl))
 $(eval $(call stamp,$(TOP_DIR)/stamps/finish,$(TOP_DIR)/8_vt.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/finish.tcl flow/top/picture.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/port_nets.tcl))
