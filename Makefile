@@ -218,15 +218,22 @@ ci-checks: ci-flow top-synth
 
 # SIGNOFF
 # Every level from its RTL to GDS, the tile first and the top on the routed
-# tile's views, then the sign-off command and the project's own scripts. A
-# failure does not stop the later runs; the target fails at the end.
+# tile's views, then the sign-off command and the project's own scripts. The
+# tile's run goes alongside the top's flow, with its output in a log that is
+# shown once it ends. A failure does not stop the later runs; the target
+# fails at the end.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory tile-finish tile-views
-	$(MAKE) --no-print-directory top-finish TOP_VIEWS=$(TILE_DIR)/views
+	@mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/spin_tile.toml --out $(BUILD)/signoff/spin_tile -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/spin_tile.toml --out $(BUILD)/signoff/spin_tile -j 4 --record \
+		> $(BUILD)/logs/signoff_spin_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-finish TOP_VIEWS=$(TILE_DIR)/views || status=1; \
+	wait $$tile || status=1; \
+	cat $(BUILD)/logs/signoff_spin_tile.log; \
+	signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory checks TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	exit $$status
+
 -include model/model.mk

@@ -212,7 +212,7 @@ Supply
 ------
 
 The core has one supply, ``VDD`` and ``VSS``. The top's grid is a mesh of M8
-and M9 straps, 1.6 um wide at a 21.6 um pitch, with its pins on M9. We expect
+and M9 straps, 1.6 um wide at a 10.8 um pitch, with its pins on M9. We expect
 the chip to feed it from above onto the M9 straps across the whole die, from
 the bumps or the chip's upper grid, and not from the die edge.
 

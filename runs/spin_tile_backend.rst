@@ -403,3 +403,58 @@ on the RTL of commit 6f87f5c, took 38 minutes on 6 jobs::
 The power workload is named by its plusargs (``+test=workload``). The
 bench's run names are cut at 100 characters, so the name of the long run no
 longer matched, and the first attempt stopped power and ir with an error.
+
+Port skew experiments
+---------------------
+
+The tile's open clock item is port skew. We measured it on ``5_place.odb``
+after the tree, with placement parasitics and no repair, as the port budgets
+measure it (each register's latency midway between early and late, against
+the mean of all registers at each corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - port registers from the mean
+     - beyond 35 ps
+     - beyond 50 ps
+   * - as in the flow
+     - -30.2 to +56.2 ps
+     - 348
+     - 80
+   * - with ``-balance_levels``, also with ``-sink_clustering_levels 2``
+     - the same
+     - 348
+     - 80
+   * - field clock gates sized to ICGx4, ICGx5, ICGx8DC
+     - up to +56.3, +56.8, +59.5 ps
+     - 348, 380, 431
+     - 80
+   * - each late field gate driven one level up, judged on its own branch
+     - -43.9 to +73.2 ps after two rounds
+     -
+     -
+   * - all late field gates driven one level up at once
+     -
+     - 320 after three rounds
+     -
+   * - one level up, judged on all 3,612 port registers
+     - worst 55.0 ps after 7 minutes
+     - 333
+     -
+
+Every register beyond 35 ps lies behind a field clock gate in
+``u_field_array``. Driving a gate one level up brings its branch 17 to
+49 ps earlier, but the gate loads its new net and slows the branches that
+already hang there, so the worst register only moves. Judging each move on
+every port register costs 25 s, and one move in seven minutes was kept. We
+left the tree as it was. Port skew stays open at the tile.
+
+We also ran the tree stage once with two more changes, a hold margin of
+20 ps in place of 10 and a buffer beside each clock pin slower than 65 ps
+at SS, macros included. The second put one buffer among several far-apart
+coupling macros and made their clock 280 ps late. Repair then left hold at
+-103.2 ps (SS) and -46.1 ps (FF) with ``RSZ-0064``, where the stage as it
+stands reaches +22.2 and +10.0 ps. The run does not tell the two changes
+apart, so neither is used at the tile.

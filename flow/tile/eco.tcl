@@ -25,6 +25,22 @@ set_global_routing_layer_adjustment M4-M6 0.15
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# NEED
+# The threshold swap after this stage mends setup misses and a few slew
+# misses without new wire. Only hold and capacitance misses, more slew
+# misses, or setup beyond what the swaps gave before need new cells, and
+# with them a detailed route of an hour or more.
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $setup $hold $slews $caps]
+if {$hold >= 0 && $setup > -30 && $slews <= 4 && $caps == 0} {
+  puts "no repair needed before the threshold swap, so the routed database passes unchanged"
+  write_db $design_dir/8_eco.odb
+  exit
+}
+
 # SNAPSHOT
 set block [ord::get_db_block]
 proc net_pins {net} {
