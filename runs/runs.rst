@@ -219,3 +219,59 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (no wire changed)
      - 98,997
+   * - spin_tile rebuild, clock tree, after repair
+     - clock tree, placement parasitics
+     - +1.6
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 11,619
+   * - spin_tile rebuild, global route, after repair
+     - global route
+     - -17.2
+     - -17
+     - +15.0
+     - 0
+     - 0 (detailed route, 12 threads)
+     - 11,646
+   * - spin_tile rebuild, ``7_route.odb``, ECO check
+     - detailed route, extracted
+     - -15.8
+     - -15.8
+     - +7.6
+     - 0
+     - 0
+     - 11,646
+   * - spin_tile rebuild, threshold swap, ``8_vt.odb``
+     - GDS, extracted
+     - +1.3
+     - 0
+     - +7.6
+     - 0
+     - 0 (no wire changed)
+     - 11,646
+   * - ising_core rebuild, clock trim, before repair
+     - clock tree, placement parasitics
+     - -86.5
+     - -2,052
+     - -75.2
+     - not run
+     - not run
+     - not measured
+   * - ising_core rebuild, clock tree, after repair
+     - clock tree, placement parasitics
+     - -13.4
+     - -49
+     - +14.5
+     - not run
+     - not run
+     - 98,920
+   * - ising_core rebuild, global route, hold repair only, stopped
+     - global route
+     - -94.5
+     - -1,512
+     - +8.7
+     - 0
+     - not run
+     - not measured

@@ -458,3 +458,72 @@ coupling macros and made their clock 280 ps late. Repair then left hold at
 -103.2 ps (SS) and -46.1 ps (FF) with ``RSZ-0064``, where the stage as it
 stands reaches +22.2 and +10.0 ps. The run does not tell the two changes
 apart, so neither is used at the tile.
+
+Rebuild on an empty build folder
+--------------------------------
+
+The tile was built again from its RTL on an empty build folder, with each
+stage run by its make target at commit 651c7e4. Detailed routing now takes
+12 threads. The stages up to the tree repeat the earlier run exactly
+(tree repair +1.6 ps setup, +10.0 ps hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+     - result
+   * - synthesis to placement
+     - 288 s for placement
+     - as before
+   * - clock tree and repair
+     - 206 s
+     - setup +1.57 ps at SS, hold +10.0 ps at FF
+   * - global route, repair, detailed route
+     - 4,368 s
+     - five passes (12,436, 1,481, 922, 11, 0 violations), 515,401 vias
+   * - extraction and ECO check
+     - 37 s and 91 s
+     - setup -15.8 ps, hold +7.6 ps, 3 slew misses (331.1, 330.4 and
+       321.7 ps), no capacitance miss, so the routed database passed on
+       unchanged
+   * - threshold swap
+     - 36 s and 105 s
+     - 10 cells on the setup paths in ``u_access`` and 2 slew drivers to
+       SLVT, setup +1.33 ps, hold +7.59 ps, no slew miss
+   * - finish, GDS, views
+     - 131 s, 15 s, about 50 s a corner
+     - mean clock arrival 281.4 ps (SS), 205.5 ps (TT), 162.0 ps (FF) in
+       the views
+
+Skipping the ECO's detailed route saved the hour that it took in the earlier
+run. The 4 clock pins over the TT slew limit are again
+``u_access/cfg_wdata_reg`` flops (119.9 ps); a buffer beside each slow
+register clock pin after the tree (``mend_clock_slew``, registers only)
+would take them in, at the cost of a new run of the tree and routing.
+
+``make signoff`` then ran ``signoff run signoff/spin_tile.toml --record`` on
+the rebuilt ``final.odb`` and GDS on 4 jobs, beside the top's flow, in 61
+minutes::
+
+   SIGNOFF OPEN spin_tile (not signed off): 26 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   OPEN  clocks       7 of 10 items passed, 917 s
+         fail port_skew/func/SS/core_clk: 0.055415 ns (at most 0.05), u_field_array/gen_field[37].field[10]$_SDFF_PN0_/CLK at 0.3792, mean 0.3238; 80 of 3612 port registers over
+         fail slew/func/TT: 119.88 ps (at most 60), u_access/cfg_wdata_reg[2]$_SDFF_PN0_/CLK; 4 of 3612 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, corners, parasitics, electrical
+     - passed, setup +4.8 ps at SS, hold +7.6 ps at FF
+   * - drc (48 of 238 windows), lvs, routing, grid, placement
+     - passed
+   * - bench, gatesim, rtl, equiv, coverage, mutants
+     - passed (mutants 28 of 30 and 17 of 20 in control)
+   * - power, ir
+     - passed, 48.2 mW on the workload window, 0.333% drop
+   * - clocks
+     - open, port skew 55.4 ps and clock-pin slew 119.9 ps at TT on 4 pins,
+       both in ``signoff/pending``

@@ -31,9 +31,11 @@ report_clock_slack 7_global_route
 # limit that the flow had met.
 repair_design -slew_margin 10 -cap_margin 10
 
-# No setup repair here. The flow SDC's bound on scan_en into link_clk
-# counts from core_clk's mean arrival and can't be met, and setup repair
-# kept working on it for over 15 minutes without gain.
+# Setup repair is back here, since scan_en is now bounded at three core
+# periods and no longer fails. Global routing took the core reset's paths
+# into the tiles from -8 to -94.5 ps, which only repair on the routed
+# estimate sees.
+repair_timing -setup -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 global_route -start_incremental
