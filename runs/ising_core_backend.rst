@@ -445,3 +445,99 @@ The project's own checks on the final netlists:
        have their trees and the script propagates the clocks, and the func
        FF run reports 16 combinational loops from ``check_setup``. Every run
        reports 76 drivers without parasitics (unloaded outputs)
+
+Rebuild on the changed flow
+---------------------------
+
+We took the top from its RTL again on an empty build folder and on the
+rebuilt tile's views, with four flow changes from the previous run's
+misses.
+
+- The M8 and M9 mesh has a 10.8 um pitch in place of 21.6 um, for the
+  2.083% drop at the TX FIFO. The grid stage now takes 185 s.
+- The flow SDC gives each reset pin an input delay of 0 on its clock in
+  place of the hold false path, so that hold repair sees removal at the
+  synchronizers, which missed by 92.6 ps in shift. A timing report on the
+  placed top lists the six ``first_stage`` and ``second_stage`` RESETN pins
+  in the asynchronous group (-9.9 ps with ideal clocks).
+- After the trees, early port registers get a delay buffer on their own leaf
+  (``trim_port_skew``) and slow register clock pins a buffer beside them
+  (``mend_clock_slew``), both in ``flow/common/clock_trim.tcl``. Five
+  ``core_clk`` port registers got delay buffers, which left them from -33.6
+  to -19.2 ps of the mean, and three leaf nets got a buffer.
+- ``repair_design`` at global route keeps a 10% margin on slew and
+  capacitance.
+
+.. list-table:: Rebuild, slow corner setup and fast corner hold
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - note
+   * - clock tree, before repair
+     - -86.5 ps
+     - -75.2 ps
+     - 40 failing setup endpoints
+   * - clock tree, after repair
+     - -13.4 ps
+     - +14.5 ps
+     - 8 endpoints in ``u_schedule`` left, 1,532 s
+   * - global route, hold repair only
+     - -94.5 ps
+     - +8.7 ps
+     - stopped by the stage's 75 ps gate
+   * - global route, setup repair after ``pin_access``
+     -
+     -
+     - stopped by ``DRT-9419`` on an instance that repair had changed,
+       with and without ``-skip_buffer_removal``
+   * - global route without ``pin_access``, setup repair
+     - -100.3 ps before repair, -282.6 ps after ten passes
+     -
+     - stopped by hand after 15 minutes, not converging
+
+The worst paths at global route run from the tiles' reset register
+(``u_reset/tile_reset_n``) to the four tiles' ``core_rst_n`` pins (-94.5 to
+-70.1 ps),
+then into ``u_schedule``'s step temperature and trial count (-52.7 ps and
+less). With placement parasitics the reset paths read -8 ps. Global route
+also turned +14.5 ps of hold into -48.8 ps on 226 endpoints, which took 914
+hold buffers.
+
+The worst path at global route, in full:
+
+.. code-block:: text
+
+   Startpoint: u_reset/tile_reset_n$_DFF_P_ (clocked by core_clk)
+   Endpoint: u_tile3 (clocked by core_clk)
+     45.58   21.55   21.55 ^ core_clk (in)
+     26.28   44.58   66.12 ^ wire5272/Y (BUFx16f_ASAP7_75t_R)
+     43.75  214.91  281.03 ^ wire5271/Y (BUFx24_ASAP7_75t_R)
+     ...                     three delay buffers and the register tree
+     21.96    0.78  612.88 ^ u_reset/tile_reset_n$_DFF_P_/CLK
+     47.07   26.01  723.78 v u_reset/_2_/Y (INVx8_ASAP7_75t_R)
+     26.81  149.23  873.01 v place4751/Y (BUFx16f_ASAP7_75t_R)
+     33.48   70.89  943.91 v rebuffer5309/Y (BUFx12f_ASAP7_75t_R)
+     40.28    8.11  952.02 v u_tile3/core_rst_n (spin_tile)
+   capture: u_tile3/core_clk at 213.5 ps through the tile trunk, library setup 325.9 ps
+                             -94.49   slack (VIOLATED)
+
+The register tree hangs below two buffers that the tree builder's
+``-repair_clock_nets`` put on the long ``core_clk`` net from the port. The
+second one drives a long wire: 148 ps with placement parasitics at the tree
+stage and 215 ps at global route, where the wire has to go round the tiles,
+which block M1 to M6. The tiles' trunk has its own buffers from the port
+and does not share that wire, so every register of the top moved about
+70 ps later against the tiles between the two stages. That cost setup on
+the paths into the tiles and hold on the paths out of them. The fix belongs
+to the trees: lay the register tree's root along the channel as the tiles'
+trunk is laid, or balance the two again on global-route parasitics, and
+judge it at global route.
+
+Setup repair at global route could not serve. With ``pin_access`` loaded,
+it stopped on ``DRT-9419`` (an instance that the router's pin access no
+longer found after repair changed it), with and without
+``-skip_buffer_removal``. Without ``pin_access`` it read -282.6 ps after
+ten passes in 15 minutes, and we stopped it. The route stage is back to
+hold repair only, and the top was not taken further in this rebuild.

@@ -275,3 +275,19 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - not run
      - not measured
+   * - ising_core rebuild, global route, setup repair after ``pin_access``
+     - global route
+     - stopped (DRT-9419)
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not measured
+   * - ising_core rebuild, global route without ``pin_access``, setup repair, stopped by hand
+     - global route
+     - -100.3, then -282.6 after ten passes
+     - -1,348
+     - -49.4 (before repair)
+     - 0
+     - not run
+     - not measured

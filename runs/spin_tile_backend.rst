@@ -527,3 +527,7 @@ minutes::
    * - clocks
      - open, port skew 55.4 ps and clock-pin slew 119.9 ps at TT on 4 pins,
        both in ``signoff/pending``
+
+The project's own checks on the rebuilt tile's final netlist: scan shift
+passes all 4 chains (``make scan-shift-tile``, 71 s), the SLVT share is
+0.0% (12 of 48,271 cells) and the netlist names no ``fakeram_256x128``.

@@ -31,11 +31,10 @@ report_clock_slack 7_global_route
 # limit that the flow had met.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup repair is back here, since scan_en is now bounded at three core
-# periods and no longer fails. Global routing took the core reset's paths
-# into the tiles from -8 to -94.5 ps, which only repair on the routed
-# estimate sees.
-repair_timing -setup -verbose
+# No setup repair here. With pin_access loaded it stopped on a resized
+# instance (DRT-9419), and without it the worst path read -283 ps after ten
+# passes in 15 minutes, against -100 ps at the start. The misses here come
+# from the clock root's long wire (the top's run record).
 repair_timing -hold -hold_margin 10 -verbose
 
 global_route -start_incremental
