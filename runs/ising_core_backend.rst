@@ -535,6 +535,17 @@ to the trees: lay the register tree's root along the channel as the tiles'
 trunk is laid, or balance the two again on global-route parasitics, and
 judge it at global route.
 
+Measured on the global-route parasitics, the top's registers sit at a
+mean of 663.0 ps at SS, against 551.0 ps for the tiles' registers (the tile
+pin at 245.4 ps plus the view's 305.6 ps midway latency), so the balance
+that the tree stage set is 112 ps off by global route. We tried to restore
+it there with delay buffers ahead of the tiles' trunk, on a copy of the
+globally routed database. ``insert_buffer`` followed by a global-route
+estimate stopped OpenROAD with a floating-point exception (signal 8), both
+as it was and inside ``global_route -start_incremental`` and
+``-end_incremental``, so the balance has to be set in the tree stage, with
+an estimate of the root wire that holds at global route.
+
 Setup repair at global route could not serve. With ``pin_access`` loaded,
 it stopped on ``DRT-9419`` (an instance that the router's pin access no
 longer found after repair changed it), with and without
