@@ -1,8 +1,3 @@
-# Registers on port paths must be clocked within 50 ps of their clock's
-# mean arrival at every corner, and every clock pin needs a sharp edge.
-# The tree builder balances gated and free branches only coarsely, so the
-# outliers are trimmed here, after the tree and before timing repair.
-
 proc block_masters {} {
   set names {}
   foreach lib [[ord::get_db] getLibs] {
@@ -149,8 +144,10 @@ proc offset_summary {offsets limit} {
   list $beyond $worst
 }
 
-# Early registers get a buffer of their own on their leaf net, placed among
-# them. A late leaf is driven from one level higher in the tree, which is
+# Registers on port paths must be clocked within 50 ps of their clock's
+# mean at every corner, and the tree builder balances gated and free
+# branches only coarsely. Early registers get a buffer of their own on their
+# leaf net, placed among them. A late leaf is driven from one level higher in the tree, which is
 # kept only where fewer port registers then lie beyond the limit and the
 # worst of them comes no further out.
 proc trim_port_skew {clock limit {rounds 2}} {

@@ -262,6 +262,7 @@ proc report_clock_balance {} {
       [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
 }
+
 # CLOCK TRIM
 # The routed top had one port register 62 ps early and two clock pins over
 # the TT slew limit, both on long leaf wires.
