@@ -30,7 +30,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # misses without new wire. Only hold and capacitance misses, more slew
 # misses, or setup beyond what the swaps gave before need new cells, and
 # with them a detailed route of an hour or more.
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]], \
+                    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
