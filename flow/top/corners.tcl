@@ -51,3 +51,32 @@ proc report_clock_slack {stage} {
     }
   }
 }
+
+# Register clock pins of a clock, without the memories and tiles, whose
+# timing checks make them count as registers too.
+proc register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Mean late arrival at the tiles' registers at the slow corner. They see the
+# tile's own tree after their clock pin, whose latency is taken midway
+# between the fastest and the slowest register in the tile's slow view.
+proc tile_register_arrival {} {
+  set view [open $::env(TOP_VIEWS)/spin_tile_slow.lib]
+  set text [read $view]
+  close $view
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> fastest
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slowest
+  set sum 0.0
+  set tiles [get_cells -filter "ref_name == spin_tile" *]
+  foreach tile $tiles {
+    set sum [expr {$sum + [get_property [get_pins [get_full_name $tile]/core_clk] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $tiles] + ($fastest + $slowest) / 2}
+}

@@ -95,13 +95,48 @@ foreach memory_pin $memory_pins {
   }
 }
 
+# CORE_CLK ROOT
+# -repair_clock_nets laid repeaters on the straight line from the core_clk
+# port to the register and gate trees, and that line crosses a tile. Routed
+# round the tile, the wire came out 70 ps slower than its estimate and left
+# every register of the top late against the tiles. The repeaters are
+# removed here, and the trees take core_clk from the array centre, behind
+# the tiles' trunk, along the channel.
+proc input_terms {net} {
+  set terms {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
+set repeaters {}
+set net $port_net
+while {[llength [set loads [input_terms $net]]] == 1 && [string match wire* [[[lindex $loads 0] getInst] getName]]} {
+  set inst [[lindex $loads 0] getInst]
+  lappend repeaters $inst
+  set net [[$inst findITerm Y] getNet]
+}
+foreach term [input_terms $net] {
+  $term disconnect
+  $term connect $port_net
+}
+foreach inst $repeaters {
+  set output [[$inst findITerm Y] getNet]
+  utl::info FLW 52 "[$inst getName] removed from the core_clk root"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set root_terms [input_terms $port_net]
+
 # TILE TRUNK
 # Two buffers take core_clk from its port at the foot of the channel up to
 # the array centre, where every tile has its clock pin, and a buffer beside
 # each pin drives that tile. Without the last buffers the four pin spurs
 # gave the tile pins 290 ps of slew at SS.
-set port_net [[$block findBTerm core_clk] getNet]
-set register_roots [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
 set x 0
 set y 0
 foreach term $tile_pins {
@@ -110,13 +145,67 @@ foreach term $tile_pins {
   set x [expr {$x + $pin_x / double($dbu) / [llength $tile_pins]}]
   set y [expr {$y + $pin_y / double($dbu) / [llength $tile_pins]}]
 }
-set centre_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location [list $x $y] -buffer_name core_clk_tile_trunk_2 \
-  -load_pins [lmap term $tile_pins {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]]
+set centre [list $x $y]
+
+# REGISTER BRANCH
+# From the centre, a repeater every 50 um runs west along the channel to
+# the root loads of the register and gate trees. A root buffer that lies
+# off the channel is moved onto it at its own x, so that no branch wire
+# has to find its way round a tile.
+set spacing 50.0
+set branch {}
+foreach term $root_terms {
+  set inst [$term getInst]
+  lassign [$term getAvgXY] found load_x load_y
+  set load_x [expr {$load_x / double($dbu)}]
+  if {abs($load_y / double($dbu) - $y) > 30} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      utl::error FLW 54 "[$inst getName] lies off the channel and is not a buffer"
+    }
+    lassign [$inst getLocation] inst_x
+    $inst setLocation $inst_x [expr {round($y * $dbu)}]
+    utl::info FLW 53 [format "%s moved onto the channel at x %.1f um" [$inst getName] $load_x]
+  }
+  lappend branch [list $load_x [get_pins [$inst getName]/[[$term getMTerm] getName]]]
+}
+set west [tcl::mathfunc::min {*}[lmap item $branch {lindex $item 0}]]
+set stops {}
+for {set stop [expr {$x - $spacing}]} {$stop > $west + $spacing / 2} {set stop [expr {$stop - $spacing}]} {
+  set stops [linsert $stops 0 $stop]
+}
+set count 0
+foreach stop $stops {
+  set loads {}
+  set rest {}
+  foreach item $branch {
+    if {[lindex $item 0] < $stop + $spacing / 2} {
+      lappend loads [lindex $item 1]
+    } else {
+      lappend rest $item
+    }
+  }
+  if {![llength $loads]} continue
+  set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location [list $stop $y] \
+    -buffer_name core_clk_branch_[incr count] -load_pins $loads]
+  set branch [linsert $rest 0 [list $stop [get_pins -of_objects $repeater -filter "direction == input"]]]
+}
+set register_roots [lmap item $branch {lindex $item 1}]
+
+set tile_loads [lmap term $tile_pins {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+set centre_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $centre -buffer_name core_clk_tile_trunk_2 \
+  -load_pins [concat $tile_loads $register_roots]]
+set tile_roots {}
 foreach term $tile_pins {
   lassign [$term getAvgXY] found pin_x pin_y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name core_clk_[[$term getInst] getName] -load_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name core_clk_[[$term getInst] getName] -load_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+  lappend tile_roots [get_pins -of_objects $buffer -filter "direction == input"]
 }
+# A branch buffer of their own keeps the tiles' wires off the centre net,
+# so that delays ahead of either branch leave the other's arrival alone.
+set tile_branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $centre -buffer_name core_clk_tile_branch \
+  -load_pins $tile_roots]
+set tile_roots [get_pins -of_objects $tile_branch -filter "direction == input"]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 2.0}]]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $port_location -buffer_name core_clk_tile_trunk_1 \
@@ -125,18 +214,6 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $port_location -buffer_
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-
-# Register clock pins of a clock, without the memories and tiles, whose
-# timing checks make them count as registers too.
-proc register_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
 
 # SPURS
 # A spur still clocks its memory later than the registers of its clock, so
@@ -193,22 +270,25 @@ proc delay_root {loads registers target location name} {
   return $count
 }
 
-# The top's registers are clocked with the tiles' registers, which see the
-# tile's own tree after their clock pin. Its latency is taken midway between
-# the fastest and the slowest register in the tile's slow view.
-set view [open $::env(TOP_VIEWS)/spin_tile_slow.lib]
-set text [read $view]
-close $view
-regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> fastest
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slowest
-set tile_latency [expr {($fastest + $slowest) / 2}]
-set tile_pin_arrival [get_property [get_pins [[[lindex $tile_pins 0] getInst] getName]/core_clk] arrival_max_rise]
+# The top's registers are clocked with the tiles' registers. Whichever side
+# is early gets delay buffers at the array centre, on the register branch or
+# on the tiles' branch. Global routing made the register tree 25 ps slower
+# against the tiles than its estimate here (the top's run record), so the
+# tiles are set that much later.
+set allowance 25.0
 set core_pins [register_pins core_clk]
-set target [expr {$tile_pin_arrival + $tile_latency}]
-utl::info FLW 48 [format "core_clk registers %.1f ps against tile pins %.1f ps and tile tree %.1f ps, slow corner" \
-  [mean_latency $core_pins max] $tile_pin_arrival $tile_latency]
-set count [delay_root $register_roots $core_pins $target $port_location core_clk_delay]
-utl::info FLW 43 "$count delay buffers at the core_clk register root"
+set tile_clock_pins [lmap tile [get_cells -filter "ref_name == spin_tile" *] {get_pins [get_full_name $tile]/core_clk}]
+set tile_tree [expr {[tile_register_arrival] - [mean_latency $tile_clock_pins max]}]
+set registers [mean_latency $core_pins max]
+utl::info FLW 48 [format "core_clk registers %.1f ps against the tiles' registers %.1f ps, slow corner" \
+  $registers [tile_register_arrival]]
+if {$registers + $allowance < [tile_register_arrival]} {
+  set count [delay_root $register_roots $core_pins [expr {[tile_register_arrival] - $allowance}] $centre core_clk_delay]
+  utl::info FLW 43 "$count delay buffers at the core_clk register root"
+} else {
+  set count [delay_root $tile_roots $tile_clock_pins [expr {$registers + $allowance - $tile_tree}] $centre core_clk_tile_delay]
+  utl::info FLW 43 "$count delay buffers on the tiles' branch"
+}
 
 # axi_clk and core_clk are timed as synchronous at the AXI slave, so the
 # small axi_clk tree is delayed to core_clk's mean latency at the core
@@ -256,6 +336,8 @@ proc report_clock_balance {} {
     utl::info FLW 45 [format "AXI slave at %s: core_clk %.1f ps, axi_clk %.1f ps, skew %.1f ps" \
       $scene $core $axi [expr {$axi - $core}]]
   }
+  utl::info FLW 55 [format "core_clk registers at %.1f ps against the tiles' registers at %.1f ps, slow corner" \
+    [mean_latency [register_pins core_clk] max] [tile_register_arrival]]
   foreach tile [get_cells -filter "ref_name == spin_tile" *] {
     set pin [get_pins [get_full_name $tile]/core_clk]
     utl::info FLW 46 [format "%s at %.1f ps slow, %.1f ps fast, ahead of the tile's own tree" \

@@ -27,6 +27,8 @@ global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack
 report_clock_slack 7_global_route
+utl::info FLW 55 [format "core_clk registers at %.1f ps against the tiles' registers at %.1f ps, slow corner" \
+  [mean_latency [register_pins core_clk] max] [tile_register_arrival]]
 # A margin, since sign-off's extraction read one pin 1.3 ps over the slew
 # limit that the flow had met.
 repair_design -slew_margin 10 -cap_margin 10
