@@ -233,7 +233,7 @@ signoff:
 	wait $$tile || status=1; \
 	cat $(BUILD)/logs/signoff_spin_tile.log; \
 	signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) --no-print-directory checks TOP_VIEWS=$(TILE_DIR)/views || status=1; \
+	$(MAKE) -k --no-print-directory checks TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	exit $$status
 
 -include model/model.mk

@@ -184,7 +184,7 @@ the design.
      - Sign-off counts each hardened tile at the top with the power of the
        tile's own run (48.2 mW each). The top's drop is read from the top's
        whole run.
-     - top sign-off run, ``power`` and ``ir`` (2.083%, open)
+     - top sign-off run, ``power`` and ``ir`` (1.12%, passed)
    * - R17
      - A second start after a stop adds the couplings again to fields that
        already hold them, since the biases live only in the fields.

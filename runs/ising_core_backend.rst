@@ -2,14 +2,15 @@ Top level from placement to GDS
 ===============================
 
 We took ``ising_core`` from its placed database through the project's own
-clock tree stage to global route, with the four tiles as hard blocks
-described by the routed tile's views (``build/spin_tile/views``). The route
-stage stopped at its own check before detailed routing, so there is no
-routed database and no GDS yet. Setup
-is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
-(FF), with both corners loaded for repair, the flow SDC, 5% derates and 10%
-on the memories. The memories have a typical view only, so every figure
-below is an estimate.
+clock tree, route, threshold swap and finish stages to GDS, with the four
+tiles as hard blocks described by the routed tile's views
+(``build/spin_tile/views``). This record keeps every pass in order. The
+current one is the last section, "Shared clock trunk", which reached GDS and
+has a whole sign-off run. Setup is timed at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner (FF), with both corners loaded for
+repair, the flow SDC, 5% derates and 10% on the memories. The memories
+have a typical view only, so every figure below is an estimate. The stage
+table just below predates the last section, which gives its own.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +553,214 @@ longer found after repair changed it), with and without
 ``-skip_buffer_removal``. Without ``pin_access`` it read -282.6 ps after
 ten passes in 15 minutes, and we stopped it. The route stage is back to
 hold repair only, and the top was not taken further in this rebuild.
+
+Shared clock trunk
+------------------
+
+We changed the tree stage so that the register and gate trees of
+``core_clk`` hang on the tiles' trunk, and took the top from its placed
+database to GDS again on the same tile views (commit 3cec81a).
+
+- The repeaters that ``-repair_clock_nets`` had put on the root wire across
+  tile 0 are removed. The gate tree's root buffer and the register tree's
+  first delay buffer then take ``core_clk`` from the array centre. The
+  register tree's buffer, which lay 80 um south of the channel, is moved
+  onto it.
+- A repeater every 50 um runs west along the channel from the centre to
+  those two root loads. A branch buffer at the centre feeds the four tile
+  buffers, so that delay on either branch leaves the other alone.
+- Delay buffers go on whichever branch is early. The registers read 25 ps
+  later against the tiles at global route than in the tree stage, in the
+  trial run below, so the tiles are set 25 ps after the registers.
+
+Every wire on the way to the registers now runs in a channel or in the west
+strip, with no tile to go round, and the registers share the wire up the
+channel with the tiles.
+
+.. list-table:: ``core_clk`` mean arrival at SS, top's registers against the tiles' registers
+   :header-rows: 1
+
+   * - run
+     - tree stage
+     - global route
+     - hold buffers at global route
+   * - root from the port, own trunk for the tiles (rebuild above)
+     - balanced
+     - 663.0 ps against 551.0 ps
+     - 914
+   * - shared trunk, one BUFx2 ahead of the four tile buffers (trial)
+     - 596.5 ps against 665.3 ps
+     - 630.0 ps against 673.7 ps
+     - not run
+   * - shared trunk, tile branch buffer, 2 delay buffers on it
+     - 596.2 ps against 615.9 ps
+     - 631.7 ps against 625.1 ps
+     - 21
+
+In the trial, one BUFx2 driving the four tile buffers put the tile pins
+130 ps later, and took their load off the centre net, which made the
+registers 26 ps earlier. Between the two stages the registers moved 33.5 ps
+and the tiles 8.4 ps, which gave the 25 ps allowance. The trial ran from
+copies of the stage scripts in a scratch folder and is not part of the flow.
+
+In the trial's tree stage the top's own registers spread from 549 to 719 ps
+at SS (10% and 90% at 564 and 645 ps). We have not traced the late tail.
+
+Tool lines of the tree stage and of global route::
+
+   [INFO FLW-0052] wire5272 removed from the core_clk root
+   [INFO FLW-0052] wire5271 removed from the core_clk root
+   [INFO FLW-0053] delaybuf_8_core_clk moved onto the channel at x 90.4 um
+   [INFO FLW-0049] u_link/u_boundary_map/u_macro/clk 10 levels up, clocked at 570.2 ps against 556.8 ps, slow corner
+   [INFO FLW-0048] core_clk registers 598.8 ps against the tiles' registers 557.7 ps, slow corner
+   [INFO FLW-0043] 2 delay buffers on the tiles' branch
+   [INFO FLW-0043] 21 delay buffers at the axi_clk root
+   [INFO FLW-0045] AXI slave at slow: core_clk 626.7 ps, axi_clk 643.2 ps, skew 16.5 ps
+   [INFO FLW-0045] AXI slave at fast: core_clk 335.9 ps, axi_clk 279.8 ps, skew -56.1 ps
+   [INFO FLW-0055] core_clk registers at 631.7 ps against the tiles' registers at 625.1 ps, slow corner
+
+The clock trim after the trees found no early port register and one late
+one, whose leaf buffer it drove from one level up (``clkbuf_3_5_0``). That
+left the ``core_clk`` port registers from 19.8 to 23.6 ps of the mean. It
+also buffered three slow leaf nets. At FF, ``axi_clk`` still reaches the
+AXI slave 56 ps before ``core_clk``.
+
+.. list-table:: Shared trunk, stages and run times (make targets at commit 3cec81a)
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - run time
+     - setup WNS, SS
+     - hold WNS, FF
+   * - clock tree, before repair
+     - ``top-cts``
+     - 1,031 s for the stage
+     - -90.5 ps (101 endpoints)
+     - -104.2 ps
+   * - clock tree, after repair (1,521 hold buffers)
+     - ``top-cts``
+     -
+     - -22.1 ps (9 endpoints)
+     - +14.9 ps
+   * - global route, before repair
+     - ``top-route``
+     - 4,788 s for the stage, most of it detailed route on 12 threads
+     - -80.4 ps (228 endpoints)
+     - -15.9 ps (14 endpoints)
+   * - global route, after slew repair (37 buffers) and hold repair (21 buffers)
+     - ``top-route``
+     -
+     - -48.5 ps (146 endpoints)
+     - +10.1 ps
+   * - detailed route, extracted
+     - ``top-vt``
+     - 16 s extraction
+     - -48.4 ps (TNS -654 ps)
+     - -1.7 ps (1 endpoint)
+   * - threshold swap (199 cells to SLVT)
+     - ``top-vt``
+     - 93 s
+     - +5.1 ps
+     - -1.7 ps
+   * - final database and GDS
+     - ``top-finish``
+     - 135 s and 26 s
+     - +5.1 ps
+     - -1.7 ps
+
+Global route used 4.12% of the resources, with no overflow. Detailed route
+ended with no violations after seven passes (6,689 after the first). The
+clock trim and repair left the design area at 98,889 um2 (69%).
+
+The flow's final check lists five slew misses at SS, the same pins and
+figures as sign-off gives below. Two sit on the ``test_mode`` input, which
+drives three reset-bypass inverters over 36 fF of wire with no buffer. Two
+are inputs of ``u_schedule`` cells that placement put at the channel
+crossing, 143 um from the BUFx2 that drives them. The last is
+``u_host/_3189_/B``, 54 um from a tile output.
+
+Sign-off and own checks, shared trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ising_core.toml --record`` on ``final.odb`` and its GDS,
+with the routed tile's views and GDS, on 11 jobs, took 90 minutes. It
+reported SIGNOFF FAIL with 23 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup met in both modes at every corner (+7.6 ps at SS). Hold misses
+       by 1.7 ps at FF at one of 6,272 endpoints in both modes, from
+       ``u_schedule/temperature[1]`` to the scan input of
+       ``u_host/cfg_wdata[1]``. Reset removal in shift now passes
+   * - electrical
+     - slew over 320 ps on 5 pins at SS (worst 382.7 ps at
+       ``u_reset/u_link_reset/_6_/A``), 2 at TT and 1 at FF, all on the
+       nets above
+   * - drc
+     - on 305 of 1,521 windows: 544 markers of M6.W.2, 564 of M7.W.2 and 101
+       of V7.M7.EN.1. The M6 markers are 54 nm by 1.54 um, the pads that the
+       M5 to M8 via stacks of the supply grid leave on M6 under the 1.6 um M8
+       straps. The M7 markers are 1.39 um by 0.26 um over the tiles, the
+       pads of the tiles' M6 to M9 stacks under the M9 straps
+   * - clocks, ir
+     - passed, apart from the rows of the previous run in
+       ``signoff/pending``, which we removed: port skew, clock-pin slew,
+       reset removal and the drop (VDD 0.82%, VSS 1.12%)
+   * - levels
+     - OPEN, because the tile's run is OPEN
+   * - lock, size, design, structure, placement, crossings, equiv,
+       parasitics, corners, grid, bench, constrained, exceptions, sdc,
+       coverage, macros, gatesim, rtl, routing, lvs, mutants, power, goals
+     - passed (211.7 mW on the workload, each tile at its own run's 48.2 mW)
+
+The via stacks need pads under 640 nm on M6 and M7, with intermediate
+straps or narrower straps where they cross. That is a change to the grid
+stage and a new top run.
+
+The project's own checks on the final netlists and SPEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, ``make scan-shift-top``
+     - SCAN PASS, all 19 chains, 219 s
+   * - four-state simulation, ``make four-state``
+     - FOUR-STATE PASS
+   * - SLVT share
+     - 1.1% top (207 of 19,643 cells), 0.0% tile (12 of 48,271)
+   * - withdrawn macro
+     - no netlist names ``fakeram_256x128``
+   * - IR sum, ``make ir-sum``
+     - PASS, 0.33% tile and 1.12% top, 1.45% against 3.0%
+   * - flat timing, ``make flat-timing``
+     - shift passes at SS and FF. Func at SS misses setup by 22.8 ps at one
+       endpoint, ``scan_in[17]`` into the scan chain of ``u_tile3``, where a
+       BUFx3 drives 37 fF to the tile and the tile's own hold buffers follow.
+       Func at FF misses hold by 1.7 ps at the endpoint that sign-off lists.
+       No run reports ideal clocks or an unexplained figure now. Every run
+       reports 76 drivers without parasitics (unloaded outputs)
+
+``make checks`` stopped after flat timing failed, so the SLVT share,
+withdrawn macro and four-state checks ran by their scripts and target on the
+same netlists. ``make signoff`` now calls ``make -k checks``.
+
+ECO trial
+~~~~~~~~~
+
+We tried an ECO stage on the extracted ``7_route.odb`` for the slew and hold
+misses, on the pattern of the tile's: ``repair_design`` with a 20% margin,
+hold repair with 5 ps, cells left unchanged locked, touched nets unrouted,
+then an incremental global route and ``detailed_route`` on 12 threads. Repair
+added 22 buffers, resized 12 cells and added 7 hold buffers (hold +5.2 ps at
+FF). Detailed routing then worked over the whole top, not only the 48
+touched nets, and stopped after 74 minutes in its third pass on
+``DRT-1231`` (``u_axi/ar_address[14]$_SDFFE_PN0P_/SI`` has no access point),
+a pin that repair had not touched. The stage is not part of the flow, and
+the final database above is the one without it.

@@ -291,3 +291,59 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - not run
      - not measured
+   * - ising_core shared clock trunk, clock tree, before repair
+     - clock tree, placement parasitics
+     - -90.5
+     - -2,003
+     - -104.2
+     - not run
+     - not run
+     - not measured
+   * - ising_core shared clock trunk, clock tree, after repair
+     - clock tree, placement parasitics
+     - -22.1
+     - -78
+     - +14.9
+     - not run
+     - not run
+     - 98,881
+   * - ising_core shared clock trunk, global route, before repair
+     - global route
+     - -80.4
+     - -5,905
+     - -15.9
+     - 0
+     - not run
+     - 98,881
+   * - ising_core shared clock trunk, global route, slew and hold repair
+     - global route
+     - -48.5
+     - -2,745
+     - +10.1
+     - 0
+     - 0 (detailed route, 12 threads)
+     - 98,889
+   * - ising_core shared clock trunk, ``7_route.odb``
+     - detailed route, extracted
+     - -48.4
+     - -654
+     - -1.7
+     - 0
+     - 0
+     - 98,889
+   * - ising_core shared clock trunk, threshold swap, ``8_vt.odb``
+     - GDS, extracted
+     - +5.1
+     - 0
+     - -1.7
+     - 0
+     - 0 (no wire changed)
+     - 98,889
+   * - ising_core ECO trial on ``7_route.odb`` (slew and hold repair, incremental route)
+     - detailed route, stopped
+     - -48.4
+     - -646
+     - +5.2 (after repair)
+     - not measured
+     - stopped by ``DRT-1231`` after 74 min
+     - not measured

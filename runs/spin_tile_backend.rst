@@ -531,3 +531,17 @@ minutes::
 The project's own checks on the rebuilt tile's final netlist: scan shift
 passes all 4 chains (``make scan-shift-tile``, 71 s), the SLVT share is
 0.0% (12 of 48,271 cells) and the netlist names no ``fakeram_256x128``.
+
+The four slow clock pins sit on two leaf nets of the register tree that
+also carry two coupling SRAM clock pins each, hung there after the tree as
+the nearest leaves. Read on the final database and SPEF at SS, the leaf of
+``u_acceptance/accept[18]`` (``clknet_leaf_72_core_clk_regs``) carries
+54 fF of pins, 50 fF of them the two SRAM pins of the remote banks 0 and 1,
+and 16 fF of wire. The leaf of ``u_access/cfg_wdata_reg[2]`` carries the
+local banks 1 and 2. A buffer of their own for the SRAM pins on those
+leaves, in the tree stage, would take that load off the registers. It needs
+a new tree and route of the tile, and then a new top run on its views.
+
+The tile's ECO check ran again on the unchanged routed database when its
+script changed, and passed it on unchanged, with the same figures (setup
+-15.8 ps, hold +7.6 ps, 3 slew misses).
