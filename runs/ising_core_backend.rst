@@ -718,6 +718,11 @@ reported SIGNOFF FAIL with 23 checks passed.
        coverage, macros, gatesim, rtl, routing, lvs, mutants, power, goals
      - passed (211.7 mW on the workload, each tile at its own run's 48.2 mW)
 
+After we had edited ``signoff/pending`` to this run, a run of slack,
+electrical, clocks and ir alone (``--only``, in a folder of its own) on the
+same database gave slack and electrical OPEN on the listed rows, and clocks
+and ir passed.
+
 The via stacks need pads under 640 nm on M6 and M7, with intermediate
 straps or narrower straps where they cross. That is a change to the grid
 stage and a new top run.
