@@ -559,7 +559,7 @@ Shared clock trunk
 
 We changed the tree stage so that the register and gate trees of
 ``core_clk`` hang on the tiles' trunk, and took the top from its placed
-database to GDS again on the same tile views (commit 3cec81a).
+database to GDS again on the same tile views (commit 88bd9c5).
 
 - The repeaters that ``-repair_clock_nets`` had put on the root wire across
   tile 0 are removed. The gate tree's root buffer and the register tree's
@@ -625,7 +625,7 @@ left the ``core_clk`` port registers from 19.8 to 23.6 ps of the mean. It
 also buffered three slow leaf nets. At FF, ``axi_clk`` still reaches the
 AXI slave 56 ps before ``core_clk``.
 
-.. list-table:: Shared trunk, stages and run times (make targets at commit 3cec81a)
+.. list-table:: Shared trunk, stages and run times (make targets at commit 88bd9c5)
    :header-rows: 1
 
    * - stage
