@@ -82,3 +82,10 @@ max = 9.0
 [[goal]]
 figure = "bench_corrections_per_trial"
 min = 8.0
+
+# OUTLINE
+# The square set at RTL freeze by the tile array, the 12 um channels, the
+# west strip and the north keep-out strip.
+[[goal]]
+figure = "die_area_um2"
+max = 146170

@@ -24,3 +24,9 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.03]
+
+# OUTLINE
+# The tile at 52% utilization and 1:1.2 aspect, set at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 23030
