@@ -17,6 +17,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
+# The outline was fixed at RTL freeze (52% at 1:1.2) and the floorplan keeps
+# it. Heights are whole multiples of 2.16 um, which holds rows (0.27) and M4
+# tracks (0.048) alike, so the macros' pins and the rows share one grid.
+set core_width 134.136
+set core_height 162.0
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
 # Plain flops are counted at the size of the scan flops that replace them.
 set area 0.0
 foreach inst [$block getInsts] {
@@ -27,17 +36,6 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 puts "cell and macro area [format %.1f $area] um2"
-
-# Heights are whole multiples of 2.16 um, which holds rows (0.27) and M4
-# tracks (0.048) alike, so the macros' pins and the rows share one grid.
-set utilization 0.52
-set aspect 1.2
-set grid 2.16
-set margin 2.16
-set core_width [expr {0.108 * round(sqrt($area / $utilization / $aspect) / 0.108)}]
-set core_height [expr {$grid * round($aspect * $core_width / $grid)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
