@@ -114,7 +114,7 @@ tile-vt: $(TILE_DIR)/8_vt.odb
 tile-finish: $(TILE_DIR)/final.gds
 tile-views: $(TILE_DIR)/views/spin_tile.lef
 
-$(eval $(call stamp,$(TILE_DIR)/stamps/cts,$(TILE_DIR)/5_place.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/cts,$(TILE_DIR)/5_place.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/setup.tcl flow/common/corners.tcl flow/common/clock_trim.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/route,$(TILE_DIR)/6_cts.odb $(TILE_SDC) flow/tile/route.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/eco,$(TILE_DIR)/7_route.odb $(TILE_SDC) flow/tile/extract.tcl flow/tile/eco.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/vt,$(TILE_DIR)/8_eco.odb $(TILE_SDC) flow/tile/vt_extract.tcl flow/tile/vt_swap.tcl flow/common/setup.tcl flow/common/corners.tcl flow/common/threshold_swap.tcl))
@@ -237,3 +237,4 @@ signoff:
 	exit $$status
 
 -include model/model.mk
+-include flow/handoff.mk
