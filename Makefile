@@ -119,7 +119,7 @@ $(eval $(call stamp,$(TILE_DIR)/stamps/route,$(TILE_DIR)/6_cts.odb $(TILE_SDC) f
 $(eval $(call stamp,$(TILE_DIR)/stamps/eco,$(TILE_DIR)/7_route.odb $(TILE_SDC) flow/tile/extract.tcl flow/tile/eco.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/vt,$(TILE_DIR)/8_eco.odb $(TILE_SDC) flow/tile/vt_extract.tcl flow/tile/vt_swap.tcl flow/common/setup.tcl flow/common/corners.tcl flow/common/threshold_swap.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/finish,$(TILE_DIR)/8_vt.odb $(TILE_SDC) flow/tile/finish.tcl flow/common/setup.tcl flow/common/corners.tcl))
-$(eval $(call stamp,$(TILE_DIR)/stamps/views,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/views.sdc flow/common/setup.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/views,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/views.sdc flow/common/setup.tcl flow/common/corners.tcl))
 
 $(TILE_DIR)/6_cts.odb: $(TILE_DIR)/stamps/cts
 	$(call tile_stage,6_cts,flow/tile/cts.tcl)
@@ -158,13 +158,18 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
 
 # TILE VIEWS
 # One session for each corner, because with several corners loaded every
-# view gets the slow corner's clock-to-output.
+# view gets the slow corner's clock-to-output. The three run side by side,
+# since each measures its check tables at every load point.
 $(TILE_DIR)/views/spin_tile.lef $(TILE_DIR)/views/spin_tile_slow.lib $(TILE_DIR)/views/spin_tile_typical.lib $(TILE_DIR)/views/spin_tile_fast.lib &: $(TILE_DIR)/stamps/views
 	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/logs
 	for corner in slow typical fast; do \
 		PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(TILE_DIR) CORNER=$$corner \
-			$(TIMER) $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/9_views_$$corner.log; \
-	done
+			$(TIMER) $(OPENROAD) flow/tile/views.tcl > $(TILE_DIR)/logs/9_views_$$corner.log 2>&1 & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 3 $(TILE_DIR)/logs/9_views_*.log; \
+	exit $$status
 
 # CI FLOW
 # The tile through global placement. It fails on an unconstrained endpoint,

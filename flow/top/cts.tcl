@@ -112,13 +112,21 @@ proc input_terms {net} {
   return $terms
 }
 
+# The repeaters are the chain of buffers with one load each from the port
+# to the first net that branches, whose loads are the tree roots.
 set port_net [[$block findBTerm core_clk] getNet]
 set repeaters {}
 set net $port_net
-while {[llength [set loads [input_terms $net]]] == 1 && [string match wire* [[[lindex $loads 0] getInst] getName]]} {
+while {[llength [set loads [input_terms $net]]] == 1} {
   set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    utl::error FLW 56 "core_clk reaches [$inst getName] before it branches"
+  }
   lappend repeaters $inst
   set net [[$inst findITerm Y] getNet]
+}
+if {![llength $repeaters]} {
+  utl::error FLW 57 "no repeater found between the core_clk port and its tree roots"
 }
 foreach term [input_terms $net] {
   $term disconnect
@@ -249,22 +257,32 @@ foreach spur $spurs {
 }
 
 # ROOT DELAYS
-# delay_root puts buffers between a clock port and the given root loads
-# until the mean late arrival at the registers reaches the target.
-proc delay_root {loads registers target location name} {
+# delay_root puts delay buffers at one place ahead of the given loads while
+# one of the given cells brings the mean late arrival at the registers
+# nearer the target. Two cells of about 31 and 22 ps at SS give finer steps
+# than one, whose whole steps had overshot the target by 13 ps.
+proc delay_root {loads registers target location name cells} {
   set count 0
   set latency [mean_latency $registers max]
   while {$latency < $target} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+    set best ""
+    foreach cell $cells {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name ${name}_trial]
+      estimate_parasitics -placement
+      set trial [mean_latency $registers max]
+      remove_buffers [get_full_name $buffer]
+      estimate_parasitics -placement
+      if {abs($trial - $target) < abs($latency - $target) && ($best eq "" || abs($trial - $target) < abs($best_latency - $target))} {
+        set best $cell
+        set best_latency $trial
+      }
+    }
+    if {$best eq ""} break
+    set buffer [insert_buffer -buffer_cell $best -load_pins $loads -location $location \
       -buffer_name ${name}_[incr count]]
     estimate_parasitics -placement
-    set previous $latency
     set latency [mean_latency $registers max]
-    if {$latency - $target > $target - $previous} {
-      remove_buffers [get_full_name $buffer]
-      incr count -1
-      break
-    }
     set loads [get_pins -of_objects $buffer -filter "direction == input"]
   }
   return $count
@@ -283,16 +301,21 @@ set registers [mean_latency $core_pins max]
 utl::info FLW 48 [format "core_clk registers %.1f ps against the tiles' registers %.1f ps, slow corner" \
   $registers [tile_register_arrival]]
 if {$registers + $allowance < [tile_register_arrival]} {
-  set count [delay_root $register_roots $core_pins [expr {[tile_register_arrival] - $allowance}] $centre core_clk_delay]
+  set count [delay_root $register_roots $core_pins [expr {[tile_register_arrival] - $allowance}] $centre core_clk_delay {BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_R}]
   utl::info FLW 43 "$count delay buffers at the core_clk register root"
 } else {
-  set count [delay_root $tile_roots $tile_clock_pins [expr {$registers + $allowance - $tile_tree}] $centre core_clk_tile_delay]
+  set count [delay_root $tile_roots $tile_clock_pins [expr {$registers + $allowance - $tile_tree}] $centre core_clk_tile_delay {BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_R}]
   utl::info FLW 43 "$count delay buffers on the tiles' branch"
 }
 
+# AXI_CLK
 # axi_clk and core_clk are timed as synchronous at the AXI slave, so the
 # small axi_clk tree is delayed to core_clk's mean latency at the core
-# registers that exchange data with the slave.
+# registers that exchange data with the slave. A chain of BUFx2 cells alone
+# left axi_clk 56 ps early at the fast corner, since its delay is all gate
+# while core_clk's is half wire. axi_clk therefore first runs up a trunk
+# about as long as core_clk's, from its port to the height of the array
+# centre and back, and the rest is made up by buffers of the tree's own cell.
 set slave_pins {}
 foreach {from to end} {axi_clk core_clk endpoint core_clk axi_clk startpoint} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
@@ -308,7 +331,15 @@ set axi_pins [register_pins axi_clk]
 set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
 set axi_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 2.0}]]
 set axi_roots [get_pins -of_objects [get_nets [[[$block findBTerm axi_clk] getNet] getName]] -filter "direction == input"]
-set count [delay_root $axi_roots $axi_pins [mean_latency $slave_pins max] $axi_location axi_clk_delay]
+set axi_top [list [lindex $axi_location 0] [lindex $centre 1]]
+set trunk [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $axi_roots -location $axi_location \
+  -buffer_name axi_clk_trunk_3]
+foreach {location name} [list $axi_top axi_clk_trunk_2 $axi_location axi_clk_trunk_1] {
+  set trunk [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -location $location -buffer_name $name \
+    -load_pins [get_pins -of_objects $trunk -filter "direction == input"]]
+}
+estimate_parasitics -placement
+set count [delay_root $axi_roots $axi_pins [mean_latency $slave_pins max] $axi_location axi_clk_delay {BUFx12f_ASAP7_75t_R}]
 utl::info FLW 43 "$count delay buffers at the axi_clk root"
 
 detailed_placement

@@ -8,13 +8,53 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # GLOBAL PLACEMENT
+# test_mode is held at 0 by case analysis, and buffer_ports and
+# repair_design pass such a net by. It is let free until the wires are
+# repaired, so that its three far-apart loads get a port buffer and
+# repeaters like any other input.
+unset_case_analysis [get_ports test_mode]
 remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 
+# TILE OUTPUTS
+# A tile output whose loads lie more than 25 um from its pin gets a buffer
+# beside the pin. The tile's view drives the top's wire with the slew of
+# its own output cell, and one such wire of 54 um missed the slew limit.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "spin_tile"} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    lassign [$term getAvgXY] found pin_x pin_y
+    set far 0
+    set loads {}
+    foreach load [[$term getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found load_x load_y
+      if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > 25 * $dbu} {
+        set far 1
+      }
+      lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    if {!$far || [llength [[$term getNet] getBTerms]]} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name [$inst getName]_output_[incr count]
+  }
+}
+utl::info FLW 22 "$count tile outputs buffered at their pins"
+estimate_parasitics -placement
+
 # REPAIR
-repair_design
+# Long wires are split whatever their estimated slew. A 143 um wire that
+# placement's repair had left to one BUFx2 missed the slew limit by 51 ps
+# once routed.
+repair_design -max_wire_length 80
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
@@ -25,7 +65,6 @@ estimate_parasitics -placement
 # REPORTS
 set reports $::env(REPORTS_DIR)
 report_design_area
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cell_area 0.0

@@ -37,7 +37,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # instance (DRT-9419), and without it the worst path read -283 ps after ten
 # passes in 15 minutes, against -100 ps at the start. The misses here come
 # from the clock root's long wire (the top's run record).
-repair_timing -hold -hold_margin 10 -verbose
+# Hold gets 20 ps to spare. With 10, one scan input that global routing
+# left at +10.1 ps read -1.7 ps once extracted, behind a clock slew buffer.
+repair_timing -hold -hold_margin 20 -verbose
 
 global_route -start_incremental
 detailed_placement
