@@ -197,27 +197,95 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
 # CI
 # Sign-off runs with --only get their own folders, since a run empties its folder.
 CI_OUT := $(BUILD)/signoff_ci
+CI_LOGS := $(BUILD)/logs/ci
 
-.PHONY: ci ci-function ci-early ci-checks
-ci: platform ci-function ci-flow ci-early ci-checks
-
-# Simulation jobs are free to use the whole machine, since CI runs alone.
+# The top's whole sign-off run has the machine to itself.
 SIGNOFF_JOBS ?= 12
 
-ci-function:
-	signoff run signoff/spin_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/spin_tile -j $(SIGNOFF_JOBS)
-	signoff run signoff/ising_core.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ising_core -j $(SIGNOFF_JOBS)
+# CORE SHARES
+# The tile flow takes THREADS of the machine's 15 cores and the two function
+# runs the other eleven. At -j 12 the tile's run kept about seven cores busy
+# and the top's about four, whose mutants wait on proofs more than on
+# simulation. The early runs and the own checks are short and fill the gaps.
+FUNCTION_TILE_JOBS ?= 7
+FUNCTION_TOP_JOBS ?= 4
+EARLY_JOBS ?= 2
 
-ci-early: ci-flow top-synth
-	signoff run signoff/spin_tile.toml --early $(TILE_DIR)/5_place.odb --out $(CI_OUT)/spin_tile.early -j $(SIGNOFF_JOBS)
-	signoff run signoff/ising_core.toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ising_core.early -j $(SIGNOFF_JOBS)
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_PARTS := ci-function-tile ci-function-top ci-tile-place ci-top-synth ci-flow-checks \
+	ci-early-tile ci-early-top ci-design-checks ci-cases
 
-ci-checks: ci-flow top-synth
-	scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
-	python3 scripts/check_slvt_share.py $(TILE_DIR)/1_synth.v spin_tile
-	python3 scripts/check_slvt_share.py $(TOP_DIR)/1_synth.v ising_core
-	openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_DIR)/5_place.odb spin_tile
-	$(MAKE) --no-print-directory check-cases four-state
+# Parts that call make take the platform, and the placed tile where they read
+# it, as built. Each make walks the stamps below them, and several at once
+# would race on the same files.
+CI_MAKE_FLAGS = --no-print-directory --output-sync=target -o $(BUILD)/stamps/platform
+
+# $(call ci_part,COMMAND) runs one part with its output in its own log.
+define ci_part
+	@mkdir -p $(CI_LOGS)
+	@echo 'start $@'
+	@start=$$(date +%s); result=PASS; \
+	{ $(1); } > $(CI_LOGS)/$@.log 2>&1 || result=FAIL; \
+	echo "$$result $@ $$(( $$(date +%s) - start )) s" | tee $(CI_LOGS)/$@.result; \
+	[ $$result = PASS ]
+endef
+
+# Every part may run at once, since the thread counts share out the cores.
+# The logs follow in a fixed order once all parts have ended.
+.PHONY: ci ci-function ci-early ci-checks $(CI_PARTS)
+ci:
+	rm -rf $(CI_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS) || status=1; \
+	for part in $(CI_PARTS); do \
+		echo "==== $$part"; \
+		cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "not run"; \
+	done; \
+	echo "==== CI"; \
+	for part in $(CI_PARTS); do \
+		cat $(CI_LOGS)/$$part.result 2>/dev/null || { echo "NOT RUN $$part"; status=1; }; \
+	done; \
+	exit $$status
+
+ci-function: ci-function-tile ci-function-top
+ci-early: ci-early-tile ci-early-top
+ci-checks: ci-design-checks ci-cases
+
+$(CI_PARTS): platform
+
+# FUNCTION
+ci-function-tile:
+	$(call ci_part,signoff run signoff/spin_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/spin_tile -j $(FUNCTION_TILE_JOBS))
+
+ci-function-top:
+	$(call ci_part,signoff run signoff/ising_core.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ising_core -j $(FUNCTION_TOP_JOBS))
+
+# FLOW
+ci-tile-place:
+	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) $(TILE_DIR)/5_place.odb)
+
+ci-top-synth:
+	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) top-synth)
+
+ci-flow-checks: ci-tile-place
+	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) -o $(TILE_DIR)/5_place.odb ci-flow)
+
+# EARLY SIGN-OFF
+ci-early-tile: ci-tile-place
+	$(call ci_part,signoff run signoff/spin_tile.toml --early $(TILE_DIR)/5_place.odb --out $(CI_OUT)/spin_tile.early -j $(EARLY_JOBS))
+
+ci-early-top: ci-top-synth
+	$(call ci_part,signoff run signoff/ising_core.toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ising_core.early -j $(EARLY_JOBS))
+
+# CHECKS
+ci-design-checks: ci-tile-place ci-top-synth
+	$(call ci_part,scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v \
+		&& python3 scripts/check_slvt_share.py $(TILE_DIR)/1_synth.v spin_tile \
+		&& python3 scripts/check_slvt_share.py $(TOP_DIR)/1_synth.v ising_core \
+		&& openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_DIR)/5_place.odb spin_tile)
+
+ci-cases: ci-tile-place
+	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) -o $(TILE_DIR)/5_place.odb check-cases four-state)
 
 -include flow/checks.mk
 
