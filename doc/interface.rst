@@ -609,8 +609,13 @@ Orders on one resource
        waits a cycle
    * - host map access and a lookup
      - the host access goes first and the lookup follows in the next cycle
-   * - host boundary-state write and a draining correction, while stopped
-     - the write goes first, the correction is applied in a later cycle
+   * - host boundary-state write and a correction of a bit in that word, in
+       one cycle, while stopped
+     - the write takes effect in that cycle and holds the correction back by
+       one cycle, so the bit ends with the correction's value and the other
+       bits with the written ones
+   * - host boundary-state write and a correction, while running
+     - the write is refused, and the correction alone takes effect
    * - host seed write and a threshold fill
      - the written seed replaces the state, and the fill goes on from it
    * - schedule or step-count write while running
@@ -623,7 +628,8 @@ Tile interface
 
 ``spin_tile`` has the parameter ``SPINS_PER_TILE`` (64). Every signal input
 but the reset is captured in an input register and every output leaves a
-register. The reset is synchronous. It comes from the second of two registers
+register. The reset is synchronous, and the tile ignores its inputs in every
+cycle in which the reset is low. It comes from the second of two registers
 in the top and reaches the tile's flops directly.
 
 .. list-table::

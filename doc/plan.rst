@@ -977,6 +977,163 @@ known until the workload runs on the netlists.
 SLVT cells are at most 28% of the cells at each level. Threshold voltage is
 chosen by slack after the clock tree, RVT first.
 
+Verification
+------------
+
+The reference model writes the vectors in ``tests/cases/``, and the
+self-checking bench ``tb/ising_core_tb.sv`` drives the top through its ports
+and compares spins, fields, energies and status with them. The tiles are
+tested where they stand in the top. Sign-off runs two further benches, each an
+``extra_bench`` of a level's configuration. They run in the coverage and
+mutants checks and not in the bench check, and they do not count at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - bench
+     - files
+     - runs
+     - what it adds
+   * - main bench, both levels
+     - ``tb/link_partner.sv``, ``tb/ising_core_tb.sv``
+     - the three runs that ``designs/`` names
+     - the specification at the top's ports
+   * - tile ports, tile level
+     - ``tb/spin_tile_tb.sv``
+     - ``ports``
+     - candidates only at E6 of a trial slot, inputs ignored while the tile's
+       reset is low
+   * - bound checks, top level
+     - the main bench and ``tb/bound_checks.sv``
+     - ``tx_stall``, and ``write_meets_correction`` with ``message_buffer``
+     - checks inside the RTL, and two directed parts
+
+The design check refuses a bench that reaches inside the design, so the
+checks bound into the RTL stay out of the main bench. A bind attaches nothing
+where its unit is not a module of its own. The checks therefore run on the
+RTL, and not on netlists or on the flattened top that the top's mutants use.
+
+- Transmit stage. The packer's two-bit stage count would wrap on a push into a
+  full stage, and only the arbiter's room rule keeps such a push away. The
+  check fails on a push that finds two flips staged after the cycle's beat
+  write.
+- Boundary drain. A host write to the boundary state must hold back the
+  correction that would drain in its cycle, and the correction must set its
+  bit in the next cycle. The check also counts these meetings for
+  ``write_meets_correction``.
+
+We saw each check fail once on a planted fault, in a copy of ``rtl/`` in our
+own build folder. The bench was built with Verilator as sign-off builds it, and
+run with ``+verilator+seed+1 +verilator+rand+reset+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - fault in the copy
+     - run
+     - first failing line
+   * - ``link_room`` in ``update_arbiter.v`` tied to 1
+     - ``+test=tx_stall``
+     - ``[305005000] %Error: bound_checks.sv:23: Assertion failed in
+       ising_core_tb.dut.u_link.u_packer.u_stage_check: BENCH FAIL transmit
+       stage: push into a full stage of 2 flips``
+   * - ``~boundary_write`` taken out of ``drain_consume`` in ``spin_state.v``
+     - ``+test=write_meets_correction``
+     - ``[5122000] %Error: bound_checks.sv:64: Assertion failed in
+       ising_core_tb.dut.u_spin_state.u_drain_check: BENCH FAIL boundary
+       drain: slot 43 drained in the cycle of a host write``
+
+A host write to a boundary word and a correction of one of its bits in the
+same cycle have the outcome that *Ising core interface*, section "Orders on
+one resource", states. ``write_meets_correction`` steps the write from 12
+cycles before to 12 cycles after the flip's beat is queued, on a stopped die.
+The outcome switches once, from the correction's value to the written one,
+and the other bits of the word always take the write. The bound check finds
+the offset at which the two meet in one cycle, and the bit there must hold the
+correction's value. In our run they meet at offset 3 and the write stands
+from offset 5. Without the bound check, as on a netlist, the ports show
+only the single switch, since a write one cycle ahead of the correction gives
+the same result.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each
+level. We answered every survivor of the default draw with a test, or with the
+reason why no port or register of the specification can see it. Numbers are
+those of ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - mutant
+     - change
+     - fate
+   * - tile 17
+     - ``trial_accept`` stuck at 1 in ``trial_accept & (below | tie)``
+     - killed by ``ports``. Accept flags and candidates then come in every
+       cycle. The top takes candidates only at E7 of a trial, so only the
+       tile's own ports show them.
+   * - tile 30
+     - reset of ``upd_trial_reg`` lost
+     - killed by ``ports``. In the top no update is driven while a tile is in
+       reset, so the register loads 0 anyway. The tile bench
+       holds ``upd_trial`` high through the last reset cycles, and the mutant
+       gives a candidate 6 cycles after the reset.
+   * - tile 94
+     - ``~reset_n`` stuck at 0 in the clock gate of row segment 1
+     - cannot be killed. The segment keeps its value through a reset, but each
+       use of a segment (field add, coupling read answer, write merge) follows
+       the load by its own read, so the reset value never reaches a port or a
+       register.
+   * - tile 97
+     - ``update_remote`` stuck at 0 in the local bank's enable
+     - cannot be killed. A remote update then also reads the local macros at
+       the same row. The row register still takes the remote bank's word, and
+       the local output is read again before any later use. Only the local
+       macros' enables and outputs change.
+   * - tile 106
+     - ``access_segment == 3`` stuck at 1
+     - cannot be killed. Every coupling access also reads macro 3 and loads
+       row segment 3, which is loaded again before any use. The write-back
+       still writes only the addressed macro.
+   * - top 0
+     - ``sum_row[0]`` stuck at 0 in the final adder of noise multiplier 2
+       (tile 2)
+     - cannot be killed, because the mutant is equivalent. ``carry_row[0]``
+       is always 0, since the carry row is shifted left by one, so bit 0 of
+       the sum carries nothing into bit 1. The threshold takes bits 24 to 9.
+       The sign-off proof left it undecided.
+   * - top 103
+     - ``message_write_pointer == 0`` stuck at 1 in the lookup's message
+       buffer
+     - killed by ``message_buffer``. Every message 0 is then also written to
+       entry 0 and wins over a message 1 bound for it. Beats with two messages
+       keep the write pointer even, so message 1 reaches entry 0 only after a beat
+       with one message. The test sends one such beat and eight two-message
+       beats to a stopped die and reads the boundary state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - before (caught, survivors)
+     - after (caught, survivors)
+   * - tile
+     - 28 of 30 and 17 of 20, survivors 17, 30, 94, 97, 106
+     - 30 of 30 and 17 of 20, survivors 94, 97, 106
+   * - top
+     - 29 of 30 and 19 of 20, survivors 0, 103
+     - 29 of 30 and 20 of 20, survivor 0
+
+Both columns come from ``signoff run --only mutants -j 3`` on the frozen RTL.
+The later runs note what the main bench alone catches, which is what binds at
+a release. That is 93.3% and 85.0% in the tile and 96.7% and 95.0% in the top.
+
 What is not yet measured
 ------------------------
 

@@ -99,6 +99,15 @@ from = ["core_rst_n", "axi_rst_n", "link_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as data"
 
+# BENCH
+# The main bench with checks bound inside the RTL, which the main bench may not reach.
+# tx_stall fills the transmitter, and the other two are directed at the boundary drain
+# and the lookup's message buffer.
+[[extra_bench]]
+top = "ising_core_tb"
+files = ["tb/link_partner.sv", "tb/ising_core_tb.sv", "tb/bound_checks.sv"]
+plusargs = ["+test=tx_stall", "+test=write_meets_correction,message_buffer"]
+
 # POWER
 [power]
 workload = "+test=workload"

@@ -54,6 +54,14 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after synthesis"
 
+# BENCH
+# The tile's own ports, which the top's bench does not see: candidate pulses outside a trial
+# slot, and inputs held busy during the synchronous reset.
+[[extra_bench]]
+top = "spin_tile_tb"
+files = ["tb/spin_tile_tb.sv"]
+plusargs = ["+test=ports"]
+
 # POWER
 [power]
 workload = "+test=workload"

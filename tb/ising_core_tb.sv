@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// Filled by the checks that tb/bound_checks.sv binds to units of the RTL.
+package bench_watch;
+  bit boundary_watched = 0;
+  int boundary_meetings = 0;
+endpackage
+
 module ising_core_tb;
 
   // ADDRESS MAP
@@ -2122,6 +2128,86 @@ module ising_core_tb;
     restore_couplings();
   endtask
 
+  // Host writes to a boundary word while stopped, stepped across the drain of a correction
+  // of one of its bits. The write always takes effect in its cycle. A correction that drains
+  // in the same cycle or later sets the bit to its value, so the outcome switches once, from
+  // the correction's value to the write's. Where the RTL is bound, its check confirms that one
+  // offset made the two meet in one cycle, and that offset must give the correction's value.
+  task automatic test_write_meets_correction();
+    localparam int REMOTE = 10;
+    int slot;
+    int word;
+    int meetings;
+    int met;
+    int switched;
+    logic [31:0] marker;
+    logic [31:0] data;
+    load_vectors("anneal", 0);
+    partner_defaults();
+    power_on();
+    load_map();
+    slot = slot_of_remote(REMOTE);
+    word = slot / 32;
+    met = 0;
+    switched = 99;
+    for (int offset = -12; offset <= 12; offset++) begin
+      write_ok(BOUNDARY_STATE + 18'(4 * word), 32'h0);
+      marker = 32'hC3A5_0000 ^ 32'((offset + 12) * 32'h0000_1041);
+      marker[slot % 32] = 1'b0;
+      meetings = bench_watch::boundary_meetings;
+      write_beside_flip(offset, word, marker, remote_flip(REMOTE, 1));
+      read_ok(BOUNDARY_STATE + 18'(4 * word), data);
+      check_word($sformatf("boundary word %0d, other bits, write at offset %0d", word, offset),
+                 data & ~(32'h1 << (slot % 32)), marker);
+      if (bench_watch::boundary_meetings != meetings) begin
+        met++;
+        check(data[slot % 32] == 1'b1,
+              $sformatf("boundary slot %0d took the write of -1 that met the flip to +1 in one cycle", slot));
+        $display("write_meets_correction: write and correction meet at offset %0d", offset);
+      end
+      if (switched == 99 && data[slot % 32] == 1'b0)
+        switched = offset;
+      if (switched != 99 && data[slot % 32] == 1'b1)
+        fail($sformatf("boundary slot %0d took a flip that met a write at offset %0d, after the write at %0d stood",
+                       slot, offset, switched));
+    end
+    check(switched > -12 && switched != 99, "the outcome never switched between offsets -12 and 12");
+    $display("write_meets_correction: the write stands from offset %0d", switched);
+    if (bench_watch::boundary_watched)
+      check(met > 0, "no offset made a write and a correction meet in one cycle");
+  endtask
+
+  // A beat with one message leaves the lookup's message buffer at an odd entry, so that the
+  // second message of a later beat wraps to entry 0. Every message must reach its slot.
+  task automatic test_message_buffer();
+    logic [31:0] beat;
+    bit boundary [256];
+    bit expected [256];
+    load_vectors("anneal", 0);
+    partner_defaults();
+    power_on();
+    load_map();
+    for (int k = 0; k < 256; k++)
+      expected[k] = 1'b0;
+    send_chosen(remote_flip(0, 1), "beat with one message");
+    expected[slot_of_remote(0)] = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      beat = remote_flip(2 * n + 1, 1);
+      beat[31:16] = beat[15:0] + 16'd1;
+      partner.chosen_beats.push_back(beat);
+      expected[slot_of_remote(2 * n + 1)] = 1'b1;
+      expected[slot_of_remote(2 * n + 2)] = 1'b1;
+    end
+    wait (partner.chosen_beats.size() == 0);
+    wait_partner_credits(2000, "beats with two messages");
+    repeat (50) @(posedge core_clk);
+    read_boundary(boundary);
+    for (int k = 0; k < 256; k++)
+      if (boundary[k] != expected[k])
+        fail($sformatf("boundary slot %0d is %0d after 17 flips sent while stopped, %0d expected", k, boundary[k],
+                       expected[k]));
+  endtask
+
   // Two flips that cross on the link: each die counts its own share.
   task automatic test_board_energy();
     localparam int SPIN = 200;
@@ -2591,14 +2677,31 @@ module ising_core_tb;
     ->test_end;
   end
 
+  initial forever begin
+    while (running_test != 13)
+      @(test_start);
+    test_write_meets_correction();
+    running_test = -1;
+    ->test_end;
+  end
+
+  initial forever begin
+    while (running_test != 14)
+      @(test_start);
+    test_message_buffer();
+    running_test = -1;
+    ->test_end;
+  end
+
   task automatic run_test(input string name);
-    string names [13];
+    string names [15];
     int found;
     names = '{"workload", "anneal", "capture", "boundary", "reset_core", "reset_axi", "reset_link", "axi",
-              "credits_core_reset", "stopped_flip", "board_energy", "fields_ready", "tx_stall"};
+              "credits_core_reset", "stopped_flip", "board_energy", "fields_ready", "tx_stall",
+              "write_meets_correction", "message_buffer"};
     test_name = name;
     found = -1;
-    for (int i = 0; i < 13; i++)
+    for (int i = 0; i < 15; i++)
       if (names[i] == name)
         found = i;
     if (found < 0)
