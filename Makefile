@@ -119,7 +119,7 @@ $(eval $(call stamp,$(TILE_DIR)/stamps/route,$(TILE_DIR)/6_cts.odb $(TILE_SDC) f
 $(eval $(call stamp,$(TILE_DIR)/stamps/eco,$(TILE_DIR)/7_route.odb $(TILE_SDC) flow/tile/extract.tcl flow/tile/eco.tcl flow/common/setup.tcl flow/common/corners.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/vt,$(TILE_DIR)/8_eco.odb $(TILE_SDC) flow/tile/vt_extract.tcl flow/tile/vt_swap.tcl flow/common/setup.tcl flow/common/corners.tcl flow/common/threshold_swap.tcl))
 $(eval $(call stamp,$(TILE_DIR)/stamps/finish,$(TILE_DIR)/8_vt.odb $(TILE_SDC) flow/tile/finish.tcl flow/common/setup.tcl flow/common/corners.tcl))
-$(eval $(call stamp,$(TILE_DIR)/stamps/views,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/views.sdc flow/common/setup.tcl flow/common/corners.tcl))
+$(eval $(call stamp,$(TILE_DIR)/stamps/views,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl flow/tile/views.sdc flow/common/liberty_view.tcl flow/common/setup.tcl flow/common/corners.tcl))
 
 $(TILE_DIR)/6_cts.odb: $(TILE_DIR)/stamps/cts
 	$(call tile_stage,6_cts,flow/tile/cts.tcl)
@@ -311,3 +311,4 @@ signoff:
 
 -include model/model.mk
 -include flow/handoff.mk
+-include flow/views_check.mk

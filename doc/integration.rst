@@ -105,6 +105,223 @@ the kit from that copy.
 We ask the chip team to build its kit with the same script, or with the same
 exclusion, and to run the check on the chip's own netlist.
 
+Hand-off files
+--------------
+
+``make handoff`` writes the views of both levels into
+``build/handoff/spin_tile`` and ``build/handoff/ising_core``. Every file comes
+from the level's final database (``final.odb``, ``final.spef``,
+``final.gds``, ``final.v``) or, for the tile's LEF and Liberty, from the
+views that the top was built on. The rule runs no flow stage of its own, but
+make brings those databases up to date first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - file
+     - level
+     - corner or mode
+     - made by
+   * - ``spin_tile.gds``
+     - tile
+     -
+     - copy of ``final.gds``
+   * - ``spin_tile.lef``
+     - tile
+     -
+     - copy of the view from ``tile-views``
+   * - ``spin_tile_slow.lib``
+     - tile
+     - SS
+     - copy of the view from ``tile-views``
+   * - ``spin_tile_typical.lib``
+     - tile
+     - TT
+     - copy of the view from ``tile-views``
+   * - ``spin_tile_fast.lib``
+     - tile
+     - FF
+     - copy of the view from ``tile-views``
+   * - ``spin_tile.v``
+     - tile
+     -
+     - copy of ``final.v``, no supply pins
+   * - ``spin_tile_supply.v``
+     - tile
+     -
+     - ``flow/handoff/netlist.tcl``, with ``VDD`` and ``VSS``
+   * - ``spin_tile.spef``
+     - tile
+     - every corner
+     - copy of ``final.spef``
+   * - ``spin_tile_func_slow.sdc``
+     - tile
+     - ``func``, SS
+     - ``flow/handoff/standalone_sdc.tcl``
+   * - ``spin_tile_func_fast.sdc``
+     - tile
+     - ``func``, FF
+     - ``flow/handoff/standalone_sdc.tcl``
+   * - ``spin_tile_shift_slow.sdc``
+     - tile
+     - ``shift``, SS
+     - ``flow/handoff/standalone_sdc.tcl``
+   * - ``spin_tile_shift_fast.sdc``
+     - tile
+     - ``shift``, FF
+     - ``flow/handoff/standalone_sdc.tcl``
+   * - ``ising_core.gds``
+     - top
+     -
+     - copy of ``final.gds``
+   * - ``ising_core.lef``
+     - top
+     -
+     - ``flow/handoff/top_views.tcl``, in the TT session
+   * - ``ising_core_slow.lib``
+     - top
+     - SS
+     - ``flow/handoff/top_views.tcl``
+   * - ``ising_core_typical.lib``
+     - top
+     - TT
+     - ``flow/handoff/top_views.tcl``
+   * - ``ising_core_fast.lib``
+     - top
+     - FF
+     - ``flow/handoff/top_views.tcl``
+   * - ``ising_core.v``
+     - top
+     -
+     - copy of ``final.v``, no supply pins
+   * - ``ising_core_supply.v``
+     - top
+     -
+     - ``flow/handoff/netlist.tcl``, with ``VDD`` and ``VSS``
+   * - ``ising_core.spef``
+     - top
+     - every corner
+     - copy of ``final.spef``
+   * - ``ising_core_func_slow.sdc``
+     - top
+     - ``func``, SS
+     - ``flow/handoff/standalone_sdc.tcl``
+   * - ``ising_core_func_fast.sdc``
+     - top
+     - ``func``, FF
+     - ``flow/handoff/standalone_sdc.tcl``
+   * - ``ising_core_shift_slow.sdc``
+     - top
+     - ``shift``, SS
+     - ``flow/handoff/standalone_sdc.tcl``
+   * - ``ising_core_shift_fast.sdc``
+     - top
+     - ``shift``, FF
+     - ``flow/handoff/standalone_sdc.tcl``
+
+- Every file is a target of its own under ``build/handoff``, and
+  ``handoff`` builds them all.
+- The top's netlists instantiate ``spin_tile`` and leave its contents to the
+  tile's files. The SRAMs stay empty cells in both GDS files, as in the
+  streams they are copied from.
+- The top's Liberty is a timing model of the routed top, one corner a
+  session, with the tile's view of the same corner and the SRAMs' typical
+  view. Its SDC holds only the three clocks, propagated, with no uncertainty
+  or derate. ``scan_en`` and ``test_mode`` are left free, so the arcs cover
+  both modes.
+- The top's LEF is an abstract of the routed top with its supply pins on the
+  M9 straps.
+
+Standalone SDC
+~~~~~~~~~~~~~~
+
+The project's mode SDCs count each port delay from the clock arrival at one
+register near the mean of the routed tree, which they find with the
+sign-off command's helper. The hand-off SDCs carry the same delays as plain
+numbers against the clock, so a chip flow reads them without that helper.
+
+The arrival differs between corners. At the top, ``core_clk`` reaches its
+registers about 190 ps later at SS than at FF, so each mode gets one SDC for
+SS and one for FF. There is none for TT.
+
+- ``standalone_sdc.tcl`` reads the final database with the corner's Liberty
+  and the level's SPEF, evaluates the project's SDC and records each port
+  delay and its reference register.
+- A ``-max`` delay takes the register's late arrival and a ``-min`` delay its
+  early arrival, each with the SDC's derates. An input delay adds the
+  arrival and an output delay subtracts it.
+- The rest of the project's SDC is copied as it stands, with its comments. A
+  loop that set port delays is written out with its ports, and the clocks
+  are set propagated.
+- The first line of each file names the generator, the source SDC, the
+  database and the corner.
+
+``make handoff-sdc-check`` times each level, mode and corner twice on the
+final database and SPEF, once with the project's SDC and once with the
+hand-off SDC. It fails when WNS, TNS or the worst slack through any port
+differs by more than 0.5 ps, for setup or for hold. The figures below are
+from the final databases of *Spin tile from placement to GDS* and *Top level
+from placement to GDS*, and the two SDCs gave the same slack in every row.
+
+.. list-table:: Slack with either SDC (ps)
+   :header-rows: 1
+
+   * - level and mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - largest port difference
+   * - tile, ``func``
+     - SS
+     - 4.767
+     - 34.563
+     - 0.000
+   * - tile, ``func``
+     - FF
+     - 290.695
+     - 7.594
+     - 0.001
+   * - tile, ``shift``
+     - SS
+     - 5986.108
+     - 42.115
+     - 0.001
+   * - tile, ``shift``
+     - FF
+     - 6269.974
+     - 9.827
+     - 0.001
+   * - top, ``func``
+     - SS
+     - 7.647
+     - 1.223
+     - 0.000
+   * - top, ``func``
+     - FF
+     - 284.769
+     - -1.664
+     - 0.000
+   * - top, ``shift``
+     - SS
+     - 756.559
+     - 1.223
+     - 0.000
+   * - top, ``shift``
+     - FF
+     - 884.445
+     - 6.756
+     - 0.001
+
+TNS was 0 in every row but top ``func`` at FF, where both SDCs gave -1.664 ps
+on one endpoint. Our timing reads ``final.spef``, while sign-off extracts
+afresh, so these are not sign-off figures.
+
+``make handoff-sdc-cases`` edits the top's ``func`` SDC at SS so that
+``core_run`` arrives 0.6 ps later (``tests/cases/handoff_sdc``). The check
+must then fail on that port, and it does (setup slack 211.559 ps against
+210.959 ps).
+
 Outline
 -------
 
