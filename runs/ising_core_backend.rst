@@ -769,3 +769,74 @@ touched nets, and stopped after 74 minutes in its third pass on
 ``DRT-1231`` (``u_axi/ar_address[14]$_SDFFE_PN0P_/SI`` has no access point),
 a pin that repair had not touched. The stage is not part of the flow, and
 the final database above is the one without it.
+
+Closure pass
+------------
+
+We changed the grid, placement, tree and route stages of the top for the
+misses of the whole run above and for the review findings R19 to R21, and
+took the top through them again on the rebuilt tile's views.
+
+Register latency tail (R21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on the final database and SPEF of commit 88bd9c5 at SS, the top's 2,548
+``core_clk`` registers sit between 500.9 and 651.5 ps (mean 531.0 ps, 1% at
+502.5 ps and 99% at 643.4 ps). The late tail has two causes.
+
+- The registers at the array centre (``u_schedule`` temperature,
+  ``u_arbiter`` update, ``u_energy`` capture) are placed next to the tiles'
+  pins that they drive. Their leaf buffer at x 232 um hangs on a 128 um spur
+  (``wire5273``, BUFx24) from the register tree's third level in the west
+  strip, which adds about 110 ps. The clock reaches them from the centre,
+  runs west along the channel to the register tree's root and back.
+- Two link registers (``u_link/u_lookup/read_pointer_gray``) sit behind a
+  clock slew buffer that the clock trim added (69 ps).
+
+Driving the centre leaf from the trunk near the centre would take most of
+the first cause away. It is not in this pass.
+
+ECO stage dropped
+~~~~~~~~~~~~~~~~~
+
+The ECO trial above is not committed. Its one purpose, the hold miss of
+1.7 ps, is now met in the route stage, which repairs hold with 20 ps to
+spare in place of 10. ``signoff help closing`` gives DRT-1231 on untouched
+pins as a known trap of an ECO's detailed route (the wires of those nets
+have to be destroyed too), which the trial did not do.
+
+Trials on the earlier tile views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the tile was rebuilt, we ran the changed placement, tree and global
+route stages on the scan database of commit 88bd9c5 and on the tile views
+of commit 651c7e4, in a folder of their own, at 4 threads.
+
+- ``test_mode`` now has a port buffer (``input132``), a BUFx5 and a BUFx10
+  on the way to its three reset-bypass inverters, 3 to 174 um apart.
+- 166 tile outputs got a buffer at their pins, and the 80 um wire limit
+  split 405 long wires with 427 buffers. Setup at placement read +2.9 ps at
+  SS with ideal clocks.
+- The tree stage found and removed the two root repeaters by connectivity
+  (``wire5842``, ``wire5841``, FLW-0052).
+- At the AXI slave, ``axi_clk`` on its new trunk and 11 BUFx12f delay cells
+  came within 6.8 ps of ``core_clk`` at SS and 9.5 ps at FF (FLW-0045), where
+  the BUFx2 chain had left 16.5 and 56.1 ps.
+- The tiles' branch got 2 delay buffers, and the tiles' registers came out
+  32.9 ps after the top's at SS against the 25 ps allowance (38.0 ps with the
+  one-cell steps of the first trial).
+- After tree repair, setup missed by 48.8 ps on two paths and hold passed.
+  At global route, before and after hold repair with 20 ps to spare (566
+  hold buffers), register paths read -62.2 and -61.7 ps, against the stage's
+  gate of -75 ps, with no overflow.
+
+Every setup miss of the trial at global route lies on the outputs of the
+tiles' first scan chains, and the two worst on tiles 2 and 3, measured with
+placement parasitics: ``u_tile2/scan_out[0]`` to ``scan_out[11]`` (-66.4 ps)
+and ``u_tile3/scan_out[0]`` to ``scan_out[15]`` (-40.5 ps). The test ports lie
+on the south edge, so these chains run from the north tiles' pins at the
+array centre 228 um down the channel. The tile's clock-to-output on
+``scan_out[0]`` is 652 ps at SS. The functional SDC budgets these ports with
+350 ps outside, although the chains carry nothing in that mode. The same
+path was the worst of the 88bd9c5 run too, at -22.1 ps after its tree stage,
+and passed at sign-off. We left it to this pass's routed timing.

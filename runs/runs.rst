@@ -347,3 +347,67 @@ DRC count is the detailed router's last figure. Area is
      - not measured
      - stopped by ``DRT-1231`` after 74 min
      - not measured
+   * - spin_tile closure, clock tree, after repair (commit 738bbc1)
+     - clock tree, placement parasitics
+     - -4.6
+     - -5
+     - +10.0
+     - not run
+     - not run
+     - 11,596
+   * - spin_tile closure, global route, before repair
+     - global route
+     - -49.9
+     - -1,008
+     - -6.6
+     - 0
+     - not run
+     - 11,596
+   * - spin_tile closure, global route, after repair
+     - global route
+     - -18.8
+     - -19
+     - +15.0
+     - 0
+     - 0 (detailed route, 12 threads)
+     - 11,626
+   * - spin_tile closure, ``7_route.odb``, ECO check
+     - ECO check, extracted
+     - -7.6
+     - -8
+     - +7.3
+     - not run
+     - 0
+     - 11,626
+   * - ising_core closure trial on the earlier tile views, placement from the 88bd9c5 scan database
+     - placement, ideal clocks
+     - +2.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ising_core closure trial, clock tree, before repair
+     - clock tree, placement parasitics
+     - -101.2
+     - -704
+     - -68.6
+     - not run
+     - not run
+     - not measured
+   * - ising_core closure trial, clock tree, after repair
+     - clock tree, placement parasitics
+     - -48.8
+     - -97
+     - +14.6
+     - not run
+     - not run
+     - not measured
+   * - ising_core closure trial, global route, hold repair with 20 ps
+     - global route, stopped before detailed route
+     - -61.7
+     - -1,154
+     - +20.0
+     - 0
+     - not run
+     - not measured

@@ -545,3 +545,72 @@ a new tree and route of the tile, and then a new top run on its views.
 The tile's ECO check ran again on the unchanged routed database when its
 script changed, and passed it on unchanged, with the same figures (setup
 -15.8 ps, hold +7.6 ps, 3 slew misses).
+
+Closure pass
+------------
+
+The tile's outline is now fixed at the figure set at RTL freeze (core
+134.136 x 162.0 um, 23,028 um2 with its margins), and the floorplan no
+longer sizes it from the netlist. The floorplan database came out
+byte-identical. The tree stage changed in two places, and the tile went
+through its tree, route, ECO, threshold swap, finish and views stages again
+at commit 106c7ee (tree at 738bbc1, same script).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each coupling macro now gets a BUFx12f of its own beside its clock pin,
+fed from the net one level above the register leaf with the flop nearest
+that pin. No register leaf carries a macro pin, and no buffer is shared
+between macros. A first trial with BUFx4f clocked the macros about 100 ps
+after the registers (118 ps in the buffer alone at 25 fF), so the stage
+uses the tree's own cell.
+
+Gated leaves and port skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We listed every field clock gate with its leaf and the mean offset of its
+20 registers from the register mean, after the builder's tree at SS (trial
+on ``5_place.odb``, placement parasitics). Each gate drives one BUFx12f and
+two more BUFx12f below it. The gates spread from -23 to +56 ps, and the
+four at +53 to +56 ps all hang on one leaf, ``clknet_leaf_16_core_clk``,
+which the builder's latency balancing had put behind an extra delay buffer
+(arrival 336.9 ps against 298 to 317 ps for the other gate leaves).
+
+The stage now lists the leaves that feed only clock gates, takes the latest
+first, and takes out a leaf's buffer when its gates' registers lie more than
+35 ps after the mean, so that the gates hang on the net above. A move is
+kept only where it brings those registers nearer the mean and no port
+register ends further out. One leaf qualified::
+
+   [INFO FLW-0064] clkbuf_leaf_16_core_clk taken out, its 4 gates' registers from 53.4 to 31.9 ps, worst port register 40.3 ps from the mean
+   [INFO FLW-0063] core_clk port registers from -31.1 to 40.3 ps of the mean
+
+.. list-table:: Tree stage, before repair, placement parasitics
+   :header-rows: 1
+
+   * - item
+     - flow of commit 651c7e4
+     - this pass
+   * - port registers from the mean (worst corner)
+     - -31.5 to +54.9 ps
+     - -31.1 to +40.3 ps
+   * - mean clock arrival, SS and FF
+     - 340.5 and 182.7 ps (trial)
+     - 341.5 and 183.1 ps
+   * - after repair: setup at SS, hold at FF
+     - +1.6 ps, +10.0 ps
+     - -4.6 ps, +10.0 ps
+   * - repair
+     - 14 buffers, 60 resized, 950 hold buffers
+     - 14 buffers, 65 resized, 918 hold buffers
+
+Routing
+~~~~~~~
+
+Global routing had no overflow (M2 41.2%, M3 44.2%, M4 24.8%, M5 21.2%, M6
+7.4%). Repair took setup from -49.9 to -18.8 ps and hold from -6.6 to +15.0
+ps with 362 hold buffers. Detailed routing on 12 threads converged to 0
+violations in seven passes (12,207, 1,508, 793, 10, 5, 5, 0) and took
+6,299 s for the stage, on a machine loaded to about 25 by other runs beside
+it. The wire length is 362,754 um with 512,458 vias.

@@ -26,16 +26,32 @@ report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # NEED
-# The threshold swap after this stage mends setup misses and a few slew
-# misses without new wire. Only hold and capacitance misses, more slew
-# misses, or setup beyond what the swaps gave before need new cells, and
-# with them a detailed route of an hour or more.
+# The threshold swap after this stage mends setup misses and the slew
+# misses of a few drivers without new wire. Only hold and capacitance
+# misses, slew misses on more nets, or setup beyond what the swaps gave
+# before need new cells, and with them a detailed route of an hour or more.
+# The slew misses are counted by net, since the swap works on each net's
+# driver and one slow net can miss at several pins.
 set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]], \
                     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $setup $hold $slews $caps]
+report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
+set slow_nets {}
+set slew_report [open $reports/8_eco_slew.rpt]
+foreach line [split [read $slew_report] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
+    dict set slow_nets [get_full_name $net] 1
+  }
+}
+close $slew_report
+if {[sta::max_slew_violation_count] && ![dict size $slow_nets]} {
+  utl::error FLW 70 "slew misses reported, but none read from $reports/8_eco_slew.rpt"
+}
+set slews [dict size $slow_nets]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins on %d nets miss slew, %d capacitance misses" \
+  $setup $hold [sta::max_slew_violation_count] $slews $caps]
 if {$hold >= 0 && $setup > -30 && $slews <= 4 && $caps == 0} {
   puts "no repair needed before the threshold swap, so the routed database passes unchanged"
   write_db $design_dir/8_eco.odb

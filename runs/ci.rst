@@ -1,0 +1,103 @@
+CI time
+=======
+
+We measured a clean ``make ci`` of commit bf817a2, started by ``.ci/run`` in
+a fresh clone with an empty ``HOME`` and ``SIGNOFF_JOBS=12``. Its parts ran
+one after another and took 31 min 19 s. The CI log has no clock, so the
+times come from the check times in each ``report.json`` and from the file
+times in the build folder.
+
+.. list-table:: Serial run, commit bf817a2
+   :header-rows: 1
+
+   * - part
+     - time (s)
+     - needs
+   * - platform copy
+     - 1
+     - nothing
+   * - function, ``spin_tile``, ``-j 12``
+     - 467
+     - platform
+   * - function, ``ising_core``, ``-j 12``
+     - 491
+     - platform
+   * - tile synthesis (ABC on one core)
+     - 179
+     - platform
+   * - tile floorplan, grid and scan
+     - 10
+     - tile synthesis
+   * - tile global placement, 4 threads
+     - 315
+     - tile scan
+   * - placed checks (``ci-flow``)
+     - 82
+     - tile placement
+   * - top synthesis
+     - 52
+     - platform
+   * - early sign-off, ``spin_tile``
+     - 61
+     - tile placement
+   * - early sign-off, ``ising_core``
+     - 41
+     - top synthesis
+   * - netlist and floorplan checks
+     - 20
+     - both syntheses, tile placement
+   * - bad cases and four-state
+     - 155
+     - tile placement for the floorplan and flow cases
+   * - whole run
+     - 1879
+     -
+
+In each function run the four checks start together, so a run lasts as long
+as mutants (465 s for the tile, 488 s for the top). Mutants first builds its
+own bench and repeats the clean runs, then runs the draws. At ``-j 12`` the
+tile's draws kept about seven cores busy and the top's about four, since
+most of the top's mutants are caught within seconds and the draws wait on
+proofs.
+
+Parallel parts
+--------------
+
+``make ci`` now starts its nine parts at once with ``make -k -j 9``. Each
+part writes its own log under ``build/logs/ci`` and a PASS or FAIL line with
+its time, and the logs are printed in a fixed order at the end. A part that
+fails or does not run fails CI. The tile flow keeps its 4 threads and the
+function runs get ``-j 7`` and ``-j 4``, so the shares add up to 15 cores.
+The critical path on an idle machine is the tile's synthesis, floorplan and
+placement and the placed checks, about 590 s, with both function runs
+expected within 40 s of it.
+
+.. list-table:: Parallel run, commit 97dc085, clean clone, empty HOME
+   :header-rows: 1
+
+   * - part
+     - time (s)
+   * - function, ``spin_tile``, ``-j 7``
+     - 816
+   * - function, ``ising_core``, ``-j 4``
+     - 1,225
+   * - tile synthesis to placement
+     - 701
+   * - placed checks
+     - 120
+   * - top synthesis
+     - 82
+   * - early sign-off, ``spin_tile`` and ``ising_core``
+     - 204 and 102
+   * - netlist and floorplan checks
+     - 35
+   * - bad cases and four-state
+     - 111
+   * - whole run (``.ci/run``)
+     - 1,226
+
+That run shared the machine with a 12-thread detailed route of the tile and
+sign-off runs beside it, so every part ran slower than on an idle machine,
+and the top's mutants set the length. We have not timed the parallel CI on
+an idle machine. Later commits add extra benches to both function runs,
+which lengthen mutants.
