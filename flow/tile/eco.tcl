@@ -26,33 +26,18 @@ report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # NEED
-# The threshold swap after this stage mends setup misses and the slew
-# misses of a few drivers without new wire. Only hold and capacitance
-# misses, slew misses on more nets, or setup beyond what the swaps gave
-# before need new cells, and with them a detailed route of an hour or more.
-# The slew misses are counted by net, since the swap works on each net's
-# driver and one slow net can miss at several pins.
+# The threshold swap after this stage mends setup misses without new wire.
+# Hold, slew and capacitance misses and setup beyond what the swaps gave
+# before need new cells, and with them a detailed route. A swap of the
+# driver did not take in slew misses of 339 to 352 ps at the far pins of
+# one net, which came from its wire.
 set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]], \
                     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
-set slow_nets {}
-set slew_report [open $reports/8_eco_slew.rpt]
-foreach line [split [read $slew_report] "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
-    dict set slow_nets [get_full_name $net] 1
-  }
-}
-close $slew_report
-if {[sta::max_slew_violation_count] && ![dict size $slow_nets]} {
-  utl::error FLW 70 "slew misses reported, but none read from $reports/8_eco_slew.rpt"
-}
-set slews [dict size $slow_nets]
-puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins on %d nets miss slew, %d capacitance misses" \
-  $setup $hold [sta::max_slew_violation_count] $slews $caps]
-if {$hold >= 0 && $setup > -30 && $slews <= 4 && $caps == 0} {
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $setup $hold $slews $caps]
+if {$hold >= 0 && $setup > -30 && $slews == 0 && $caps == 0} {
   puts "no repair needed before the threshold swap, so the routed database passes unchanged"
   write_db $design_dir/8_eco.odb
   exit
@@ -71,6 +56,16 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Fill is taken out for the repair and put back where it stood, except
+# under new or moved cells, so that the router meets the decaps' M1 shapes
+# it already routed round. Fill placed afresh everywhere left 375 violations
+# after the first pass and a route of 40 minutes.
+set fill_before {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lappend fill_before [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 
 set cells_before {}
@@ -144,6 +139,37 @@ global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.
 # FILL
 # Fill and decaps go in before detailed routing, so the router sees the
 # decaps' M1 shapes.
+set boxes {}
+foreach name [dict keys $touched] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set restored 0
+foreach fill $fill_before {
+  lassign $fill name master location orient
+  lassign $location x y
+  set cell [[ord::get_db] findMaster $master]
+  set x_max [expr {$x + [$cell getWidth]}]
+  set y_max [expr {$y + [$cell getHeight]}]
+  set free 1
+  foreach box $boxes {
+    lassign $box box_x box_y box_x_max box_y_max
+    if {$x < $box_x_max && $x_max > $box_x && $y < $box_y_max && $y_max > $box_y} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "fill cells put back: $restored of [llength $fill_before]"
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 global_connect
 check_placement -verbose
@@ -151,11 +177,32 @@ check_placement -verbose
 # DETAILED ROUTE
 # Twelve threads, since detailed routing is the longest step and runs
 # alone. The count is fixed, so a run repeats exactly.
+# An ECO's route can stop on DRT-1231 at a pin that repair did not touch.
+# The wires of every net on that pin's cell are then destroyed and the
+# route runs again, at most three times.
 set_thread_count 12
-detailed_route \
-  -output_drc $reports/8_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  log_begin $reports/8_eco_route_$attempt.log
+  set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  log_end
+  if {!$failed} break
+  set route_log [open $reports/8_eco_route_$attempt.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $route_log]]
+  close $route_log
+  if {$attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::warn FLW 71 "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, whose cells' nets route again"
+}
 set_thread_count 4
 
 check_antennas -report_file $reports/8_eco_antennas.rpt
