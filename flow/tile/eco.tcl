@@ -147,30 +147,64 @@ foreach name [dict keys $touched] {
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# filler_placement takes fill cells for empty space, so the cells that
+# stood under new cells are put back by hand, each gap left beside them
+# filled from the widest fill cell down.
+set fill_masters {}
+foreach master {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} {
+  lappend fill_masters [[ord::get_db] findMaster $master]
+}
+# The old places of moved or resized cells are filled as well.
+set vacated {}
+foreach name [dict keys $touched] {
+  if {![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] master location orient
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+  lappend vacated [list ${name}_vacated $master $location $orient]
+}
 set restored 0
-foreach fill $fill_before {
+set gaps 0
+foreach fill [concat $fill_before $vacated] {
   lassign $fill name master location orient
   lassign $location x y
   set cell [[ord::get_db] findMaster $master]
   set x_max [expr {$x + [$cell getWidth]}]
   set y_max [expr {$y + [$cell getHeight]}]
-  set free 1
+  set covers {}
   foreach box $boxes {
     lassign $box box_x box_y box_x_max box_y_max
     if {$x < $box_x_max && $x_max > $box_x && $y < $box_y_max && $y_max > $box_y} {
-      set free 0
-      break
+      lappend covers [list $box_x $box_x_max]
     }
   }
-  if {!$free} continue
-  set inst [odb::dbInst_create $block $cell $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
+  if {![llength $covers] && [string match *_vacated $name]} {
+    set covers [list [list $x $x]]
+  }
+  if {![llength $covers]} {
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+    continue
+  }
+  set start $x
+  foreach cover [concat [lsort -integer -index 0 $covers] [list [list $x_max $x_max]]] {
+    lassign $cover cover_x cover_x_max
+    while {$start < min($cover_x, $x_max)} {
+      foreach filler $fill_masters {
+        if {$start + [$filler getWidth] <= min($cover_x, $x_max)} break
+      }
+      set inst [odb::dbInst_create $block $filler ${name}_gap_[incr gaps]]
+      $inst setOrient $orient
+      $inst setLocation $start $y
+      $inst setPlacementStatus PLACED
+      set start [expr {$start + [$filler getWidth]}]
+    }
+    set start [expr {max($start, $cover_x_max)}]
+  }
 }
-puts "fill cells put back: $restored of [llength $fill_before]"
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+puts "fill cells put back: $restored of [llength $fill_before], $gaps more in the gaps beside new cells"
 global_connect
 check_placement -verbose
 
