@@ -200,3 +200,67 @@ the design.
      - A picked flip never waits. A trial starts only while the transmitter
        can take every flip still to come from it.
      - bench part ``tx_stall``
+
+Third review, of the layout
+---------------------------
+
+A reading of the landed flow and run records gave five more findings. Each
+is covered by a stage of the flow, a check or a run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - outcome
+     - fix
+     - covered by
+   * - R19
+     - The top's tree stage found the repeaters that the tree builder lays on
+       the core_clk root by their ``wire`` name prefix. Under another naming
+       it would remove none and hang the port's loads on the array centre.
+     - fixed
+     - The repeaters are found by connectivity, as the chain of single-load
+       buffers from the port to the first net that branches. The stage stops
+       (FLW-0056, FLW-0057) on a non-buffer before the branch or on no
+       repeater.
+     - top tree stage log, FLW-0052 lines (runs, top backend record)
+   * - R20
+     - At FF ``axi_clk`` reached the AXI slave 56 ps before ``core_clk``,
+       because its chain of 18 to 21 BUFx2 delay cells tracks the corners
+       unlike the tree, whose delay is half wire.
+     - fixed
+     - ``axi_clk`` runs up a trunk of BUFx12f cells about as long as
+       ``core_clk``'s and back, and the remaining delay is BUFx12f cells.
+     - top tree stage log, FLW-0045 at SS and FF (runs, top backend record)
+   * - R21
+     - The top's own registers spread from 549 to 719 ps at SS in the tree
+       stage, and the late tail was not traced.
+     - traced, open
+     - The tail is the registers at the array centre (``u_schedule``
+       temperature, ``u_arbiter`` update, ``u_energy``), whose leaf hangs
+       on a 128 um spur from the register tree's root in the west strip,
+       and two link registers behind a clock slew buffer.
+     - top backend record, register latency tail
+   * - R22
+     - The tile's Liberty views were optimistic on port arcs. Flat timing
+       missed setup at ``scan_in[17]`` by 22.8 ps where the view passed it
+       by 130 ps, since ``write_timing_model`` writes setup and hold at zero
+       slew and without derates, and the top's wire gave that pin 551 ps of
+       slew.
+     - fixed, min arcs open
+     - The views rebuild setup and hold over data and clock slew with the
+       sign-off derates, clock-to-output over clock slew and load, and give
+       every input a 320 ps transition limit. The min clock-to-output of an
+       output can't be written beside the max in one view.
+     - ``scripts/compare_views.tcl`` (``make view-check-tile``), tile
+       backend record
+   * - R23
+     - The hand-off SDCs sourced the sign-off command's own helper for the
+       mean clock arrival, which a chip flow does not have.
+     - fixed
+     - ``make handoff`` writes each mode's SDC for each corner with the port
+       delays as plain numbers against the clocks.
+     - ``make handoff-sdc-check`` (slack through every port within 0.5 ps
+       of the project's SDC, SS and FF), integration notes

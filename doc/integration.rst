@@ -33,13 +33,14 @@ The constraint files are part of the checkout.
      - ``tile-finish``, ``top-finish``
    * - LEF
      - ``build/spin_tile/views/spin_tile.lef``
-     - not built yet
-     - ``tile-views``
+     - ``build/handoff/ising_core/ising_core.lef``
+     - ``tile-views``, ``handoff``
    * - Liberty
      - ``build/spin_tile/views/spin_tile_slow.lib``, ``_typical.lib``,
        ``_fast.lib`` (SS, TT, FF)
-     - not built yet
-     - ``tile-views``
+     - ``build/handoff/ising_core/ising_core_slow.lib``, ``_typical.lib``,
+       ``_fast.lib`` (SS, TT, FF)
+     - ``tile-views``, ``handoff``
    * - netlist
      - ``build/spin_tile/final.v``
      - ``build/ising_core/final.v``
@@ -80,9 +81,10 @@ The constraint files are part of the checkout.
   ``spin_tile`` empty too.
 - The macros have a typical Liberty view only. Our SDC derates them by 10% at
   SS and FF, and every figure that passes through them is an estimate.
-- The mode SDCs source the sign-off command's ``sdc.tcl`` for the mean clock
-  arrival that the port delays count from. A chip flow that reads them needs
-  that file, or the same delays written out against its own clocks.
+- The mode SDCs in the checkout source the sign-off command's ``sdc.tcl`` for
+  the mean clock arrival that the port delays count from. ``make handoff``
+  writes the SDCs that a chip flow reads, with those delays as plain numbers
+  (*Standalone SDC* below).
 
 The functional SDC holds ``scan_en`` and ``test_mode`` at 0 and the shift
 SDC holds both at 1, with every clock at 10 ns. *Constraints* gives the
