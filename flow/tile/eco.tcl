@@ -132,7 +132,42 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "cells changed or added: [dict size $touched], nets to reroute: $rerouted"
+# NEIGHBOURS
+# An ECO's route stopped twice on DRT-1231 at the scan enable of a flop
+# beside a new cell, a pin that repair had not touched. The wires of every
+# net on the cells within a row and 2 um of a new or moved cell are
+# destroyed as well, so the router reaches their pins afresh.
+set near {}
+set dbu [$block getDbUnitsPerMicron]
+set margin_x [expr {2 * $dbu}]
+set margin_y [expr {round(0.27 * $dbu)}]
+foreach name [dict keys $touched] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  lappend near [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $touched [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach area $near {
+    lassign $area x_min y_min x_max y_max
+    if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+puts "cells changed or added: [dict size $touched], neighbours: $neighbours, nets to reroute: $rerouted"
 
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
@@ -211,32 +246,11 @@ check_placement -verbose
 # DETAILED ROUTE
 # Twelve threads, since detailed routing is the longest step and runs
 # alone. The count is fixed, so a run repeats exactly.
-# An ECO's route can stop on DRT-1231 at a pin that repair did not touch.
-# The wires of every net on that pin's cell are then destroyed and the
-# route runs again, at most three times.
 set_thread_count 12
-for {set attempt 1} {1} {incr attempt} {
-  log_begin $reports/8_eco_route_$attempt.log
-  set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-  log_end
-  if {!$failed} break
-  set route_log [open $reports/8_eco_route_$attempt.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $route_log]]
-  close $route_log
-  if {$attempt == 3 || ![llength $pins]} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  utl::warn FLW 71 "detailed route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, whose cells' nets route again"
-}
+detailed_route \
+  -output_drc $reports/8_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
 set_thread_count 4
 
 check_antennas -report_file $reports/8_eco_antennas.rpt
