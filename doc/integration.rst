@@ -630,16 +630,16 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-The design is not signed off. No ``signoff run`` has passed at either level,
-and the figures stand in ``runs/`` and ``signoff/pending``.
+The design is not signed off. The open items and their figures stand in
+``signoff/pending`` and ``runs/``.
 
-- The top is placed at the real clocks, with one endpoint 0.1 ps short at SS
-  (the tiles' reset pin, *Top level through global placement*, section "Fix
-  and rerun"). Its clock tree, routing and final views are not recorded.
-- The tile is through clock tree and global routing, 17.2 ps short at SS
-  after repair (*Runs*). Its routed figures are not recorded yet.
-- The top's own LEF and Liberty views are not built by ``make``.
-- Hold, flat timing across the hierarchy, IR drop with the tiles' current and
-  power on the workload have not been run on routed databases. The one IR
-  estimate of the placed top (2.1% on ``VDD``, 1.8% on ``VSS`` at SS, without
-  the tiles' current) is not a sign-off figure.
+- The top is being rebuilt on the closure pass's tile. Its views, SDCs and
+  the comparisons in *Hand-off files* come from the databases of commit
+  88bd9c5 until then.
+- The top's hand-off Liberty carries one clock-to-output arc an output, the
+  late one. The early one is 8 to 52 ps shorter, so a chip that times hold
+  against the view is optimistic on the core's outputs by that much. A
+  second, early view a corner (``read_liberty -min``) is the planned fix.
+- The transition tables of the views give the driver's slew at the outside
+  load without the block's internal wire. At the tiles' scan outputs that
+  left the next buffer 53 ps faster in the view than in flat timing.

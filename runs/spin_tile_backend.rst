@@ -614,3 +614,47 @@ ps with 362 hold buffers. Detailed routing on 12 threads converged to 0
 violations in seven passes (12,207, 1,508, 793, 10, 5, 5, 0) and took
 6,299 s for the stage, on a machine loaded to about 25 by other runs beside
 it. The wire length is 362,754 um with 512,458 vias.
+
+ECO outcome
+~~~~~~~~~~~
+
+The ECO check on the extracted ``7_route.odb`` read setup -7.6 ps, hold
++7.3 ps and 7 slew misses, all on two nets::
+
+   u_noise/gen_group[3].u_threshold_gate/u_icg/ENA  320.00  351.61  -31.61 (VIOLATED)
+   place5860/A                           320.00  351.35  -31.35 (VIOLATED)
+   place5859/A                           320.00  343.94  -23.94 (VIOLATED)
+   u_noise/_16414_/Y                     320.00  343.57  -23.57 (VIOLATED)
+
+We made four attempts at the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - ECO stage
+     - result
+   * - 1
+     - repair (4 slew buffers, 1 cell sized up, 6 hold buffers), fill placed
+       afresh, detailed route on 12 threads
+     - stopped after 2,340 s in the third pass on ``DRT-1231`` at
+       ``u_noise/gen_group[3].group_threshold[59]/SE``, a pin that repair had
+       not touched (375 and 267 violations after the first two passes)
+   * - 2
+     - no repair, since the 7 pins lie on 2 nets and the gate then counted
+       nets; threshold swap of 15 cells
+     - setup +7.2 ps, but the far pins of both nets still missed slew (352.0,
+       344.5, 342.7, 342.7 and 339.7 ps): the misses come from the wire, not
+       the driver. The gate now sends every slew miss to repair.
+   * - 3
+     - repair as in 1, fill put back where it stood except under new cells,
+       a retry on ``DRT-1231``
+     - stopped after 2,975 s on the same pin. The error leaves no pin name
+       that the script can read, so the retry found nothing to reroute.
+   * - 4
+     - repair as in 1, and the wires of every net on the 146 cells within a
+       row and 2 um of a new cell destroyed too (384 nets)
+     - 1,890 violations after the first pass; see below
+
+Putting the fill back did not shorten the route: the first pass walks the
+whole tile (about 16 minutes) and left 375 violations either way.
