@@ -633,9 +633,9 @@ Open work
 The design is not signed off. The open items and their figures stand in
 ``signoff/pending`` and ``runs/``.
 
-- The top is being rebuilt on the closure pass's tile. Its views, SDCs and
-  the comparisons in *Hand-off files* come from the databases of commit
-  88bd9c5 until then.
+- The top has not been rebuilt on the closure pass's tile, whose ECO stage
+  has yet to route. Its views, SDCs and the comparisons in *Hand-off files*
+  come from the databases of commits 651c7e4 (tile) and 88bd9c5 (top).
 - The top's hand-off Liberty carries one clock-to-output arc an output, the
   late one. The early one is 8 to 52 ps shorter, so a chip that times hold
   against the view is optimistic on the core's outputs by that much. A

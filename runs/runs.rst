@@ -411,3 +411,11 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - not run
      - not measured
+   * - spin_tile closure, ECO on ``7_route.odb``, four attempts
+     - ECO detailed route, stopped by ``DRT-1231``
+     - +7.2 (after repair)
+     - 0
+     - +10.2 (after repair)
+     - not run
+     - 308 after the second pass of the last attempt
+     - not measured

@@ -654,7 +654,15 @@ We made four attempts at the stage.
    * - 4
      - repair as in 1, and the wires of every net on the 146 cells within a
        row and 2 um of a new cell destroyed too (384 nets)
-     - 1,890 violations after the first pass; see below
+     - stopped after 2,707 s in the third pass on ``DRT-1231`` at the same
+       pin (1,890 and 308 violations after the first two passes)
 
 Putting the fill back did not shorten the route: the first pass walks the
-whole tile (about 16 minutes) and left 375 violations either way.
+whole tile (about 16 minutes) and left 375 violations either way. Rerouting
+the neighbours' nets did not help either, so the scan enable of
+``group_threshold[59]`` has no access point with the new cell placed beside
+it, whatever the wires. The next attempt keeps new cells a site clear of
+their neighbours (``set_placement_padding`` on the repair's cells before
+``detailed_placement``), or moves the new buffer off that flop. Until then
+the closure pass has no ``8_eco.odb``, and the tile's final database, views
+and sign-off run of this pass are not made.
