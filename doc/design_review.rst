@@ -257,7 +257,7 @@ is covered by a stage of the flow, a check or a run record.
      - ``scripts/compare_views.tcl`` (``make view-check-tile``), tile
        backend record
    * - R23
-     - The hand-off SDCs sourced the sign-off command's own helper for the
+     - The hand-off SDCs sourced the sign-off command's own ``sdc.tcl`` for the
        mean clock arrival, which a chip flow does not have.
      - fixed
      - ``make handoff`` writes each mode's SDC for each corner with the port

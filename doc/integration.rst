@@ -240,8 +240,8 @@ Standalone SDC
 
 The project's mode SDCs count each port delay from the clock arrival at one
 register near the mean of the routed tree, which they find with the
-sign-off command's helper. The hand-off SDCs carry the same delays as plain
-numbers against the clock, so a chip flow reads them without that helper.
+sign-off command's ``sdc.tcl``. The hand-off SDCs carry the same delays as plain
+numbers against the clock, so a chip flow reads them without that file.
 
 The arrival differs between corners. At the top, ``core_clk`` reaches its
 registers about 190 ps later at SS than at FF, so each mode gets one SDC for
