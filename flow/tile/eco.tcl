@@ -58,8 +58,8 @@ proc net_pins {net} {
 
 # Fill is taken out for the repair and put back where it stood, except
 # under new or moved cells, so that the router meets the decaps' M1 shapes
-# it already routed round. Fill placed afresh everywhere left 375 violations
-# after the first pass and a route of 40 minutes.
+# it already routed round. The first pass still left 375 violations, as
+# with fill placed afresh.
 set fill_before {}
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -133,10 +133,11 @@ foreach net [$block getNets] {
   }
 }
 # NEIGHBOURS
-# An ECO's route stopped twice on DRT-1231 at the scan enable of a flop
-# beside a new cell, a pin that repair had not touched. The wires of every
-# net on the cells within a row and 2 um of a new or moved cell are
-# destroyed as well, so the router reaches their pins afresh.
+# An ECO's route stopped on DRT-1231 at the scan enable of a flop beside a
+# new cell, a pin that repair had not touched. The wires of every net on
+# the cells within a row and 2 um of a new or moved cell are destroyed as
+# well. This did not clear that stop, which comes from the pin's access,
+# not from wires, and is left for the next change of this stage.
 set near {}
 set dbu [$block getDbUnitsPerMicron]
 set margin_x [expr {2 * $dbu}]
