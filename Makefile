@@ -160,7 +160,7 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def
 # One session for each corner, because with several corners loaded every
 # view gets the slow corner's clock-to-output. The three run side by side,
 # since each measures its check tables at every load point.
-$(TILE_DIR)/views/spin_tile.lef $(TILE_DIR)/views/spin_tile_slow.lib $(TILE_DIR)/views/spin_tile_typical.lib $(TILE_DIR)/views/spin_tile_fast.lib &: $(TILE_DIR)/stamps/views
+$(TILE_DIR)/views/spin_tile.lef $(foreach corner,slow typical fast,$(TILE_DIR)/views/spin_tile_$(corner).lib $(TILE_DIR)/views/spin_tile_$(corner)_early.lib) &: $(TILE_DIR)/stamps/views
 	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/logs
 	for corner in slow typical fast; do \
 		PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(TILE_DIR) CORNER=$$corner \

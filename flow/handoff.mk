@@ -16,7 +16,8 @@ HANDOFF_SDC_CORNERS := slow fast
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views
 
 # $(call handoff_files,LEVEL) lists the hand-off files of a level.
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _slow.lib _typical.lib _fast.lib .v _supply.v .spef \
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _slow.lib _typical.lib _fast.lib \
+	_slow_early.lib _typical_early.lib _fast_early.lib .v _supply.v .spef \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),_$(mode)_$(corner).sdc)))
 
 .PHONY: handoff handoff-sdc-check handoff-sdc-cases
@@ -42,8 +43,9 @@ $(HANDOFF_TILE)/spin_tile_%.lib: $(TILE_DIR)/views/spin_tile_%.lib
 # TOP VIEWS
 # One session for each corner, because with several corners loaded every
 # view gets the slow corner's clock-to-output. The three run side by side.
-HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/ising_core.lef $(foreach corner,slow typical fast,$(HANDOFF_TOP)/ising_core_$(corner).lib)
-HANDOFF_TILE_LIBS := $(foreach corner,slow typical fast,$(TILE_DIR)/views/spin_tile_$(corner).lib)
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/ising_core.lef \
+	$(foreach corner,slow typical fast,$(HANDOFF_TOP)/ising_core_$(corner).lib $(HANDOFF_TOP)/ising_core_$(corner)_early.lib)
+HANDOFF_TILE_LIBS := $(foreach corner,slow typical fast,$(TILE_DIR)/views/spin_tile_$(corner).lib $(TILE_DIR)/views/spin_tile_$(corner)_early.lib)
 
 $(HANDOFF_TOP_VIEWS) &: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(HANDOFF_TILE_LIBS) \
 		flow/handoff/top_views.tcl flow/handoff/top_views.sdc flow/handoff/libraries.tcl flow/common/liberty_view.tcl

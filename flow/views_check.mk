@@ -8,7 +8,7 @@ TOP_VIEWS_SDC ?= flow/handoff/top_views.sdc
 
 # $(call view_check,LEVEL,CORNER,VIEW,SDC,NETLISTS,SPEF,EXTRA) compares one view.
 define view_check
-	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) VIEW=$(3) SDC=$(4) NETLIST="$(5)" SPEF=$(6) $(7) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) VIEW=$(3) VIEW_EARLY=$(3:.lib=_early.lib) SDC=$(4) NETLIST="$(5)" SPEF=$(6) $(7) \
 		REPORTS=$(VIEWS_CHECK)/$(1)/$(2) \
 		$(TIMER) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl \
 		> $(VIEWS_CHECK)/$(1)_$(2).log 2>&1 || status=1; \

@@ -33,6 +33,9 @@ if {$role eq "block"} {
   link_design $level
 } else {
   read_liberty $::env(VIEW)
+  if {[info exists ::env(VIEW_EARLY)]} {
+    read_liberty -min $::env(VIEW_EARLY)
+  }
   read_verilog $harness
   link_design ${level}_harness
 }

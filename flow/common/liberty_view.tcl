@@ -77,7 +77,9 @@ proc measure_checks {inputs slews} {
 # clock slew of zero. Each arc is measured again over the clock slew and the
 # load axis of the model's tables, without derates, which the level above
 # applies to these arcs itself. The load is then that level's alone, so the
-# output pins carry no capacitance of their own.
+# output pins carry no capacitance of their own. The late and early
+# arrivals fill the view and the early view, and the slews at the port,
+# after the internal wire, fill the transition tables.
 proc measure_clock_to_output {model spef slews} {
   set source [open $model]
   set loads [lsort -real -unique [regexp -all -inline {\d+\.\d+} [regexp -all -inline {index_1\("[^"]*"\)} [read $source]]]]
@@ -85,7 +87,7 @@ proc measure_clock_to_output {model spef slews} {
   unset_timing_derate
   set outputs [all_outputs]
   set clock_ports [clock_ports]
-  set arrivals {}
+  set measured {}
   foreach load $loads {
     # A load set after the SPEF is not timed until the SPEF is read again.
     set_load $load $outputs
@@ -93,10 +95,15 @@ proc measure_clock_to_output {model spef slews} {
     foreach clock_slew $slews {
       set_input_transition $clock_slew $clock_ports
       foreach port $outputs {
+        set pin [sta::get_port_pin $port]
         foreach rf {rise fall} {
-          set arrival [get_property [sta::get_port_pin $port] arrival_max_$rf]
-          if {$arrival ne "" && abs($arrival) < 1e6} {
-            dict set arrivals [get_full_name $port] $rf $clock_slew [format %.5f $load] $arrival
+          foreach kind {max min} {
+            set arrival [get_property $pin arrival_${kind}_$rf]
+            if {$arrival ne "" && abs($arrival) < 1e6} {
+              set key [list [get_full_name $port] $rf $clock_slew [format %.5f $load]]
+              dict set measured $kind {*}$key $arrival
+              dict set measured ${kind}_slew {*}$key [get_property $pin slew_${kind}_$rf]
+            }
           }
         }
       }
@@ -104,7 +111,7 @@ proc measure_clock_to_output {model spef slews} {
   }
   set_load 0 $outputs
   read_spef $spef
-  return $arrivals
+  return $measured
 }
 
 proc format_row {values} {
@@ -114,7 +121,7 @@ proc format_row {values} {
 # LIBERTY
 # The model is rewritten with the check tables, the clock-to-output tables
 # and the input slew limit.
-proc write_liberty_view {model view_path slews checks arrivals input_limit} {
+proc write_liberty_view {model view_path slews checks arrivals transitions input_limit} {
   set checked {}
   foreach key [dict keys $checks] {
     lassign $key pin clock timing_type rf
@@ -133,7 +140,12 @@ proc write_liberty_view {model view_path slews checks arrivals input_limit} {
   set timing_type ""
   set edge_clocks {}
   set skip 0
+  set library [file rootname [file tail $view_path]]
   foreach line $lines {
+    if {[regsub {^(\s*library\s*\()\s*"?[^)"]*"?\s*\)} $line "\\1$library)" line]} {
+      puts $view $line
+      continue
+    }
     if {$skip} {
       if {[regexp {^\s*\}\s*$} $line]} {
         set skip 0
@@ -227,16 +239,16 @@ proc write_liberty_view {model view_path slews checks arrivals input_limit} {
       }
       if {[regexp {^\s*values\("(.*)"\);} $line -> row]} {
         lassign $table_lines($collecting) indent template
-        set row [split [string map {" " ""} $row] ,]
         set rf [expr {[string match *rise* $collecting] ? "rise" : "fall"}]
         set rows {}
+        if {[string match cell_* $collecting]} {
+          set values $arrivals
+        } else {
+          set values $transitions
+        }
         foreach clock_slew $slews {
-          if {[string match cell_* $collecting]} {
-            set measured [lmap load [regexp -all -inline {\d+\.\d+} $loads_index] {dict get $arrivals $pin $rf $clock_slew [format %.5f $load]}]
-            lappend rows [format_row $measured]
-          } else {
-            lappend rows [format_row $row]
-          }
+          set measured [lmap load [regexp -all -inline {\d+\.\d+} $loads_index] {dict get $values $pin $rf $clock_slew [format %.5f $load]}]
+          lappend rows [format_row $measured]
         }
         puts $view "${indent}$collecting\(${template}_clock) \{"
         puts $view "${indent}  index_1($axis);"

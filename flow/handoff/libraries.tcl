@@ -25,5 +25,10 @@ proc read_corner_views {corner} {
       set lib $::env(BLOCK_VIEWS)/${block}_$corner.lib
     }
     read_liberty $lib
+    # early view of a hardened block
+    set early $::env(BLOCK_VIEWS)/${block}_${corner}_early.lib
+    if {[file exists $early]} {
+      read_liberty -min $early
+    }
   }
 }

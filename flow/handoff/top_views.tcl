@@ -24,11 +24,15 @@ write_timing_model -library_name ising_core_$corner -cell_name ising_core $model
 set slews {5 10 20 40 80 160 320}
 set inputs [delete_from_list [all_inputs] [clock_ports]]
 set checks [measure_checks $inputs $slews]
-set arrivals [measure_clock_to_output $model $::env(SPEF) $slews]
+set outputs [measure_clock_to_output $model $::env(SPEF) $slews]
 
 # The kit's cells accept 320 ps at an input, so the view's inputs carry the
-# same limit and the chip's slew check sees the top's input buffers.
-write_liberty_view $model $views/ising_core_$corner.lib $slews $checks $arrivals 320
+# same limit and the chip's slew check sees the top's input buffers. The
+# early paths go into an early view, as for the tile.
+write_liberty_view $model $views/ising_core_$corner.lib $slews $checks \
+  [dict get $outputs max] [dict get $outputs max_slew] 320
+write_liberty_view $model $views/ising_core_${corner}_early.lib $slews $checks \
+  [dict get $outputs min] [dict get $outputs min_slew] 320
 file delete $model
 
 # CLOCK INSERTION

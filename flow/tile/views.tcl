@@ -26,11 +26,16 @@ set slews {5 10 20 40 80 160 320}
 set clock_port [get_ports core_clk]
 set inputs [delete_from_list [all_inputs] $clock_port]
 set checks [measure_checks $inputs $slews]
-set arrivals [measure_clock_to_output $model $design_dir/final.spef $slews]
+set outputs [measure_clock_to_output $model $design_dir/final.spef $slews]
 
 # The kit's cells accept 320 ps at an input, so the view's inputs carry the
-# same limit and the top's slew check sees the tile's first cells.
-write_liberty_view $model $views/spin_tile_$corner.lib $slews $checks $arrivals 320
+# same limit and the top's slew check sees the tile's first cells. One
+# Liberty arc holds one clock-to-output, so the early paths, up to 30 ps
+# shorter at SS, go into an early view that a timer reads with -min.
+write_liberty_view $model $views/spin_tile_$corner.lib $slews $checks \
+  [dict get $outputs max] [dict get $outputs max_slew] 320
+write_liberty_view $model $views/spin_tile_${corner}_early.lib $slews $checks \
+  [dict get $outputs min] [dict get $outputs min_slew] 320
 file delete $model
 
 # CLOCK INSERTION
