@@ -64,12 +64,13 @@ set_output_delay {*}$outside -min 0 [get_ports core_irq]
 # SCAN PORTS
 # Chain 1 shifts on axi_clk, chain 2 on link_clk, the others on core_clk. The
 # chains carry nothing in this mode and are budgeted only so that no endpoint
-# is left unconstrained. A core chain leaves a tile's last flop and its clock
-# tree, so its outside share is 350 ps.
+# is left unconstrained. A core chain's scan_out leaves a tile 650 ps after
+# the tile's clock pin at SS and then crosses the array to the south edge,
+# so the core chains get no outside share.
 set axi_chain [get_ports {scan_in[1] scan_out[1]}]
 set link_chain [get_ports {scan_in[2] scan_out[2]}]
 set core_chains [delete_from_list [get_ports {scan_in[*] scan_out[*]}] [concat $axi_chain $link_chain]]
-foreach {clock chains budget} [list core_clk $core_chains 350 axi_clk $axi_chain 1000 link_clk $link_chain 800] {
+foreach {clock chains budget} [list core_clk $core_chains 0 axi_clk $axi_chain 1000 link_clk $link_chain 800] {
   set outside [at_mean_arrival $clock]
   set inputs [get_ports -filter "direction == input" $chains]
   set outputs [get_ports -filter "direction == output" $chains]
