@@ -300,14 +300,20 @@ signoff:
 	$(MAKE) --no-print-directory tile-finish tile-views
 	@mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/spin_tile.toml --out $(BUILD)/signoff/spin_tile -j 4 --record \
+	$(TIMER) signoff run signoff/spin_tile.toml --out $(BUILD)/signoff/spin_tile -j 4 --record \
 		> $(BUILD)/logs/signoff_spin_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory top-finish TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/logs/signoff_spin_tile.log; \
-	signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(TIMER) signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) --record \
+		2>&1 | tee $(BUILD)/logs/signoff_ising_core.log || status=1; \
 	$(MAKE) -k --no-print-directory checks TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	exit $$status
+
+# Wall time of each stage, read from the logs of the last build.
+.PHONY: stage-times
+stage-times:
+	python3 scripts/stage_times.py $(BUILD)
 
 -include model/model.mk
 -include flow/handoff.mk

@@ -66,11 +66,11 @@ set_output_delay {*}$outside -min 0 [get_ports core_irq]
 # chains carry nothing in this mode and are budgeted only so that no endpoint
 # is left unconstrained. A core chain's scan_out leaves a tile 650 ps after
 # the tile's clock pin at SS and then crosses the array to the south edge,
-# so the core chains get no outside share.
+# so the core chains get an outside share of 100 ps only.
 set axi_chain [get_ports {scan_in[1] scan_out[1]}]
 set link_chain [get_ports {scan_in[2] scan_out[2]}]
 set core_chains [delete_from_list [get_ports {scan_in[*] scan_out[*]}] [concat $axi_chain $link_chain]]
-foreach {clock chains budget} [list core_clk $core_chains 0 axi_clk $axi_chain 1000 link_clk $link_chain 800] {
+foreach {clock chains budget} [list core_clk $core_chains 100 axi_clk $axi_chain 1000 link_clk $link_chain 800] {
   set outside [at_mean_arrival $clock]
   set inputs [get_ports -filter "direction == input" $chains]
   set outputs [get_ports -filter "direction == output" $chains]

@@ -112,7 +112,7 @@ registers of its clock.
      - 0
    * - other ``scan_in``, ``scan_out``
      - ``core_clk``
-     - 0
+     - 100
      - 3000
      - 0
    * - ``core_rst_n``, ``axi_rst_n``, ``link_rst_n``
@@ -126,9 +126,10 @@ of their chain's period there only so that no endpoint is left
 unconstrained. A core chain's ``scan_out`` leaves a tile's last flop behind
 the tile's clock tree, 652 ps after the tile's clock pin at SS (tile views
 of commit 651c7e4), and the chains of the north tiles then run 228 um down
-the channel to the south edge. The core chains therefore get no outside
-share in this mode. Their first budget of 350 ps assumed 290 ps inside the
-tile and left these paths up to 66 ps short after placement. In
+the channel to the south edge. The core chains therefore get an outside
+share of only 100 ps in this mode. Sign-off needs a share above zero.
+Their first budget of 350 ps assumed 290 ps inside the tile and left these
+paths up to 66 ps short after placement. In
 shift, ``test_mode`` routes each reset pin past its synchronizer, so the
 resets are timed as data of their own domain, and removal at the
 synchronizers' reset pins counts. The flow file times that removal too. In the flow file ``scan_en``

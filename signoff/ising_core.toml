@@ -17,11 +17,12 @@ sdc = ["constraints/ising_core.shift.sdc"]
 
 # PORTS
 # Scan ports carry no locked budget in func, where scan_en holds them idle.
+# The core chains take 100 ps of outside share there, the others more.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # UNREAD INPUTS
 [[allow]]
