@@ -145,6 +145,18 @@ make brings those databases up to date first.
      - tile
      - FF
      - copy of the view from ``tile-views``
+   * - ``spin_tile_slow_early.lib``
+     - tile
+     - SS, early paths
+     - copy of the view from ``tile-views``
+   * - ``spin_tile_typical_early.lib``
+     - tile
+     - TT, early paths
+     - copy of the view from ``tile-views``
+   * - ``spin_tile_fast_early.lib``
+     - tile
+     - FF, early paths
+     - copy of the view from ``tile-views``
    * - ``spin_tile.v``
      - tile
      -
@@ -193,6 +205,18 @@ make brings those databases up to date first.
      - top
      - FF
      - ``flow/handoff/top_views.tcl``
+   * - ``ising_core_slow_early.lib``
+     - top
+     - SS, early paths
+     - ``flow/handoff/top_views.tcl``
+   * - ``ising_core_typical_early.lib``
+     - top
+     - TT, early paths
+     - ``flow/handoff/top_views.tcl``
+   * - ``ising_core_fast_early.lib``
+     - top
+     - FF, early paths
+     - ``flow/handoff/top_views.tcl``
    * - ``ising_core.v``
      - top
      -
@@ -234,6 +258,13 @@ make brings those databases up to date first.
   both modes.
 - The top's LEF is an abstract of the routed top with its supply pins on the
   M9 straps.
+- A Liberty arc holds one clock-to-output table. The view of a corner
+  carries the late paths and the early view of the same corner the early
+  ones, which are up to 30 ps shorter at SS. A timer reads the first with
+  ``read_liberty -max`` (or plainly) and the second with ``-min``. Timing
+  hold against the late view alone is optimistic by that much.
+- The transition tables give the slew at the port, after the block's
+  internal wire, at each load and clock slew.
 
 Standalone SDC
 ~~~~~~~~~~~~~~
@@ -532,11 +563,23 @@ Clocks
    * - ``core_run``, ``core_irq``
      - ``core_clk``
      - 0.45 ns
+   * - ``scan_in[1]``, ``scan_out[1]``, functional mode
+     - ``axi_clk``
+     - 1.0 ns
+   * - ``scan_in[2]``, ``scan_out[2]``, functional mode
+     - ``link_clk``
+     - 0.8 ns
+   * - other ``scan_in``, ``scan_out``, functional mode
+     - ``core_clk``
+     - 0.1 ns
    * - every port, shift mode
      - each clock at 10 ns
      - 3.0 ns
 
-Minimum delays are 0. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver.
+The scan ports carry nothing in the functional mode, and their budgets
+there only keep every endpoint constrained. The chip should hold them idle
+in that mode. Minimum delays are 0. Inputs are timed with a
+``BUFx4_ASAP7_75t_R`` driver.
 Outputs carry 4 fF, and the AXI and sideband outputs 10 fF.
 
 Resets

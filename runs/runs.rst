@@ -419,3 +419,11 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - 308 after the second pass of the last attempt
      - not measured
+   * - spin_tile closure, ECO, whole tile routed again from the guides (commit 3b34ea1)
+     - ECO detailed route, then threshold swap (none needed) and finish
+     - +8.6 (extracted)
+     - 0
+     - +10.5 (extracted)
+     - not run
+     - 0 (detailed route, 12 threads)
+     - 11,627

@@ -605,6 +605,27 @@ register ends further out. One leaf qualified::
      - 14 buffers, 60 resized, 950 hold buffers
      - 14 buffers, 65 resized, 918 hold buffers
 
+Register arrivals on the final database, ``core_clk`` in ``func``, with the
+final SPEF (3,612 registers, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - commit 651c7e4 (min, mean, max)
+     - this pass, after the ECO (min, mean, max)
+   * - SS
+     - 287.2, 323.8, 379.2
+     - 285.0, 323.0, 365.6
+   * - FF
+     - 154.6, 176.1, 205.7
+     - 153.2, 175.0, 197.4
+
+The latest register now sits 42.6 ps after the mean at SS, against 55.4
+ps before. The coupling macros' clock pins sit at 386.7 to 404.5 ps at SS
+and 182.5 to 195.5 ps at FF (391.5 to 442.7 and 191.2 to 233.2 ps before),
+64 to 82 ps after the register mean at SS.
+
 Routing
 ~~~~~~~
 
@@ -626,7 +647,8 @@ The ECO check on the extracted ``7_route.odb`` read setup -7.6 ps, hold
    place5859/A                           320.00  343.94  -23.94 (VIOLATED)
    u_noise/_16414_/Y                     320.00  343.57  -23.57 (VIOLATED)
 
-We made four attempts at the stage.
+We made five attempts at the stage. The fifth, at commit 3b34ea1, is the
+stage as committed.
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +681,57 @@ We made four attempts at the stage.
 
 Putting the fill back did not shorten the route: the first pass walks the
 whole tile (about 16 minutes) and left 375 violations either way. Rerouting
-the neighbours' nets did not help either, so the scan enable of
-``group_threshold[59]`` has no access point with the new cell placed beside
-it, whatever the wires. The next attempt keeps new cells a site clear of
-their neighbours (``set_placement_padding`` on the repair's cells before
-``detailed_placement``), or moves the new buffer off that flop. Until then
-the closure pass has no ``8_eco.odb``, and the tile's final database, views
-and sign-off run of this pass are not made.
+the neighbours' nets did not help either.
+
+We then read the router's source for the error. A search-and-repair worker
+stops with ``DRT-1231`` when the net's existing wire ends on the pin inside
+the worker's box while none of the pin's access points lies inside that box.
+The scan enable of ``SDFHx1`` is a 1 um M2 bar with M1 ends, so a worker's
+edge can cut it. A probe on a copy of the database (pin access run again
+after the repair and the fill) found the preferred access point of that pin
+unchanged, and of all 170,592 signal pins only the three of the resized cell
+``u_access/_5631_`` moved. So the cause is not a moved access point, and we
+did not find it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - ECO stage
+     - result
+   * - 5
+     - repair as in 1 (4 slew buffers, 1 cell sized up, 6 hold buffers, 11
+       cells), then every signal wire destroyed (48,554 nets) and the tile
+       routed again from the guides stored by the route stage and updated
+       by the incremental global route, fill placed afresh
+     - clean in five passes (12,349, 1,464, 863, 15, 0 violations), no
+       antenna violation, 4,031 s for the stage on 12 threads
+
+The route from the guides took 67 minutes, against 45 minutes for the
+incremental attempts up to their stop, and it cannot meet stale wires.
+``signoff help closing`` gives the same remedy for this error. After the new
+route, extracted at SS and FF (``8_vt`` log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - routed, before the ECO
+     - after the ECO
+   * - setup at SS
+     - -7.6 ps
+     - +8.6 ps
+   * - hold at FF and SS
+     - +7.3 ps and +27.9 ps
+     - +10.5 ps and +27.5 ps
+   * - slew, capacitance and fanout misses
+     - 7 slew (2 nets)
+     - 0
+   * - threshold swaps needed
+     - 15 in attempt 2
+     - 0
+   * - wire length
+     - 362,754 um
+     - 362,771 um
+
+The design area is 11,627 um2 (54%).

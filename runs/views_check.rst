@@ -144,3 +144,44 @@ The new method takes 11 to 12 minutes a corner for the top's views and 12 to
 17 for the tile's, where ``write_timing_model`` alone took about a minute;
 the corners run side by side. We have not rerun the comparison on the
 closure pass's databases.
+
+Early views and port slews
+--------------------------
+
+The views now carry the early clock-to-output in an early view a corner,
+which the check reads with ``read_liberty -min``, and take their transition
+tables from the slew at the port after the internal wire. A trial on the
+651c7e4 database at FF gave 2,608 arcs within 1.0 ps (early rows 13.9 ps
+before). On the tile of this pass (commit cc40454, ``make
+view-check-tile``):
+
+.. list-table:: Tile views of the closure pass, worst view less block (ps)
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup
+     - +0.5
+     - +0.4
+     - +0.3
+   * - hold
+     - -0.5
+     - -0.5
+     - -0.3
+   * - clock-to-output, late
+     - -2.3
+     - -1.4
+     - -1.0
+   * - clock-to-output, early
+     - -2.0
+     - -1.2
+     - -0.8
+   * - arcs beyond 5 ps
+     - 0 of 2,608
+     - 0 of 2,608
+     - 0 of 2,608
+
+The tile's check passes at every corner. The top's views of this pass are
+written by ``make handoff`` from the top's final database.
