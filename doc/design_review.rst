@@ -241,21 +241,26 @@ is covered by a stage of the flow, a check or a run record.
      - The tail is the registers at the array centre (``u_schedule``
        temperature, ``u_arbiter`` update, ``u_energy``), whose leaf hangs
        on a 128 um spur from the register tree's root in the west strip,
-       and two link registers behind a clock slew buffer.
-     - top backend record, register latency tail
+       and two link registers behind a clock slew buffer. On the closure
+       pass's final tree the registers span 474.0 to 611.2 ps at SS (mean
+       511.5 ps), and the centre registers, about 100 ps after the mean,
+       carry the run's thinnest hold path (+2.2 ps at FF).
+     - top backend record, register latency tail and closure run
    * - R22
      - The tile's Liberty views were optimistic on port arcs. Flat timing
        missed setup at ``scan_in[17]`` by 22.8 ps where the view passed it
        by 130 ps, since ``write_timing_model`` writes setup and hold at zero
        slew and without derates, and the top's wire gave that pin 551 ps of
        slew.
-     - fixed, min arcs open
+     - fixed
      - The views rebuild setup and hold over data and clock slew with the
        sign-off derates, clock-to-output over clock slew and load, and give
-       every input a 320 ps transition limit. The min clock-to-output of an
-       output can't be written beside the max in one view.
-     - ``scripts/compare_views.tcl`` (``make view-check-tile``), tile
-       backend record
+       every input a 320 ps transition limit. An early view a corner carries
+       the early clock-to-output, and the transition tables carry the port's
+       slew after the internal wire. Flat timing on the closure pass's
+       databases meets setup and hold in both modes at SS and FF.
+     - ``scripts/compare_views.tcl`` (``make view-check-tile``, 2,608 arcs
+       within 2.3 ps at each corner), own flat timing, views check record
    * - R23
      - The hand-off SDCs sourced the sign-off command's own ``sdc.tcl`` for the
        mean clock arrival, which a chip flow does not have.

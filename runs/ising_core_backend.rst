@@ -840,3 +840,129 @@ array centre 228 um down the channel. The tile's clock-to-output on
 350 ps outside, although the chains carry nothing in that mode. The same
 path was the worst of the 88bd9c5 run too, at -22.1 ps after its tree stage,
 and passed at sign-off. We left it to this pass's routed timing.
+
+Closure run on the rebuilt tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top ran from its floorplan to GDS on the views of the signed-off tile
+(flow of commit e2dc479, ``TOP_VIEWS=build/spin_tile/views``), at 4
+threads a stage and 12 for detailed routing, beside the tile's sign-off
+run. The functional SDC now gives the core scan chains 100 ps outside, so
+the scan-chain misses of the trial above are gone (*Constraints*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - placement
+     - 220
+     - 91 tile outputs buffered at their pins, utilization 69.1%, setup +2.0
+       ps at SS with ideal clocks
+   * - clock trees
+     - 1,015
+     - root repeaters ``wire6101`` and ``wire6100`` found by connectivity;
+       2 delay buffers on the tiles' branch; 11 at the ``axi_clk`` root;
+       after repair setup -6.5 ps (3 endpoints), hold +15.1 ps
+   * - route
+     - 5,917
+     - global route without overflow after 4 extra iterations; setup -57.8
+       ps at SS (101 endpoints), hold +19.9 ps after 588 hold buffers;
+       detailed route clean in seven passes (6,496, 946, 784, 19, 1, 1, 0)
+   * - threshold swap
+     - 107
+     - 78 cells to SLVT, setup -36.3 to +10.3 ps at SS, hold +2.2 ps at FF
+   * - finish and GDS
+     - 144
+     - no slew, capacitance or fanout miss
+
+Tool lines of the tree stage::
+
+   [INFO FLW-0052] wire6101 removed from the core_clk root
+   [INFO FLW-0045] AXI slave at slow: core_clk 590.8 ps, axi_clk 587.3 ps, skew -3.6 ps
+   [INFO FLW-0045] AXI slave at fast: core_clk 314.3 ps, axi_clk 308.0 ps, skew -6.2 ps
+   [INFO FLW-0055] core_clk registers at 577.2 ps against the tiles' registers at 597.7 ps, slow corner
+
+At global route the tiles' registers sat 6.7 ps before the top's (606.1
+against 612.8 ps).
+
+The final tree (R21), read on the final database and SPEF at SS: the top's
+2,548 ``core_clk`` registers sit between 474.0 and 611.2 ps, mean 511.5 ps,
+1% at 476.3 ps and 99% at 607.1 ps (was 500.9 to 651.5 ps at commit
+88bd9c5). The late tail is the centre registers on the spur from the west
+register root, as traced above, now about 100 ps after the mean. It also
+gives the thinnest hold path of the run, ``u_host/cfg_addr[7]`` to
+``u_schedule/temperature[1]`` at +2.2 ps at FF, which the route's hold
+repair had left at +19.9 ps on global-route parasitics.
+
+``make handoff`` without ``TOP_VIEWS`` started to rebuild the top from its
+floorplan on the placed tile's views, which were the default, while the
+top's sign-off run was reading the final database. We stopped it in the
+placement stage. The final files were not touched, but the floorplan, grid
+and scan databases and their logs were overwritten. The default is now the
+routed tile's views, so every make that reaches the top's stages builds on
+the views that the top was built on, and the placed views serve only a
+trial that names them.
+
+Closure sign-off
+~~~~~~~~~~~~~~~~
+
+The whole sign-off run on that final database, ``-j 12``, with the pending
+rows of the slew, hold and DRC misses of commit 88bd9c5 removed, took
+3,788 s (DRC alone about an hour)::
+
+   PASS  slack        45 of 45 items passed, 172 s
+   PASS  electrical   13 of 13 items passed, 168 s
+   PASS  clocks       22 of 22 items passed, 381 s
+   PASS  ir           2 of 2 items passed, 1470 s
+   PASS  drc          3 of 3 items passed, 3788 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS ising_core: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Figures of the two whole runs (report.json of each)
+   :header-rows: 1
+
+   * - figure
+     - commit 88bd9c5
+     - this pass
+   * - setup slack at SS
+     - +7.6 ps
+     - +10.3 ps
+   * - hold slack at FF
+     - -1.7 ps
+     - +2.2 ps
+   * - slew misses at SS
+     - 5 pins, worst 382.7 ps
+     - 0
+   * - DRC markers
+     - 1,209
+     - 0
+   * - static IR drop
+     - 1.12%
+     - 1.57% (10.98 mV)
+   * - clock-pin slew at TT
+     - met
+     - 55.1 ps at ``u_host/cfg_addr[7]``
+   * - ``core_clk`` port registers from the mean at SS
+     - met
+     - 37.0 ps
+   * - power on the workload
+     - 211.7 mW
+     - 212.0 mW
+   * - wire length
+     - not listed here
+     - 189,329 um
+
+The grid of M5 to M9 straps raised the drop from 1.12% to 1.57%, within
+the top's 2.0% share, and the own IR sum with the tile gives 2.19% against
+3%. Mean clock arrivals of the run at SS, TT and FF: ``core_clk`` 475.0,
+357.1 and 288.0 ps; ``axi_clk`` 495.2, 370.3 and 296.3 ps. These means
+take every register of each clock. At the AXI slave's registers, where the
+tree balances the two, the tree stage read -3.6 ps at SS and -6.2 ps at FF
+(R20); TT was not measured there.
+
+The own checks on the same finals (``make checks``) all passed: scan shift
+through all 4 tile chains and all 19 top chains, four-state, flat timing
+(func setup +8.9 ps at SS and hold +2.2 ps at FF, shift met at both), SLVT
+share, withdrawn macro and the IR sum.

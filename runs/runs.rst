@@ -427,3 +427,43 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - 0 (detailed route, 12 threads)
      - 11,627
+   * - ising_core closure, clock tree after repair (flow of commit e2dc479)
+     - clock tree, placement parasitics
+     - -6.5
+     - -11
+     - +15.1
+     - not run
+     - not run
+     - not measured
+   * - ising_core closure, global route after hold repair
+     - global route
+     - -57.8
+     - -1,859
+     - +19.9
+     - 0
+     - 0 (detailed route, 12 threads)
+     - 99,009
+   * - ising_core closure, threshold swap of 78 cells
+     - final, extracted
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 99,009
+   * - spin_tile whole sign-off, closure pass (commit 369a9c0)
+     - SIGNOFF PASS
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - 11,627
+   * - ising_core whole sign-off, closure pass
+     - SIGNOFF PASS
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - 99,009

@@ -3,19 +3,19 @@ ising_core,bench_corrections_per_trial,8
 ising_core,bench_cycles_per_trial,9
 ising_core,bench_workload_end_ns,313717
 ising_core,bench_workload_start_ns,304679
-ising_core,cell_area_um2,2690.8
+ising_core,cell_area_um2,2810.75
 ising_core,core_area_um2,142884
 ising_core,die_area_um2,146169
 ising_core,excepted_endpoints,150
 ising_core,exceptions,14
-ising_core,hold_slack_ns,-0.001664
+ising_core,hold_slack_ns,0.002209
 ising_core,max_delays_ns,1
 ising_core,period_ns,1
-ising_core,power_mw,211.663
-ising_core,setup_slack_ns,0.007647
+ising_core,power_mw,211.974
+ising_core,setup_slack_ns,0.010274
 ising_core,synth_cells,18374
 ising_core,timed_endpoints,12749
-ising_core,wire_length_um,188097
+ising_core,wire_length_um,189329
 spin_tile,bench_corrections_per_trial,8
 spin_tile,bench_cycles_per_trial,9
 spin_tile,bench_workload_end_ns,313717

@@ -735,3 +735,54 @@ route, extracted at SS and FF (``8_vt`` log):
      - 362,771 um
 
 The design area is 11,627 um2 (54%).
+
+Closure sign-off
+~~~~~~~~~~~~~~~~
+
+The whole sign-off run on the final database of this pass (commit 369a9c0
+for the configuration, flow of commit 3b34ea1), ``-j 4`` beside the top's
+route, took 4,052 s. A first run stopped itself on ``clocks`` only, because
+the three pending rows of the tile's clock misses no longer had anything
+under them. We removed the rows and ran it again::
+
+   PASS  clocks       10 of 10 items passed, 1983 s
+   PASS  slack        36 of 36 items passed, 1473 s
+   PASS  electrical   13 of 13 items passed, 1465 s
+   PASS  drc          3 of 3 items passed, 3441 s
+   PASS  power        3 of 3 items passed, 3810 s
+   PASS  mutants      2 of 2 items passed, 4044 s
+   SIGNOFF PASS spin_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Figures of the two whole runs (report.json of each)
+   :header-rows: 1
+
+   * - figure
+     - commit 651c7e4
+     - this pass
+   * - setup slack at SS
+     - +4.8 ps
+     - +8.6 ps
+   * - hold slack at FF
+     - +7.6 ps
+     - +7.0 ps
+   * - port registers from the mean
+     - 55.4 ps
+     - 42.6 ps
+   * - clock-pin slew at TT
+     - 119.9 ps
+     - 20.3 ps
+   * - power on the workload
+     - 48.2 mW
+     - 48.3 mW
+   * - static IR drop
+     - 0.33%
+     - 0.62%
+   * - wire length
+     - 366,347 um
+     - 362,772 um
+   * - mutants, control mutants
+     - 100%, 85%
+     - 100%, 85%
+
+The IR drop rose from 0.33% to 0.62% (4.35 mV) with no change to the
+grid. We have not traced why. It stays within the tile's 1.0% share.

@@ -2,10 +2,12 @@
 TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
 TOP_TILE_DATABASE ?= $(TILE_DIR)/5_place.odb
 
-# Views of the placed tile let the top start before the tile is routed. They
-# have the names of the routed tile's views, so TOP_VIEWS=$(TILE_DIR)/views
-# switches the top over to those.
-TOP_VIEWS ?= $(TILE_DIR)/views/placed
+# The top is built on the routed tile's views. Views of the placed tile have
+# the same names and let a trial start before the tile is routed
+# (TOP_VIEWS=$(TILE_DIR)/views/placed). A make that reaches the top's stages
+# with other views than those it was built on rebuilds the top from its
+# floorplan.
+TOP_VIEWS ?= $(TILE_DIR)/views
 TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_VIEWS)/spin_tile.lef
 TOP_MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TOP_LIBS = $(TOP_MEMORY_LIBS) $(TOP_VIEWS)/spin_tile_slow.lib
