@@ -294,10 +294,10 @@ SS and one for FF. There is none for TT.
 final database and SPEF, once with the project's SDC and once with the
 hand-off SDC. It fails when WNS, TNS or the worst slack through any port
 differs by more than 0.5 ps, for setup or for hold. The figures below are
-from the final databases of *Spin tile from placement to GDS* and *Top level
-from placement to GDS*, and the two SDCs gave the same slack in every row.
+from the final databases of the closure pass, which both signed off, and
+the two SDCs gave the same slack within 0.001 ps in every row.
 
-.. list-table:: Slack with either SDC (ps)
+.. list-table:: Slack with the project's SDC (ps)
    :header-rows: 1
 
    * - level and mode
@@ -307,48 +307,47 @@ from placement to GDS*, and the two SDCs gave the same slack in every row.
      - largest port difference
    * - tile, ``func``
      - SS
-     - 4.767
-     - 34.563
+     - 8.615
+     - 27.499
      - 0.000
    * - tile, ``func``
      - FF
-     - 290.695
-     - 7.594
-     - 0.001
+     - 315.927
+     - 7.041
+     - 0.000
    * - tile, ``shift``
      - SS
-     - 5986.108
-     - 42.115
-     - 0.001
+     - 6006.664
+     - 45.594
+     - 0.000
    * - tile, ``shift``
      - FF
-     - 6269.974
-     - 9.827
+     - 6291.072
+     - 11.281
+     - 0.000
+   * - top, ``func``
+     - SS
+     - 10.274
+     - 35.712
      - 0.001
    * - top, ``func``
-     - SS
-     - 7.647
-     - 1.223
-     - 0.000
-   * - top, ``func``
      - FF
-     - 284.769
-     - -1.664
-     - 0.000
+     - 343.962
+     - 2.209
+     - 0.001
    * - top, ``shift``
      - SS
-     - 756.559
-     - 1.223
-     - 0.000
+     - 760.509
+     - 49.211
+     - 0.001
    * - top, ``shift``
      - FF
-     - 884.445
-     - 6.756
+     - 886.202
+     - 10.180
      - 0.001
 
-TNS was 0 in every row but top ``func`` at FF, where both SDCs gave -1.664 ps
-on one endpoint. Our timing reads ``final.spef``, while sign-off extracts
-afresh, so these are not sign-off figures.
+TNS was 0 in every row. Our timing reads ``final.spef``, while sign-off
+extracts afresh, but these rows match the sign-off runs' slack.
 
 ``make handoff-sdc-cases`` edits the top's ``func`` SDC at SS so that
 ``core_run`` arrives 0.6 ps later (``tests/cases/handoff_sdc``). The check
@@ -673,16 +672,16 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-The design is not signed off. The open items and their figures stand in
-``signoff/pending`` and ``runs/``.
+Both levels of the closure pass give SIGNOFF PASS in their whole sign-off
+runs, but the design has no release yet: the release build from an empty
+build folder and ``signoff run --release`` have not run. What stays open
+stands in ``signoff/pending`` and ``runs/``.
 
-- The top has not been rebuilt on the closure pass's tile, whose ECO stage
-  has yet to route. Its views, SDCs and the comparisons in *Hand-off files*
-  come from the databases of commits 651c7e4 (tile) and 88bd9c5 (top).
-- The top's hand-off Liberty carries one clock-to-output arc an output, the
-  late one. The early one is 8 to 52 ps shorter, so a chip that times hold
-  against the view is optimistic on the core's outputs by that much. A
-  second, early view a corner (``read_liberty -min``) is the planned fix.
-- The transition tables of the views give the driver's slew at the outside
-  load without the block's internal wire. At the tiles' scan outputs that
-  left the next buffer 53 ps faster in the view than in flat timing.
+- The top's thinnest hold path has 2.2 ps at FF and ends on the centre
+  registers, whose clock comes over a long spur (design review, R21).
+- The top's clock-pin slew at TT is 55.1 ps against the 60 ps limit, at
+  ``u_host/cfg_addr[7]``.
+- The top's Liberty views agree with flat timing within 5 ps on every arc
+  at TT and FF, but at SS 482 of 4,024 arcs on the core scan ports through
+  the tiles are 5 to 7.1 ps off, the setup of ``scan_in[6]`` 6.2 ps
+  optimistic (``runs/views_check.rst``).

@@ -101,3 +101,27 @@ sign-off runs beside it, so every part ran slower than on an idle machine,
 and the top's mutants set the length. We have not timed the parallel CI on
 an idle machine. Later commits add extra benches to both function runs,
 which lengthen mutants.
+
+Later runs on clean clones with an empty ``HOME``, each beside flow or
+sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - whole run (s)
+     - longest part
+   * - d4f914d
+     - 1,549
+     - function, ``ising_core``
+   * - 809fec8
+     - 1,218
+     - function, ``ising_core``
+   * - 369a9c0
+     - 1,188
+     - function, ``ising_core`` (1,187 s)
+   * - 9e78104
+     - 1,076
+     - function, ``ising_core`` (1,075 s)
+
+Every part passed in each.

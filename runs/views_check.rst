@@ -185,3 +185,53 @@ view-check-tile``):
 
 The tile's check passes at every corner. The top's views of this pass are
 written by ``make handoff`` from the top's final database.
+
+Top views of the closure pass
+-----------------------------
+
+``make handoff`` wrote the top's views, early views included, from the
+signed-off final database, and ``make view-check-top`` compared them with
+flat timing (4,024 arcs a corner, worst view less block, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup, ``core_clk``
+     - -6.2 (``scan_in[6]``)
+     - -4.9
+     - -3.7
+   * - hold, ``core_clk``
+     - +5.6 (``scan_in[17]``)
+     - +4.5
+     - +3.5
+   * - clock-to-output, late, ``core_clk``
+     - +6.8 (``scan_out[8]``)
+     - +4.8
+     - +3.3
+   * - clock-to-output, early, ``core_clk``
+     - +7.1 (``scan_out[8]``)
+     - +4.9
+     - +3.4
+   * - every arc of ``axi_clk`` and ``link_clk``
+     - within 0.5
+     - within 0.5
+     - within 0.4
+   * - arcs beyond 5 ps
+     - 482
+     - 0
+     - 0
+   * - verdict
+     - VIEW CHECK FAIL
+     - VIEW CHECK PASS
+     - VIEW CHECK PASS
+
+The late clock-to-output at the tiles' scan outputs came from 49.2 to 6.8 ps
+at SS and the early rows from 52.0 to 7.1 ps. What is left lies on the
+core scan ports that pass through the tiles, at 3 to 7 ps. The earlier
+record pointed at the tile clock pin's lumped 19 fF for the inputs. We have
+not traced it further, so the top's SS view stays open in
+``signoff/pending``.

@@ -1,0 +1,63 @@
+Build time of the closure pass
+==============================
+
+The release build, one ``make signoff`` on an empty build folder, has not
+run yet. The closure pass reran the stages below on a build folder that
+already held the tile's placement, tree and route. The times are the
+``Elapsed`` lines of the stage logs and of the two sign-off runs, on the 15
+cores of this machine, with other runs beside each stage as noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time (s)
+     - beside it
+   * - tile ECO (repair, route from the guides)
+     - 4, 12 in detailed route
+     - 4,031
+     - a views trial on 3 threads
+   * - tile threshold swap, finish, GDS
+     - 4
+     - 165 and the GDS
+     - nothing
+   * - tile views, three corners side by side
+     - 4 each
+     - 482
+     - top floorplan and grid
+   * - tile sign-off
+     - ``-j 4``
+     - 4,052
+     - top tree and route
+   * - top floorplan, grid, scan, placement
+     - 4
+     - 468
+     - tile sign-off
+   * - top tree
+     - 4
+     - 1,015
+     - tile sign-off
+   * - top route
+     - 4, 12 in detailed route
+     - 5,917
+     - tile sign-off, CI
+   * - top threshold swap, finish, GDS
+     - 4
+     - 251
+     - nothing
+   * - top sign-off
+     - ``-j 12``
+     - 3,798
+     - own checks (``make checks``, 32 min)
+
+From the start of the tile's threshold swap to the end of the top's
+sign-off the pass took 3 h 22 min (06:58 to 10:21 by the logs). Detailed
+routing is the longest step at both levels, and DRC takes about an hour of
+the top's sign-off. Synthesis and the tile's placement, tree and route
+(176, 288, 330 and 6,299 s at their last runs, about 2 h) come on top in a
+build from an empty folder, which puts it near five and a half hours,
+against the aim of five. The stages
+are pinned at their thread counts, so a run repeats exactly.
+
+``make stage-times`` tables the same lines from the logs of a build folder.
