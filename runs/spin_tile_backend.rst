@@ -707,7 +707,7 @@ did not find it.
      - clean in five passes (12,349, 1,464, 863, 15, 0 violations), no
        antenna violation, 4,031 s for the stage on 12 threads
 
-The route from the guides took 67 minutes, against 45 minutes for the
+The route from the guides took 67 minutes, against 39 to 50 minutes for the
 incremental attempts up to their stop, and it cannot meet stale wires.
 ``signoff help closing`` gives the same remedy for this error. After the new
 route, extracted at SS and FF (``8_vt`` log):
