@@ -467,3 +467,19 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - 99,009
+   * - spin_tile whole sign-off, first run of the closure pass, stopped
+     - FAIL on ``clocks`` only: three pending rows with nothing under them
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 11,627
+   * - ising_core hand-off views, ``make view-check-top``
+     - own check: FAIL at SS (482 of 4,024 arcs over 5 ps, worst 7.1 ps), PASS at TT and FF
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - not run
+     - 99,009
