@@ -292,22 +292,36 @@ ci-cases: ci-tile-place
 # SIGNOFF
 # Every level from its RTL to GDS, the tile first and the top on the routed
 # tile's views, then the sign-off command and the project's own scripts. The
-# tile's run goes alongside the top's flow, with its output in a log that is
-# shown once it ends. A failure does not stop the later runs; the target
-# fails at the end.
+# top's synthesis goes alongside the tile's stages, the tile's run alongside
+# the top's flow, and the own checks alongside the top's run, each with its
+# output in a log that is shown once it ends. The IR sum reads both runs'
+# reports, so it comes last. A failure does not stop the later runs; the
+# target fails at the end.
+CHECKS_BESIDE := scan-shift-tile scan-shift-top four-state flat-timing slvt-share withdrawn-macro
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile-finish tile-views
+	$(MAKE) --no-print-directory platform
 	@mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform top-synth > $(BUILD)/logs/top_synth.log 2>&1 & synth=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform tile-finish tile-views || status=1; \
+	wait $$synth || status=1; \
+	tail -n 5 $(BUILD)/logs/top_synth.log; \
+	exit $$status
 	status=0; \
 	$(TIMER) signoff run signoff/spin_tile.toml --out $(BUILD)/signoff/spin_tile -j 4 --record \
 		> $(BUILD)/logs/signoff_spin_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory top-finish TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/logs/signoff_spin_tile.log; \
+	$(TIMER) $(MAKE) -k --no-print-directory $(CHECKS_BESIDE) TOP_VIEWS=$(TILE_DIR)/views \
+		> $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
 	$(TIMER) signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) --record \
 		2>&1 | tee $(BUILD)/logs/signoff_ising_core.log || status=1; \
-	$(MAKE) -k --no-print-directory checks TOP_VIEWS=$(TILE_DIR)/views || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/logs/checks.log; \
+	$(MAKE) --no-print-directory ir-sum || status=1; \
 	exit $$status
 
 # Wall time of each stage, read from the logs of the last build.
