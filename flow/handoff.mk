@@ -42,13 +42,28 @@ $(HANDOFF_TILE)/spin_tile_%.lib: $(TILE_DIR)/views/spin_tile_%.lib
 
 # TOP VIEWS
 # One session for each corner, because with several corners loaded every
-# view gets the slow corner's clock-to-output. The three run side by side.
-HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/ising_core.lef \
-	$(foreach corner,slow typical fast,$(HANDOFF_TOP)/ising_core_$(corner).lib $(HANDOFF_TOP)/ising_core_$(corner)_early.lib)
+# view gets the slow corner's clock-to-output. The Liberty views come from
+# the flat netlists with each tile's SPEF, the abstract and the clock
+# insertion report from the final database. The sessions run side by side.
+HANDOFF_TOP_LIBS := $(foreach corner,slow typical fast,$(HANDOFF_TOP)/ising_core_$(corner).lib $(HANDOFF_TOP)/ising_core_$(corner)_early.lib)
 HANDOFF_TILE_LIBS := $(foreach corner,slow typical fast,$(TILE_DIR)/views/spin_tile_$(corner).lib $(TILE_DIR)/views/spin_tile_$(corner)_early.lib)
 
-$(HANDOFF_TOP_VIEWS) &: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(HANDOFF_TILE_LIBS) \
-		flow/handoff/top_views.tcl flow/handoff/top_views.sdc flow/handoff/libraries.tcl flow/common/liberty_view.tcl
+$(HANDOFF_TOP_LIBS) &: $(CHECKS)/spin_tile.final.v $(CHECKS)/ising_core.final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef \
+		flow/handoff/top_timing_model.tcl flow/handoff/top_views.sdc flow/common/liberty_view.tcl $(BUILD)/platform/asap7.done
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
+	for corner in slow typical fast; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) NETLISTS="$(wordlist 1,2,$^)" SPEF=$(TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef \
+			CORNER=$$corner VIEWS=$(HANDOFF_TOP) \
+			$(TIMER) sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff/top_timing_model.tcl \
+			> $(HANDOFF_LOGS)/ising_core_timing_model_$$corner.log 2>&1 & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	tail -n 3 $(HANDOFF_LOGS)/ising_core_timing_model_*.log; \
+	exit $$status
+
+$(HANDOFF_TOP)/ising_core.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(HANDOFF_TILE_LIBS) \
+		flow/handoff/top_views.tcl flow/handoff/top_views.sdc flow/handoff/libraries.tcl
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
 	for corner in slow typical fast; do \
 		$(HANDOFF_ENV) DATABASE=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final.spef CORNER=$$corner VIEWS=$(HANDOFF_TOP) \
