@@ -196,27 +196,27 @@ make brings those databases up to date first.
    * - ``ising_core_slow.lib``
      - top
      - SS
-     - ``flow/handoff/top_views.tcl``
+     - ``flow/handoff/top_timing_model.tcl``
    * - ``ising_core_typical.lib``
      - top
      - TT
-     - ``flow/handoff/top_views.tcl``
+     - ``flow/handoff/top_timing_model.tcl``
    * - ``ising_core_fast.lib``
      - top
      - FF
-     - ``flow/handoff/top_views.tcl``
+     - ``flow/handoff/top_timing_model.tcl``
    * - ``ising_core_slow_early.lib``
      - top
      - SS, early paths
-     - ``flow/handoff/top_views.tcl``
+     - ``flow/handoff/top_timing_model.tcl``
    * - ``ising_core_typical_early.lib``
      - top
      - TT, early paths
-     - ``flow/handoff/top_views.tcl``
+     - ``flow/handoff/top_timing_model.tcl``
    * - ``ising_core_fast_early.lib``
      - top
      - FF, early paths
-     - ``flow/handoff/top_views.tcl``
+     - ``flow/handoff/top_timing_model.tcl``
    * - ``ising_core.v``
      - top
      -
@@ -252,10 +252,12 @@ make brings those databases up to date first.
   tile's files. The SRAMs stay empty cells in both GDS files, as in the
   streams they are copied from.
 - The top's Liberty is a timing model of the routed top, one corner a
-  session, with the tile's view of the same corner and the SRAMs' typical
-  view. Its SDC holds only the three clocks, propagated, with no uncertainty
-  or derate. ``scan_en`` and ``test_mode`` are left free, so the arcs cover
-  both modes.
+  session, written from the flat netlists of the top and the tiles with
+  each tile's SPEF and the SRAMs' typical view. Its SDC holds only the three
+  clocks, propagated, with no uncertainty. The sign-off derates are built
+  into its setup and hold tables, and the chip applies its own to the
+  clock-to-output arcs. ``scan_en`` and ``test_mode`` are left free, so the
+  arcs cover both modes.
 - The top's LEF is an abstract of the routed top with its supply pins on the
   M9 straps.
 - A Liberty arc holds one clock-to-output table. The view of a corner

@@ -54,10 +54,14 @@ cores of this machine, with other runs beside each stage as noted.
 From the start of the tile's threshold swap to the end of the top's
 sign-off the pass took 3 h 22 min (06:58 to 10:21 by the logs). Detailed
 routing is the longest step at both levels, and DRC takes about an hour of
-the top's sign-off. Synthesis and the tile's placement, tree and route
-(176, 288, 330 and 6,299 s at their last runs, about 2 h) come on top in a
-build from an empty folder, which puts it near five and a half hours,
-against the aim of five. The stages
+the top's sign-off. A build from an empty folder adds synthesis and the
+tile's placement, tree, route and ECO (176, 288, 330, 6,299 and 4,031 s at
+their last runs, 3 h 5 min), and ``make signoff`` runs the own checks after
+the top's sign-off (32 min in this pass). That put the release build near
+seven hours, against the aim of five. An earlier estimate of five and a
+half hours left out the tile's ECO and the checks. ``make signoff`` now runs
+the top's synthesis beside the tile's stages and the own checks beside the
+top's sign-off, which changes no stage's inputs or thread counts. The stages
 are pinned at their thread counts, so a run repeats exactly.
 
 ``make stage-times`` tables the same lines from the logs of a build folder.

@@ -483,3 +483,19 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - not run
      - 99,009
+   * - spin_tile ``signoff run --release`` on the closure pass's finals (flow of commit 8641b77)
+     - SIGNOFF PASS, 29 checks passed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 11,627
+   * - ising_core top views from the flat netlists (``flow/handoff/top_timing_model.tcl``, commit e6f81c9), view check at SS on the closure pass's finals
+     - own check: PASS at SS (0 of 4,024 arcs over 5 ps, worst 0.5 ps); TT and FF not read
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - not run
+     - 99,009

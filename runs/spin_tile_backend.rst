@@ -785,4 +785,11 @@ under them. We removed the rows and ran it again::
      - 100%, 85%
 
 The IR drop rose from 0.33% to 0.62% (4.35 mV) with no change to the
-grid. We have not traced why. It stays within the tile's 1.0% share.
+grid. The sign-off run's node voltages (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of a ``--release`` run on the same final database)
+put the worst nodes of both nets under four of the SRAM clock buffers that
+this pass's tree stage adds beside the macros' clock pins. They are
+BUFx12f cells of about 18 uW each in the outermost rows of the core (y =
+2.43 and 163.89 um). The drop there is 4.35 mV on VDD and 3.80 mV on VSS,
+against 0.21 mV on average over VDD. It stays within the tile's 1.0%
+share. We have not tried moving these buffers one row in.

@@ -235,3 +235,42 @@ core scan ports that pass through the tiles, at 3 to 7 ps. The earlier
 record pointed at the tile clock pin's lumped 19 fF for the inputs. We have
 not traced it further, so the top's SS view stays open in
 ``signoff/pending``.
+
+Top views from the flat netlists
+--------------------------------
+
+The views above were written from the top's final database with each tile
+as its Liberty view. In the top's context that view put the tiles' clock
+about 6 ps late at SS against flat timing, which is the shift on the core
+scan ports. ``flow/handoff/top_timing_model.tcl`` now writes the top's
+views from the flat netlists of the top and the tiles, with the top's SPEF
+and each tile's SPEF read for its instance, as flat timing and the view
+check read them.
+
+- Reading the top's SPEF again drops the tile side of every net that
+  crosses a tile's edge (431 drivers partly unannotated in a first trial).
+  The script therefore reads the tiles' SPEF after each read of the top's.
+- A corner took 40 to 49 minutes at 2 threads with other runs beside it,
+  against 11 to 12 minutes from the database.
+- The check now compares the view with the timing that it was written
+  from. It tests the characterization (slew grid, tables, derates), not the
+  netlist or the parasitics, which flat timing judges.
+
+A trial on the closure pass's finals, with the script of commit e6f81c9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+   * - every arc, worst view less block
+     - 0.5 ps (``link_clk``)
+   * - ``core_clk`` scan arcs
+     - within 0.2 ps
+   * - arcs beyond 5 ps
+     - 0 of 4,024
+   * - verdict
+     - VIEW CHECK PASS
+
+The TT and FF checks of that trial were not read before its build folder
+was lost. They run again on the release build.
