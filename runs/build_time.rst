@@ -1,11 +1,106 @@
-Build time of the closure pass
-==============================
+Build time
+==========
 
-The release build, one ``make signoff`` on an empty build folder, has not
-run yet. The closure pass reran the stages below on a build folder that
-already held the tile's placement, tree and route. The times are the
-``Elapsed`` lines of the stage logs and of the two sign-off runs, on the 15
-cores of this machine, with other runs beside each stage as noted.
+Release build of commit e6f81c9
+-------------------------------
+
+One ``make signoff`` on an empty build folder, from a clean checkout, took
+5 h 19 min on the 15 cores of this machine. The stages ran at their pinned
+thread counts. The times are the ``Elapsed`` lines of the stage logs
+(``make stage-times`` tables them with their start).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - start (min)
+     - time (s)
+     - beside it
+   * - tile synthesis
+     - 4 (ABC on one core)
+     - 0
+     - 162
+     - top synthesis (48 s), CI
+   * - tile floorplan, grid, scan, placement
+     - 4
+     - 3
+     - 346
+     - CI
+   * - tile tree
+     - 4
+     - 9
+     - 391
+     - CI
+   * - tile route
+     - 4, 12 in detailed route
+     - 15
+     - 4,687
+     - nothing
+   * - tile ECO (extraction, repair, route from the guides)
+     - 4, 12 in detailed route
+     - 93
+     - 3,772
+     - nothing
+   * - tile threshold swap, finish, GDS
+     - 4
+     - 156
+     - 280
+     - nothing
+   * - tile views, three corners side by side
+     - 4 each
+     - 161
+     - 495
+     - nothing
+   * - tile sign-off
+     - ``-j 4``
+     - 169
+     - 3,168
+     - top flow, tile release run
+   * - top floorplan, grid, scan, placement
+     - 4
+     - 169
+     - 397
+     - tile sign-off and release run
+   * - top tree
+     - 4
+     - 176
+     - 817
+     - tile sign-off and release run
+   * - top route
+     - 4, 12 in detailed route
+     - 189
+     - 4,383
+     - tile runs until minute 233
+   * - top threshold swap, finish, GDS
+     - 4
+     - 262
+     - 242
+     - nothing
+   * - top sign-off
+     - ``-j 12``
+     - 267
+     - 3,170
+     - own checks
+   * - own checks but the IR sum
+     - 4
+     - 267
+     - 1,652
+     - top sign-off
+
+Detailed routing and the tile's ECO are most of the time. The top's
+synthesis beside the tile and the own checks beside the top's sign-off
+saved about half an hour against the order of the closure pass (the
+checks took 1,652 s, the top's synthesis 48 s). The build missed the aim of
+five hours by 19 minutes. The tile's
+release run (``-j 3``, 3,757 s) went beside the top's flow.
+
+Closure pass
+------------
+
+The closure pass reran the stages below on a build folder that already held
+the tile's placement, tree and route, with other runs beside each stage as
+noted.
 
 .. list-table::
    :header-rows: 1
@@ -64,4 +159,3 @@ the top's synthesis beside the tile's stages and the own checks beside the
 top's sign-off, which changes no stage's inputs or thread counts. The stages
 are pinned at their thread counts, so a run repeats exactly.
 
-``make stage-times`` tables the same lines from the logs of a build folder.

@@ -499,3 +499,27 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - not run
      - 99,009
+   * - spin_tile whole sign-off, release build of commit e6f81c9 (``make signoff``)
+     - SIGNOFF PASS
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - 11,627
+   * - spin_tile ``signoff run --release``, release build of commit e6f81c9
+     - SIGNOFF PASS, 29 checks passed
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - 11,627
+   * - ising_core whole sign-off, release build of commit e6f81c9 (``make signoff``)
+     - SIGNOFF PASS
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - 99,009
