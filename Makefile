@@ -324,6 +324,25 @@ signoff:
 	$(MAKE) --no-print-directory ir-sum || status=1; \
 	exit $$status
 
+# RELEASE
+# The release bars at both levels and the hand-off, on the finals that
+# make signoff left in the same build folder. The tile's run goes beside
+# the hand-off and the view checks, the top's after them, since DRC takes
+# most of its hour.
+.PHONY: release
+release:
+	@mkdir -p $(BUILD)/logs
+	status=0; \
+	$(TIMER) signoff run signoff/spin_tile.toml --release --out $(BUILD)/release/spin_tile -j 4 \
+		> $(BUILD)/logs/release_spin_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory -k handoff handoff-sdc-check view-check-tile view-check-top \
+		TOP_VIEWS=$(TILE_DIR)/views || status=1; \
+	wait $$tile || status=1; \
+	cat $(BUILD)/logs/release_spin_tile.log; \
+	$(TIMER) signoff run signoff/ising_core.toml --release --out $(BUILD)/release/ising_core -j $(SIGNOFF_JOBS) \
+		2>&1 | tee $(BUILD)/logs/release_ising_core.log || status=1; \
+	exit $$status
+
 # Wall time of each stage, read from the logs of the last build.
 .PHONY: stage-times
 stage-times:
