@@ -258,9 +258,14 @@ is covered by a stage of the flow, a check or a run record.
        every input a 320 ps transition limit. An early view a corner carries
        the early clock-to-output, and the transition tables carry the port's
        slew after the internal wire. Flat timing on the closure pass's
-       databases meets setup and hold in both modes at SS and FF.
+       databases meets setup and hold in both modes at SS and FF. The
+       top's views are written from the flat netlists with each tile's
+       SPEF, since the tile's view put the tiles' clock about 6 ps late in
+       the top's context. Their TT and FF checks are open.
      - ``scripts/compare_views.tcl`` (``make view-check-tile``, 2,608 arcs
-       within 2.3 ps at each corner), own flat timing, views check record
+       within 2.3 ps at each corner; ``make view-check-top``, 4,024 arcs
+       within 0.5 ps at SS on the closure finals), own flat timing, views
+       check record
    * - R23
      - The hand-off SDCs sourced the sign-off command's own ``sdc.tcl`` for the
        mean clock arrival, which a chip flow does not have.

@@ -549,6 +549,87 @@ Clocks
 - Port delays count from the mean clock arrival at our registers of the
   port's clock, so our insertion delay is part of the outside budget.
 
+Insertion delays from the clock port, in ps, with a zero slew at the port
+and the sign-off derates (early 0.95, late 1.05). The earliest and latest
+are the early and late arrivals that ``report_clock_latency`` gives over
+the level's clock pins. The mean is the mean late arrival at the
+registers, which the port delays count from.
+
+.. list-table:: Clock insertion, release build of commit e6f81c9
+   :header-rows: 1
+
+   * - level and clock
+     - corner
+     - mean
+     - earliest
+     - latest
+   * - top, ``core_clk``
+     - SS
+     - 464.1
+     - 397.8
+     - 598.8
+   * - top, ``core_clk``
+     - TT
+     - 350.1
+     - 303.0
+     - 470.9
+   * - top, ``core_clk``
+     - FF
+     - 283.0
+     - 244.7
+     - 393.2
+   * - top, ``axi_clk``
+     - SS
+     - 483.6
+     - 446.8
+     - 521.9
+   * - top, ``axi_clk``
+     - TT
+     - 362.9
+     - 335.7
+     - 391.2
+   * - top, ``axi_clk``
+     - FF
+     - 291.1
+     - 269.6
+     - 313.5
+   * - top, ``link_clk``
+     - SS
+     - 94.0
+     - 80.9
+     - 119.9
+   * - top, ``link_clk``
+     - TT
+     - 68.8
+     - 59.6
+     - 86.6
+   * - top, ``link_clk``
+     - FF
+     - 54.9
+     - 47.7
+     - 68.3
+   * - tile, ``core_clk``
+     - SS
+     - 280.3
+     - 234.3
+     - 337.9
+   * - tile, ``core_clk``
+     - TT
+     - 204.2
+     - 170.8
+     - 249.7
+   * - tile, ``core_clk``
+     - FF
+     - 160.7
+     - 135.1
+     - 201.0
+
+The top's figures are from ``flow/handoff/top_views.tcl`` on the final
+database and SPEF, the tile's from the tile's views stage
+(``flow/tile/views.tcl``). The latest ``core_clk`` pins at the top are the
+centre registers on the long spur (design review, R21). At the tile the
+latest pins are the coupling SRAMs' clocks.
+
 .. list-table:: Outside budgets
    :header-rows: 1
 
@@ -674,16 +755,18 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-Both levels of the closure pass give SIGNOFF PASS in their whole sign-off
-runs, but the design has no release yet: the release build from an empty
-build folder and ``signoff run --release`` have not run. What stays open
-stands in ``signoff/pending`` and ``runs/``.
+The release build of commit e6f81c9, one ``make signoff`` from an empty
+build folder, gives SIGNOFF PASS at both levels with every own check
+passing, and the tile's ``signoff run --release`` on it passed. The design
+has no release yet, since the top's release run and ``make handoff`` have
+not run on that build. What stays open stands in ``signoff/pending`` and
+``runs/``.
 
 - The top's thinnest hold path has 2.2 ps at FF and ends on the centre
   registers, whose clock comes over a long spur (design review, R21).
 - The top's clock-pin slew at TT is 55.1 ps against the 60 ps limit, at
   ``u_host/cfg_addr[7]``.
-- The top's Liberty views agree with flat timing within 5 ps on every arc
-  at TT and FF, but at SS 482 of 4,024 arcs on the core scan ports through
-  the tiles are 5 to 7.1 ps off, the setup of ``scan_in[6]`` 6.2 ps
-  optimistic (``runs/views_check.rst``).
+- The top's Liberty views are written from the flat netlists with each
+  tile's SPEF. On the closure finals they agree with flat timing within
+  0.5 ps on all 4,024 arcs at SS. Their TT and FF checks have not run
+  (``runs/views_check.rst``).

@@ -977,6 +977,74 @@ known until the workload runs on the netlists.
 SLVT cells are at most 28% of the cells at each level. Threshold voltage is
 chosen by slack after the clock tree, RVT first.
 
+As built
+--------
+
+The figures below are those of the release build of commit e6f81c9 (``make
+signoff`` from an empty build folder), read from the ``report.json`` of
+each level's whole sign-off run unless a row names another source. They
+equal the closure pass's.
+
+.. list-table:: Floorplan
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - die
+     - 138.456 x 166.32 um (23,028 um2)
+     - 382.32 x 382.32 um (146,169 um2)
+   * - core
+     - 134.136 x 162.0 um
+     - 378.0 x 378.0 um
+   * - cells synthesized, placed
+     - 46,630 and 47,975
+     - 18,374 and 20,808, tiles apart
+   * - utilization of the core, final
+     - 53.5%
+     - 69.3%
+   * - wire length
+     - 362,772 um
+     - 189,329 um
+
+.. list-table:: Clocking
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - ``core_clk`` mean arrival at SS, TT and FF (sign-off's)
+     - 323.0, 227.6 and 175.0 ps
+     - 475.0, 357.1 and 288.0 ps
+   * - ``core_clk`` port registers from the mean at SS
+     - 42.6 ps
+     - 37.0 ps
+   * - clock-pin slew at TT
+     - 20.3 ps
+     - 55.1 ps
+   * - ``axi_clk`` less ``core_clk`` at the AXI slave, SS and FF (tree stage)
+     -
+     - -3.6 and -6.2 ps
+
+The insertion delays for the chip, with a zero slew at the clock port, are
+in *Ising core integration*, section "Clocks".
+
+.. list-table:: Power at TT on the workload
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - power
+     - 48.3 mW (macros 34.7 mW, clock 4.1 mW, leakage 1.0 mW)
+     - 212.0 mW with each tile at its own run's figure
+   * - static IR drop
+     - 0.62% (4.35 mV)
+     - 1.57% (10.98 mV); 2.19% with the tile
+   * - SLVT share (own check)
+     - 0.0%
+     - 0.4% (78 of 20,808 cells)
+
 Verification
 ------------
 
