@@ -123,5 +123,11 @@ sign-off runs:
    * - 9e78104
      - 1,076
      - function, ``ising_core`` (1,075 s)
+   * - e6f81c9, beside the release build's tile synthesis and placement
+     - 1,090
+     - function, ``ising_core`` (1,089 s)
+   * - 1328b27, machine otherwise idle
+     - 1,071
+     - function, ``ising_core`` (1,070 s)
 
 Every part passed in each.
