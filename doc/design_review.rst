@@ -261,11 +261,11 @@ is covered by a stage of the flow, a check or a run record.
        databases meets setup and hold in both modes at SS and FF. The
        top's views are written from the flat netlists with each tile's
        SPEF, since the tile's view put the tiles' clock about 6 ps late in
-       the top's context. Their TT and FF checks are open.
+       the top's context.
      - ``scripts/compare_views.tcl`` (``make view-check-tile``, 2,608 arcs
        within 2.3 ps at each corner; ``make view-check-top``, 4,024 arcs
-       within 0.5 ps at SS on the closure finals), own flat timing, views
-       check record
+       within 0.5 ps at each corner, both on the views of release 1.0), own
+       flat timing, views check record
    * - R23
      - The hand-off SDCs sourced the sign-off command's own ``sdc.tcl`` for the
        mean clock arrival, which a chip flow does not have.

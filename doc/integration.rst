@@ -10,8 +10,9 @@ and 100 C.
 
 These notes are for the chip team that places the core on the die. What is
 seen at the ports and in the registers is specified in *Ising core
-interface*, and the design behind it in *Ising core plan*. The core is not
-signed off, and the section "Open work" below says what is missing.
+interface*, and the design behind it in *Ising core plan*. The core is
+signed off at both levels and released as 1.0. The section "Open work"
+below lists what is left.
 
 Hand-over
 ---------
@@ -116,6 +117,10 @@ from the level's final database (``final.odb``, ``final.spef``,
 ``final.gds``, ``final.v``) or, for the tile's LEF and Liberty, from the
 views that the top was built on. The rule runs no flow stage of its own, but
 make brings those databases up to date first.
+
+The files of release 1.0 were written by ``make release`` at commit 61e4523
+on the finals of the release build of commit e6f81c9. ``runs/release_build.rst``
+gives a checksum for each.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +301,8 @@ SS and one for FF. There is none for TT.
 final database and SPEF, once with the project's SDC and once with the
 hand-off SDC. It fails when WNS, TNS or the worst slack through any port
 differs by more than 0.5 ps, for setup or for hold. The figures below are
-from the final databases of the closure pass, which both signed off, and
-the two SDCs gave the same slack within 0.001 ps in every row.
+from the finals of release 1.0 and equal those of the closure pass. The two
+SDCs gave the same slack within 0.001 ps in every row.
 
 .. list-table:: Slack with the project's SDC (ps)
    :header-rows: 1
@@ -755,18 +760,12 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-The release build of commit e6f81c9, one ``make signoff`` from an empty
-build folder, gives SIGNOFF PASS at both levels with every own check
-passing, and the tile's ``signoff run --release`` on it passed. The design
-has no release yet, since the top's release run and ``make handoff`` have
-not run on that build. What stays open stands in ``signoff/pending`` and
-``runs/``.
+Release 1.0 gives SIGNOFF PASS at both levels in the whole runs and the
+release runs, and every own check passes, the view checks at SS, TT and FF
+included (``runs/release_build.rst``). ``signoff/pending`` is empty. What is
+left lies within its limits.
 
 - The top's thinnest hold path has 2.2 ps at FF and ends on the centre
   registers, whose clock comes over a long spur (design review, R21).
 - The top's clock-pin slew at TT is 55.1 ps against the 60 ps limit, at
   ``u_host/cfg_addr[7]``.
-- The top's Liberty views are written from the flat netlists with each
-  tile's SPEF. On the closure finals they agree with flat timing within
-  0.5 ps on all 4,024 arcs at SS. Their TT and FF checks have not run
-  (``runs/views_check.rst``).

@@ -95,6 +95,67 @@ checks took 1,652 s, the top's synthesis 48 s). The build missed the aim of
 five hours by 19 minutes. The tile's
 release run (``-j 3``, 3,757 s) went beside the top's flow.
 
+Release steps of release 1.0
+----------------------------
+
+``make release`` at commit 61e4523 on the same build folder took 7,051 s
+(1 h 57 min). Start times are minutes from 20:16:00, read from the files'
+times and the logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - start (min)
+     - time (s)
+     - beside
+   * - tile ``signoff run --release``
+     - ``-j 4``
+     - 0
+     - 3,372
+     - the hand-off steps
+   * - tile hand-off copies and standalone SDCs
+     - 4
+     - 0
+     - 162
+     - tile release run
+   * - top LEF and clock insertion, three corners side by side
+     - 4 each
+     - 3
+     - 40
+     - tile release run
+   * - top Liberty views, three corners side by side
+     - 4 each
+     - 3
+     - 2,157
+     - tile release run
+   * - top standalone SDCs
+     - 4
+     - 39
+     - 148
+     - tile release run
+   * - standalone SDC check, 16 timing sessions one after another
+     - 4
+     - 42
+     - 707
+     - tile release run
+   * - view checks, six sessions one after another
+     - 4
+     - 54
+     - 1,066
+     - tile release run, to minute 56
+   * - top ``signoff run --release``
+     - ``-j 12``
+     - 71
+     - 2,763
+     - nothing
+
+The top's Liberty views are the longest hand-off step. DRC is 46 of the
+top release run's minutes. The machine ran below its 15 cores from minute
+56 to 71, with only the top's view checks at 4 threads.
+
+
 Closure pass
 ------------
 

@@ -1,5 +1,5 @@
-Release build of commit e6f81c9
-===============================
+Release build of commit e6f81c9 and release 1.0
+===============================================
 
 We cloned commit e6f81c9 into a fresh checkout, linked an empty build
 folder and ran ``make signoff`` once, with nothing else on the machine
@@ -53,13 +53,131 @@ The stage times are in ``runs/build_time.rst``. The final layout pictures
 that the build wrote, ``final.png`` of each level, are byte-identical to
 ``runs/spin_tile_final.png`` and ``runs/ising_core_final.png``.
 
-Not run on this build
----------------------
+Release steps
+-------------
 
-- ``signoff run signoff/ising_core.toml --release``.
-- ``make handoff``, ``make handoff-sdc-check``, ``make view-check-tile`` and
-  ``make view-check-top``. The top's views from the flat netlists have been
-  checked at SS on the closure finals only (``runs/views_check.rst``).
+We then checked out commit 61e4523 in the same clone and ran ``make
+release`` on the same build folder. Between e6f81c9 and 61e4523 only the
+documents, the records, ``signoff/pending`` and the Makefile's new
+``release`` target changed, so no stage's inputs changed and make rebuilt
+nothing that ``make signoff`` had built.
 
-Release 1.0 needs these on this build folder or on a new release build of
-a commit whose flow and constraints are the same.
+- Start 20:16:00, end 22:13:28 (wall time 7,051 s, 1 h 57 min), exit
+  status 0. Nothing else ran on the machine.
+- The tile's ``signoff run --release`` (``-j 4``) ran beside ``make -k
+  handoff handoff-sdc-check view-check-tile view-check-top``, and the top's
+  ``signoff run --release`` (``-j 12``) after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` ``--release``, ``-j 4``
+     - ``SIGNOFF PASS spin_tile: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``
+     - 3,372
+   * - ``ising_core`` ``--release``, ``-j 12``
+     - ``SIGNOFF PASS ising_core: 30 passed; not applicable: frozen,
+       antenna, rebuilt, faults``
+     - 2,763
+   * - ``make handoff``, the top's Liberty views (three corners side by
+       side, 4 threads each)
+     - every file of both levels written
+     - 2,157
+   * - ``make handoff-sdc-check``
+     - all 8 rows within 0.001 ps of the project's SDC
+     - not timed
+   * - ``make view-check-tile``
+     - ``VIEW CHECK PASS`` at SS, TT and FF (0 of 2,608 arcs beyond 5 ps)
+     - 240
+   * - ``make view-check-top``
+     - ``VIEW CHECK PASS`` at SS, TT and FF (0 of 4,024 arcs beyond 5 ps)
+     - 826
+
+Both release runs passed their ``record`` check (18 of 18 items at the
+tile, 19 of 19 at the top), which compares the run's figures with
+``runs/signoff.csv``. Each release run has one check more than the level's
+whole run, since ``record`` does not apply to a run that writes the record.
+The view checks are in ``runs/views_check.rst`` and the SDC rows in *Ising
+core integration*, section "Standalone SDC".
+
+This is release 1.0: the finals of commit e6f81c9's ``make signoff`` with
+the release steps of commit 61e4523, whose flow and constraints are the
+same.
+
+Hand-off files
+--------------
+
+The first 16 hex digits of each file's SHA-256, from ``sha256sum
+build/handoff/*/*`` after the release steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, first 16 digits
+   * - ``spin_tile/spin_tile.gds``
+     - ``8efbe836739fcb8c``
+   * - ``spin_tile/spin_tile.lef``
+     - ``9a55b28fc06f98de``
+   * - ``spin_tile/spin_tile.spef``
+     - ``2caf8102520a8be6``
+   * - ``spin_tile/spin_tile.v``
+     - ``f98aeab992289283``
+   * - ``spin_tile/spin_tile_fast.lib``
+     - ``88b9cb30aafa3c3e``
+   * - ``spin_tile/spin_tile_fast_early.lib``
+     - ``7990c9209a7edb53``
+   * - ``spin_tile/spin_tile_func_fast.sdc``
+     - ``47d60bcd1ec9fc57``
+   * - ``spin_tile/spin_tile_func_slow.sdc``
+     - ``c08f4a7d7b82457b``
+   * - ``spin_tile/spin_tile_shift_fast.sdc``
+     - ``b8a64791523bdb81``
+   * - ``spin_tile/spin_tile_shift_slow.sdc``
+     - ``f35f1bb87f7a686b``
+   * - ``spin_tile/spin_tile_slow.lib``
+     - ``33722e516a54c7fe``
+   * - ``spin_tile/spin_tile_slow_early.lib``
+     - ``d75af23ddd9f18d4``
+   * - ``spin_tile/spin_tile_supply.v``
+     - ``69da85ce1ef2af80``
+   * - ``spin_tile/spin_tile_typical.lib``
+     - ``0730fe296b84ca08``
+   * - ``spin_tile/spin_tile_typical_early.lib``
+     - ``19b14a6c9dc167b7``
+   * - ``ising_core/ising_core.gds``
+     - ``263d1887a3ca0b1f``
+   * - ``ising_core/ising_core.lef``
+     - ``2e302293c4c658c1``
+   * - ``ising_core/ising_core.spef``
+     - ``50a58ea754416457``
+   * - ``ising_core/ising_core.v``
+     - ``d88733476068e41a``
+   * - ``ising_core/ising_core_fast.lib``
+     - ``94e2b91244bf5d03``
+   * - ``ising_core/ising_core_fast_early.lib``
+     - ``12f06414c8f3be63``
+   * - ``ising_core/ising_core_func_fast.sdc``
+     - ``2400e3268b5cb933``
+   * - ``ising_core/ising_core_func_slow.sdc``
+     - ``9d424767681cba01``
+   * - ``ising_core/ising_core_shift_fast.sdc``
+     - ``08ff0534f328c950``
+   * - ``ising_core/ising_core_shift_slow.sdc``
+     - ``4f4dc45e3ce05b57``
+   * - ``ising_core/ising_core_slow.lib``
+     - ``8532ff03e453df6e``
+   * - ``ising_core/ising_core_slow_early.lib``
+     - ``320808d7c20f8d55``
+   * - ``ising_core/ising_core_supply.v``
+     - ``d06d68c297078032``
+   * - ``ising_core/ising_core_typical.lib``
+     - ``c3057414d8010d8e``
+   * - ``ising_core/ising_core_typical_early.lib``
+     - ``72ad288bd539bd5f``
+
+The SRAMs stay empty cells in both GDS files. Their layout comes with the
+memory release (*Ising core integration*, section "Hand-over").

@@ -523,3 +523,27 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - 99,009
+   * - spin_tile ``signoff run --release``, release 1.0 (``make release`` at commit 61e4523 on the release build)
+     - SIGNOFF PASS, 29 checks passed
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - 11,627
+   * - ising_core ``signoff run --release``, release 1.0 (``make release`` at commit 61e4523 on the release build)
+     - SIGNOFF PASS, 30 checks passed
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - 99,009
+   * - both levels' hand-off views, release 1.0, ``make view-check-tile`` and ``make view-check-top``
+     - own check: PASS at SS, TT and FF on both levels (tile 2,608 arcs within 2.3 ps, top 4,024 arcs within 0.5 ps)
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - not run
+     - not an area run

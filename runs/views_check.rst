@@ -273,4 +273,85 @@ A trial on the closure pass's finals, with the script of commit e6f81c9:
      - VIEW CHECK PASS
 
 The TT and FF checks of that trial were not read before its build folder
-was lost. They run again on the release build.
+was lost.
+
+Views of release 1.0
+--------------------
+
+``make release`` wrote the views of both levels from the finals of the
+release build of commit e6f81c9 and ran ``make view-check-tile`` and ``make
+view-check-top`` on them (``runs/release_build.rst``). Worst view less
+block, in ps, with the port where it lies.
+
+.. list-table:: Tile views, release 1.0 (2,608 arcs a corner)
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup
+     - +0.5 (``core_rst_n``)
+     - +0.4 (``cfg_wdata[15]``)
+     - +0.3 (``upd_valid``)
+   * - hold
+     - -0.5 (``cfg_wdata[12]``)
+     - -0.5 (``temperature[2]``)
+     - -0.3 (``cfg_wdata[29]``)
+   * - clock-to-output, late
+     - -2.3 (``rsp_data[26]``)
+     - -1.4 (``rsp_data[26]``)
+     - -1.0 (``rsp_data[26]``)
+   * - clock-to-output, early
+     - -2.0 (``rsp_data[26]``)
+     - -1.2 (``rsp_data[26]``)
+     - -0.8 (``rsp_data[26]``)
+   * - arcs beyond 5 ps
+     - 0
+     - 0
+     - 0
+   * - verdict
+     - VIEW CHECK PASS
+     - VIEW CHECK PASS
+     - VIEW CHECK PASS
+
+.. list-table:: Top views, release 1.0 (4,024 arcs a corner)
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup, every clock
+     - +0.3 (``link_rst_n``)
+     - +0.2 (``link_rst_n``)
+     - +0.2 (``link_rx_data[13]``)
+   * - hold, every clock
+     - -0.4 (``scan_en``)
+     - -0.3 (``link_rx_data[8]``)
+     - -0.3 (``link_rx_data[14]``)
+   * - clock-to-output, late
+     - -0.5 (``link_rx_credit``)
+     - -0.5 (``scan_out[2]``)
+     - -0.4 (``scan_out[2]``)
+   * - clock-to-output, early
+     - -0.4 (``link_rx_credit``)
+     - -0.4 (``scan_out[2]``)
+     - -0.3 (``scan_out[2]``)
+   * - ``core_clk`` arcs
+     - within 0.2
+     - within 0.2
+     - within 0.2
+   * - arcs beyond 5 ps
+     - 0
+     - 0
+     - 0
+   * - verdict
+     - VIEW CHECK PASS
+     - VIEW CHECK PASS
+     - VIEW CHECK PASS
+
+The tile's figures equal those of the closure pass. Both levels' views pass
+at every corner, so the item has left ``signoff/pending``. Each corner of
+the top's views took 35 to 36 minutes with the three corners side by side
+at 4 threads each, and each top check 4 to 5 minutes.
