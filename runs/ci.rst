@@ -129,5 +129,8 @@ sign-off runs:
    * - 1328b27, machine otherwise idle
      - 1,071
      - function, ``ising_core`` (1,070 s)
+   * - 38c03c7, release 1.0 recorded, machine otherwise idle
+     - 1,085
+     - function, ``ising_core`` (1,083 s)
 
 Every part passed in each.
