@@ -329,9 +329,12 @@ signoff:
 # make signoff left in the same build folder. The tile's run goes beside
 # the hand-off and the view checks, the top's after them, since DRC takes
 # most of its hour.
+# Bring the tile's finals up to date before its run starts, since the
+# hand-off beside it would otherwise rebuild the files that the run reads.
 .PHONY: release
 release:
 	@mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory tile-finish tile-views
 	status=0; \
 	$(TIMER) signoff run signoff/spin_tile.toml --release --out $(BUILD)/release/spin_tile -j 4 \
 		> $(BUILD)/logs/release_spin_tile.log 2>&1 & tile=$$!; \
