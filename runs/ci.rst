@@ -132,5 +132,8 @@ sign-off runs:
    * - 38c03c7, release 1.0 recorded, machine otherwise idle
      - 1,085
      - function, ``ising_core`` (1,083 s)
+   * - d7cad10, ``make release`` brings the tile's finals up to date first, machine otherwise idle
+     - 1,145
+     - function, ``ising_core`` (1,144 s)
 
 Every part passed in each.
