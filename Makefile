@@ -354,3 +354,4 @@ stage-times:
 -include model/model.mk
 -include flow/handoff.mk
 -include flow/views_check.mk
+-include flow/eco/eco.mk
