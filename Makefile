@@ -207,13 +207,15 @@ SIGNOFF_JOBS ?= 12
 # runs the other eleven. At -j 12 the tile's run kept about seven cores busy
 # and the top's about four, whose mutants wait on proofs more than on
 # simulation. The early runs and the own checks are short and fill the gaps.
+# Release 1.0's top has locked RTL and bench, so the function checks run on
+# the ECO's configuration, and release 1.0's top keeps lock and design.
 FUNCTION_TILE_JOBS ?= 7
 FUNCTION_TOP_JOBS ?= 4
 EARLY_JOBS ?= 2
 
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_PARTS := ci-function-tile ci-function-top ci-tile-place ci-top-synth ci-flow-checks \
-	ci-early-tile ci-early-top ci-design-checks ci-cases
+CI_PARTS := ci-function-tile ci-function-top ci-function-eco ci-tile-place ci-top-synth ci-eco-synth \
+	ci-flow-checks ci-early-tile ci-early-top ci-early-eco ci-design-checks ci-cases
 
 # Parts that call make take the platform, and the placed tile where they read
 # it, as built. Each make walks the stamps below them, and several at once
@@ -258,7 +260,10 @@ ci-function-tile:
 	$(call ci_part,signoff run signoff/spin_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/spin_tile -j $(FUNCTION_TILE_JOBS))
 
 ci-function-top:
-	$(call ci_part,signoff run signoff/ising_core.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ising_core -j $(FUNCTION_TOP_JOBS))
+	$(call ci_part,signoff run signoff/ising_core.toml --only lock,design --out $(CI_OUT)/ising_core -j 1)
+
+ci-function-eco: ci-eco-synth
+	$(call ci_part,signoff run signoff/ising_core_eco1.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ising_core_eco1 -j $(FUNCTION_TOP_JOBS))
 
 # FLOW
 ci-tile-place:
@@ -266,6 +271,11 @@ ci-tile-place:
 
 ci-top-synth:
 	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) top-synth)
+
+# The patched sources come with the ECO's synthesis, so that one make
+# writes them.
+ci-eco-synth:
+	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) eco-synth)
 
 ci-flow-checks: ci-tile-place
 	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) -o $(TILE_DIR)/5_place.odb ci-flow)
@@ -277,11 +287,15 @@ ci-early-tile: ci-tile-place
 ci-early-top: ci-top-synth
 	$(call ci_part,signoff run signoff/ising_core.toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ising_core.early -j $(EARLY_JOBS))
 
+ci-early-eco: ci-eco-synth
+	$(call ci_part,signoff run signoff/ising_core_eco1.toml --early $(ECO_DIR)/1_synth.v --out $(CI_OUT)/ising_core_eco1.early -j $(EARLY_JOBS))
+
 # CHECKS
-ci-design-checks: ci-tile-place ci-top-synth
-	$(call ci_part,scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v \
+ci-design-checks: ci-tile-place ci-top-synth ci-eco-synth
+	$(call ci_part,scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
 		&& python3 scripts/check_slvt_share.py $(TILE_DIR)/1_synth.v spin_tile \
 		&& python3 scripts/check_slvt_share.py $(TOP_DIR)/1_synth.v ising_core \
+		&& python3 scripts/check_slvt_share.py $(ECO_DIR)/1_synth.v ising_core \
 		&& openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_DIR)/5_place.odb spin_tile)
 
 ci-cases: ci-tile-place
@@ -290,20 +304,24 @@ ci-cases: ci-tile-place
 -include flow/checks.mk
 
 # SIGNOFF
-# Every level from its RTL to GDS, the tile first and the top on the routed
-# tile's views, then the sign-off command and the project's own scripts. The
-# top's synthesis goes alongside the tile's stages, the tile's run alongside
-# the top's flow, and the own checks alongside the top's run, each with its
-# output in a log that is shown once it ends. The IR sum reads both runs'
-# reports, so it comes last. A failure does not stop the later runs; the
-# target fails at the end.
+# Every level from its RTL to GDS, the tile first and release 1.0's top on
+# the routed tile's views, then the ECO of release 1.1 on that top, the
+# sign-off command on the tile and on the ECO's top, and the project's own
+# scripts on the ECO's top. Both top syntheses go alongside the tile's
+# stages, the tile's run alongside the tops' flows, and the own checks
+# alongside the ECO top's run, each with its output in a log that is shown
+# once it ends. The IR sum reads both runs' reports, so it comes last. A
+# failure does not stop the later runs; the target fails at the end.
+# Release 1.0's top is compared with its release record, and its own
+# sign-off run is the target signoff-release-1.0.
 CHECKS_BESIDE := scan-shift-tile scan-shift-top four-state flat-timing slvt-share withdrawn-macro
+ECO_CHECKS = CHECK_TOP_DIR=$(ECO_DIR) CHECKS=$(BUILD)/checks_eco1 FOUR_STATE_DESIGN=designs/ising_core_eco1.json
 
-.PHONY: signoff
+.PHONY: signoff signoff-release-1.0
 signoff:
 	$(MAKE) --no-print-directory platform
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform top-synth > $(BUILD)/logs/top_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform top-synth eco-synth > $(BUILD)/logs/top_synth.log 2>&1 & synth=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform tile-finish tile-views || status=1; \
 	wait $$synth || status=1; \
@@ -312,17 +330,24 @@ signoff:
 	status=0; \
 	$(TIMER) signoff run signoff/spin_tile.toml --out $(BUILD)/signoff/spin_tile -j 4 --record \
 		> $(BUILD)/logs/signoff_spin_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-finish TOP_VIEWS=$(TILE_DIR)/views || status=1; \
+	$(MAKE) --no-print-directory top-finish eco-finish TOP_VIEWS=$(TILE_DIR)/views || status=1; \
+	$(MAKE) --no-print-directory release-record eco-frozen-check || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/logs/signoff_spin_tile.log; \
-	$(TIMER) $(MAKE) -k --no-print-directory $(CHECKS_BESIDE) TOP_VIEWS=$(TILE_DIR)/views \
+	$(TIMER) $(MAKE) -k --no-print-directory $(CHECKS_BESIDE) eco-paths $(ECO_CHECKS) TOP_VIEWS=$(TILE_DIR)/views \
 		> $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
-	$(TIMER) signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) --record \
-		2>&1 | tee $(BUILD)/logs/signoff_ising_core.log || status=1; \
+	$(TIMER) signoff run signoff/ising_core_eco1.toml --out $(BUILD)/signoff/ising_core_eco1 -j $(SIGNOFF_JOBS) --record \
+		2>&1 | tee $(BUILD)/logs/signoff_ising_core_eco1.log || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/logs/checks.log; \
-	$(MAKE) --no-print-directory ir-sum || status=1; \
+	$(MAKE) --no-print-directory ir-sum TOP_REPORT=$(BUILD)/signoff/ising_core_eco1/report.json || status=1; \
 	exit $$status
+
+# Release 1.0's top, whose inputs are frozen, on the finals of make signoff.
+signoff-release-1.0:
+	@mkdir -p $(BUILD)/logs
+	$(TIMER) signoff run signoff/ising_core.toml --out $(BUILD)/signoff/ising_core -j $(SIGNOFF_JOBS) \
+		2>&1 | tee $(BUILD)/logs/signoff_ising_core.log
 
 # RELEASE
 # The release bars at both levels and the hand-off, on the finals that

@@ -3,19 +3,23 @@
 # databases, or on the placed ones with CHECK_STAGE=5_place.
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
+# The top that the checks read: release 1.0's, or the ECO's with
+# CHECK_TOP_DIR=$(ECO_DIR), its own CHECKS folder and FOUR_STATE_DESIGN.
+CHECK_TOP_DIR ?= $(TOP_DIR)
+FOUR_STATE_DESIGN ?= designs/ising_core.json
 KIT_VERILOG = $(PLATFORM_DIR)/verilog
 
 .PHONY: checks scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
-.PHONY: check-cases scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases
+.PHONY: check-cases scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record release-record-cases frozen-config-cases
 checks: scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
-check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases
+check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record-cases frozen-config-cases
 
 # NETLISTS
 $(CHECKS)/spin_tile.%.v: $(TILE_DIR)/%.odb
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
 
-$(CHECKS)/ising_core.%.v: $(TOP_DIR)/%.odb
+$(CHECKS)/ising_core.%.v: $(CHECK_TOP_DIR)/%.odb
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
 
@@ -51,9 +55,10 @@ scan-shift-cases: $(CHECKS)/cells.v
 	grep -q 'scan_out\[0\]: [1-9][0-9]* of 256 bits wrong' $(CHECKS)/cases/gate_off.log
 
 # FOUR-STATE
-# $(call four_state,FOLDER,RTL) simulates the core in Icarus. The fakeram
+# $(call four_state,FOLDER,RTL) simulates the core in Icarus, with the kit's
+# models of the flops, clock gates and tie cells that the RTL names. The fakeram
 # models are copied without their specify blocks, which Icarus cannot parse.
-FOUR_STATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ising_core.json"))["files"]))')
+FOUR_STATE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOUR_STATE_DESIGN)"))["files"]))')
 
 define four_state
 	@mkdir -p $(1)
@@ -62,7 +67,7 @@ define four_state
 	done
 	iverilog -g2012 -s four_state_tb -o $(1)/four_state.vvp tb/four_state_tb.v $(2) \
 		$(1)/fakeram_256x64.v $(1)/fakeram7_2048x39.v models/fakeregfile_64x64.v \
-		$(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+		$(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v)
 	vvp -n $(1)/four_state.vvp | tee $(1)/four_state.log
 endef
 
@@ -85,7 +90,7 @@ four-state-cases: $(BUILD)/platform/asap7.done
 # tile's SPEF read for each instance. Placed stages have no clock tree, so
 # their clocks stay ideal. A run without SPEFs or a tree reports and fails.
 TILE_SPEF ?= $(TILE_DIR)/$(CHECK_STAGE).spef
-TOP_SPEF ?= $(TOP_DIR)/$(CHECK_STAGE).spef
+TOP_SPEF ?= $(CHECK_TOP_DIR)/$(CHECK_STAGE).spef
 CLOCK_TREE_BUILT = $(if $(filter 2_% 3_% 4_% 5_%,$(CHECK_STAGE)),0,1)
 
 flat-timing: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/ising_core.$(CHECK_STAGE).v $(BUILD)/platform/asap7.done
@@ -147,4 +152,37 @@ slvt-share: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/ising_core.$(CHECK_ST
 	python3 scripts/check_slvt_share.py $(word 2,$^) ising_core
 
 withdrawn-macro: $(CHECKS)/spin_tile.$(CHECK_STAGE).v $(CHECKS)/ising_core.$(CHECK_STAGE).v
-	scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v $^
+	scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(CHECK_TOP_DIR)/1_synth.v $^
+
+# RELEASE RECORD
+# Content digests of release 1.0's finals, without the dates that the GDS
+# and SPEF writers stamp, against a rebuild of release 1.0.
+release-record:
+	python3 scripts/content_digest.py --check runs/release_1.0.digest
+
+# A rebuild that differs only in its dates passes, one changed number in a
+# GDS or a SPEF fails, and so does a missing file.
+RECORD_CASES := $(CHECKS)/cases/release_record
+
+release-record-cases:
+	python3 tests/cases/release_record/make_cases.py $(RECORD_CASES)
+	cd $(RECORD_CASES) && python3 $(CURDIR)/scripts/content_digest.py released.gds released.spef > record.txt
+	cd $(RECORD_CASES) && sed 's/released/rebuilt/' record.txt > rebuilt.txt && python3 $(CURDIR)/scripts/content_digest.py --check rebuilt.txt
+	cd $(RECORD_CASES) && for name in changed.gds changed.spef missing.gds; do \
+		sed "s/released.$${name#*.}/$$name/" record.txt > $$name.txt; \
+		! python3 $(CURDIR)/scripts/content_digest.py --check $$name.txt || { echo "$$name was not caught"; exit 1; }; \
+	done
+
+# FROZEN CONFIGURATION
+# The goals written from a small patch record pass against themselves, and
+# fail with one figure changed or with a record line that is not understood.
+FROZEN_CASES := tests/cases/frozen_config
+
+frozen-config-cases:
+	@mkdir -p $(CHECKS)/cases/frozen_config
+	python3 scripts/frozen_config.py $(FROZEN_CASES)/patch_cells.txt $(FROZEN_CASES)/patch_nets.txt > $(CHECKS)/cases/frozen_config/good.toml
+	python3 scripts/frozen_config.py $(FROZEN_CASES)/patch_cells.txt $(FROZEN_CASES)/patch_nets.txt --check $(CHECKS)/cases/frozen_config/good.toml
+	sed 's/^max = 1$$/max = 2/' $(CHECKS)/cases/frozen_config/good.toml > $(CHECKS)/cases/frozen_config/changed.toml
+	! python3 scripts/frozen_config.py $(FROZEN_CASES)/patch_cells.txt $(FROZEN_CASES)/patch_nets.txt --check $(CHECKS)/cases/frozen_config/changed.toml
+	{ cat $(FROZEN_CASES)/patch_cells.txt; echo 'cell moved u_axi/core_id_access_gate 1 0'; } > $(CHECKS)/cases/frozen_config/unparsed.txt
+	! python3 scripts/frozen_config.py $(CHECKS)/cases/frozen_config/unparsed.txt $(FROZEN_CASES)/patch_nets.txt

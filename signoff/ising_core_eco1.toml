@@ -1,4 +1,4 @@
-include = "signoff/ising_core_eco1.limits.toml"
+include = ["signoff/ising_core_eco1.limits.toml", "signoff/ising_core_eco1.frozen.toml"]
 design = "designs/ising_core_eco1.json"
 
 [files]

@@ -26,3 +26,67 @@ $(eval $(call stamp,$(ECO_DIR)/stamps/synth,$(ECO_DIR)/sources.done flow/top/con
 
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
 	$(call synthesize,$(ECO_DIR),flow/top/config.mk,$(ECO_RTL),$(TOP_SDC))
+
+# ECO STAGES
+# $(call eco_stage,NAME,SCRIPT,INPUT) runs one OpenROAD stage on the top's
+# environment and keeps its log.
+define eco_stage
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_LEFS='$(TOP_LEFS)' TOP_LIBS='$(TOP_LIBS)' \
+		TOP_MEMORY_LIBS='$(TOP_MEMORY_LIBS)' TOP_VIEWS=$(TOP_VIEWS) REPORTS_DIR=$(ECO_DIR)/reports \
+		INPUT_DB=$(3) OUTPUT_DB=$@ PATCH_NETS=$(ECO_DIR)/patch_nets.txt PATCH_CELLS=$(ECO_DIR)/patch_cells.txt \
+		QT_QPA_PLATFORM=offscreen $(TIMER) $(OPENROAD) $(2) 2>&1 | tee $(ECO_DIR)/logs/$(1).log
+endef
+
+.PHONY: eco-patch eco-route eco-finish
+eco-patch: $(ECO_DIR)/1_patch.odb
+eco-route: $(ECO_DIR)/2_route.odb
+eco-finish: $(ECO_DIR)/final.gds
+
+$(eval $(call stamp,$(ECO_DIR)/stamps/patch,$(TOP_DIR)/final.odb flow/eco/eco.tcl))
+$(eval $(call stamp,$(ECO_DIR)/stamps/route,$(ECO_DIR)/1_patch.odb $(ECO_DIR)/patch_nets.txt flow/eco/route.tcl))
+$(eval $(call stamp,$(ECO_DIR)/stamps/finish,$(ECO_DIR)/2_route.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/finish.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/port_nets.tcl))
+
+# The patch names its nets and its added and removed cells for the route
+# and for the frozen check's exceptions.
+$(ECO_DIR)/1_patch.odb $(ECO_DIR)/patch_nets.txt $(ECO_DIR)/patch_cells.txt &: $(ECO_DIR)/stamps/patch
+	$(call eco_stage,1_patch,flow/eco/eco.tcl,$(TOP_DIR)/final.odb)
+
+$(ECO_DIR)/2_route.odb: $(ECO_DIR)/stamps/route
+	$(call eco_stage,2_route,flow/eco/route.tcl,$(ECO_DIR)/1_patch.odb)
+
+# Release 1.0's finish, which writes the finals beside its input.
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/stamps/finish
+	$(call eco_stage,3_finish,flow/top/finish.tcl,$(ECO_DIR)/2_route.odb)
+
+# GDS
+$(eval $(call stamp,$(ECO_DIR)/stamps/gds,$(ECO_DIR)/final.def $(TOP_TILE_GDS) $(TOP_LEFS)))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(ECO_DIR)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(ECO_DIR)
+	GDS_ALLOW_EMPTY='fake.*$(if $(TOP_TILE_GDS),,|spin_tile)' $(TIMER) klayout -zz -rd design_name=ising_core \
+		-rd in_def=$(ECO_DIR)/final.def -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(ECO_DIR)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/4_gds.log
+
+# CHECKS OF THE PATCH
+# The frozen check's goals come from the patch record.
+.PHONY: eco-frozen-check eco-paths
+eco-frozen-check: $(ECO_DIR)/patch_cells.txt $(ECO_DIR)/patch_nets.txt
+	python3 scripts/frozen_config.py $^ --check signoff/ising_core_eco1.frozen.toml
+
+# The worst paths, release 1.0's thinnest hold path and the slack at each
+# response register, before and after the ECO, at SS and FF in func mode.
+ECO_PATHS := $(foreach top,release_1.0 eco,$(foreach corner,slow fast,$(ECO_DIR)/reports/paths_$(top)_$(corner).txt))
+
+eco-paths: $(ECO_PATHS)
+
+$(ECO_DIR)/reports/paths_release_1.0_%.txt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/eco/paths.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views DATABASE=$< SPEF=$(word 2,$^) CORNER=$* \
+		SDC=constraints/ising_core.func.sdc OUTPUT=$@ $(OPENROAD) flow/eco/paths.tcl > $@.log 2>&1
+
+$(ECO_DIR)/reports/paths_eco_%.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/eco/paths.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views DATABASE=$< SPEF=$(word 2,$^) CORNER=$* \
+		SDC=constraints/ising_core.func.sdc OUTPUT=$@ $(OPENROAD) flow/eco/paths.tcl > $@.log 2>&1
