@@ -350,25 +350,25 @@ signoff-release-1.0:
 		2>&1 | tee $(BUILD)/logs/signoff_ising_core.log
 
 # RELEASE
-# The release bars at both levels and the hand-off, on the finals that
-# make signoff left in the same build folder. The tile's run goes beside
-# the hand-off and the view checks, the top's after them, since DRC takes
-# most of its hour.
-# Bring the tile's finals up to date before its run starts, since the
+# The release bars at the tile and the ECO's top, and the hand-off of
+# release 1.1, on the finals that make signoff left in the same build
+# folder. The tile's run goes beside the hand-off and the view checks, the
+# top's after them, since DRC takes most of its hour.
+# Bring the finals up to date before the tile's run starts, since the
 # hand-off beside it would otherwise rebuild the files that the run reads.
 .PHONY: release
 release:
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory tile-finish tile-views
+	$(MAKE) --no-print-directory tile-finish tile-views eco-finish
 	status=0; \
 	$(TIMER) signoff run signoff/spin_tile.toml --release --out $(BUILD)/release/spin_tile -j 4 \
 		> $(BUILD)/logs/release_spin_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory -k handoff handoff-sdc-check view-check-tile view-check-top \
+	$(MAKE) --no-print-directory -k handoff handoff-sdc-check handoff-unchanged-check view-check-tile view-check-top \
 		TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/logs/release_spin_tile.log; \
-	$(TIMER) signoff run signoff/ising_core.toml --release --out $(BUILD)/release/ising_core -j $(SIGNOFF_JOBS) \
-		2>&1 | tee $(BUILD)/logs/release_ising_core.log || status=1; \
+	$(TIMER) signoff run signoff/ising_core_eco1.toml --release --out $(BUILD)/release/ising_core_eco1 -j $(SIGNOFF_JOBS) \
+		2>&1 | tee $(BUILD)/logs/release_ising_core_eco1.log || status=1; \
 	exit $$status
 
 # Wall time of each stage, read from the logs of the last build.
@@ -377,6 +377,6 @@ stage-times:
 	python3 scripts/stage_times.py $(BUILD)
 
 -include model/model.mk
+-include flow/eco/eco.mk
 -include flow/handoff.mk
 -include flow/views_check.mk
--include flow/eco/eco.mk

@@ -430,7 +430,8 @@ ready output is low while the core domain or the AXI domain is in reset.
 
 When several cases apply, the first in the table gives the response. Tile
 register indices 71 and above, tile-register addresses with ``a[9]`` set, and
-control offsets ``0x30230`` to ``0x3023C`` are in no window.
+control offsets ``0x30234`` to ``0x3023C`` are in no window. Release 1.0 also
+answers ``0x30230`` with DECERR, and release 1.1 answers it as ``CORE_ID``.
 
 A coupling write reads the 64-bit macro word, merges its 32-bit half and
 writes the word back, so it changes only its own 32 bits. A boundary-map write
@@ -570,9 +571,20 @@ Control and results:
      - ``STEP_INDEX``
      - RO
      - 4 to 0, the present schedule step
+   * - ``0x30230``
+     - ``CORE_ID``
+     - RO, release 1.1
+     - 31 to 20 spins on the die (256), 19 to 16 tiles (4), 15 to 8 major
+       release (1), 7 to 0 minor release (1)
 
 ``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
-refused. When a bit is set and cleared in one cycle it stays set.
+refused. ``CORE_ID`` reads ``0x1004_0101`` with OKAY at any time the core
+answers, running or not, and is never refused. A write to it answers SLVERR
+and changes nothing. A read cut by a core reset answers SLVERR with data 0,
+as at any address. The AXI slave answers ``CORE_ID`` itself, in place of the
+core's DECERR, from constants and one tie cell for each release bit. The spin
+and tile fields follow ``SPINS_PER_TILE`` and the tile count, so a 48-spin
+derivative reads 192 and 4. When a bit is set and cleared in one cycle it stays set.
 ``STEP_INDEX`` gives the step of the next trial and reads 16 after the
 schedule has ended and after a core reset. ``STEP_COUNT`` values above 16 act
 as 16 and read back as written. ``core_irq`` is ``(done and enable 4) or (link fault and enable 5)``.

@@ -72,6 +72,23 @@
        end else if (cut_read) begin
          rvalid <= 1'b1;
          rresp  <= RESPONSE_SLVERR;
+--- a/rtl/ising_core.v
++++ b/rtl/ising_core.v
+@@ -79,7 +79,13 @@
+   wire [1:0]  response_code;
+   wire [31:0] response_data;
+ 
+-  axi_slave u_axi (
++  // The tile size that CORE_ID reports, which must equal the hardened tile's
++  localparam SPINS_PER_TILE = 64;
++
++  axi_slave #(
++    .SPINS_PER_TILE (SPINS_PER_TILE),
++    .TILE_COUNT     (4)
++  ) u_axi (
+     .clock               (axi_clk),
+     .reset_n             (axi_reset_n),
+     .s_axi_awvalid       (s_axi_awvalid),
 --- a/rtl/release_bit.v
 +++ b/rtl/release_bit.v
 @@ -0,0 +1,16 @@

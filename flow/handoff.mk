@@ -15,6 +15,15 @@ HANDOFF_SDC_CORNERS := slow fast
 
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views
 
+# Release 1.1 hands off the ECO's top with release 1.0's tile.
+# HANDOFF_TOP_DIR=$(TOP_DIR) writes release 1.0's top instead.
+HANDOFF_TOP_DIR ?= $(ECO_DIR)
+HANDOFF_NETLIST := $(HANDOFF_DIR)/netlists/ising_core.v
+
+$(HANDOFF_NETLIST): $(HANDOFF_TOP_DIR)/final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
 # $(call handoff_files,LEVEL) lists the hand-off files of a level.
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _slow.lib _typical.lib _fast.lib \
 	_slow_early.lib _typical_early.lib _fast_early.lib .v _supply.v .spef \
@@ -28,7 +37,7 @@ $(HANDOFF_TILE)/spin_tile.%: $(TILE_DIR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/ising_core.%: $(TOP_DIR)/final.%
+$(HANDOFF_TOP)/ising_core.%: $(HANDOFF_TOP_DIR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -48,11 +57,11 @@ $(HANDOFF_TILE)/spin_tile_%.lib: $(TILE_DIR)/views/spin_tile_%.lib
 HANDOFF_TOP_LIBS := $(foreach corner,slow typical fast,$(HANDOFF_TOP)/ising_core_$(corner).lib $(HANDOFF_TOP)/ising_core_$(corner)_early.lib)
 HANDOFF_TILE_LIBS := $(foreach corner,slow typical fast,$(TILE_DIR)/views/spin_tile_$(corner).lib $(TILE_DIR)/views/spin_tile_$(corner)_early.lib)
 
-$(HANDOFF_TOP_LIBS) &: $(CHECKS)/spin_tile.final.v $(CHECKS)/ising_core.final.v $(TOP_DIR)/final.spef $(TILE_DIR)/final.spef \
+$(HANDOFF_TOP_LIBS) &: $(CHECKS)/spin_tile.final.v $(HANDOFF_NETLIST) $(HANDOFF_TOP_DIR)/final.spef $(TILE_DIR)/final.spef \
 		flow/handoff/top_timing_model.tcl flow/handoff/top_views.sdc flow/common/liberty_view.tcl $(BUILD)/platform/asap7.done
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
 	for corner in slow typical fast; do \
-		PLATFORM_DIR=$(PLATFORM_DIR) NETLISTS="$(wordlist 1,2,$^)" SPEF=$(TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef \
+		PLATFORM_DIR=$(PLATFORM_DIR) NETLISTS="$(wordlist 1,2,$^)" SPEF=$(HANDOFF_TOP_DIR)/final.spef TILE_SPEF=$(TILE_DIR)/final.spef \
 			CORNER=$$corner VIEWS=$(HANDOFF_TOP) \
 			$(TIMER) sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff/top_timing_model.tcl \
 			> $(HANDOFF_LOGS)/ising_core_timing_model_$$corner.log 2>&1 & \
@@ -62,11 +71,11 @@ $(HANDOFF_TOP_LIBS) &: $(CHECKS)/spin_tile.final.v $(CHECKS)/ising_core.final.v 
 	tail -n 3 $(HANDOFF_LOGS)/ising_core_timing_model_*.log; \
 	exit $$status
 
-$(HANDOFF_TOP)/ising_core.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(HANDOFF_TILE_LIBS) \
+$(HANDOFF_TOP)/ising_core.lef: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF_TILE_LIBS) \
 		flow/handoff/top_views.tcl flow/handoff/top_views.sdc flow/handoff/libraries.tcl
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
 	for corner in slow typical fast; do \
-		$(HANDOFF_ENV) DATABASE=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final.spef CORNER=$$corner VIEWS=$(HANDOFF_TOP) \
+		$(HANDOFF_ENV) DATABASE=$(HANDOFF_TOP_DIR)/final.odb SPEF=$(HANDOFF_TOP_DIR)/final.spef CORNER=$$corner VIEWS=$(HANDOFF_TOP) \
 			$(TIMER) $(OPENROAD) flow/handoff/top_views.tcl > $(HANDOFF_LOGS)/ising_core_views_$$corner.log 2>&1 & \
 	done; \
 	status=0; \
@@ -79,7 +88,7 @@ $(HANDOFF_TILE)/spin_tile_supply.v: $(TILE_DIR)/final.odb flow/handoff/netlist.t
 	@mkdir -p $(@D)
 	DATABASE=$< OUTPUT=$@ $(OPENROAD) flow/handoff/netlist.tcl
 
-$(HANDOFF_TOP)/ising_core_supply.v: $(TOP_DIR)/final.odb flow/handoff/netlist.tcl
+$(HANDOFF_TOP)/ising_core_supply.v: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/netlist.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< OUTPUT=$@ $(OPENROAD) flow/handoff/netlist.tcl
 
@@ -95,7 +104,13 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(3)_%.sdc: $(2)/final.odb $(2)/final.spef $(4) constra
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call standalone_sdc,spin_tile,$(TILE_DIR),$(mode))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call standalone_sdc,ising_core,$(TOP_DIR),$(mode),$(TILE_DIR)/views/spin_tile_%.lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call standalone_sdc,ising_core,$(HANDOFF_TOP_DIR),$(mode),$(TILE_DIR)/views/spin_tile_%.lib)))
+
+# UNCHANGED FILES
+# The tile's files and the top's LEF of release 1.1 equal release 1.0's.
+.PHONY: handoff-unchanged-check
+handoff-unchanged-check: $(call handoff_files,spin_tile) $(HANDOFF_TOP)/ising_core.lef
+	python3 scripts/content_digest.py --check runs/release_1.0_handoff.digest
 
 # SDC CHECK
 # Each level, mode and sign-off corner is timed once with the project's SDC
@@ -119,7 +134,7 @@ $(HANDOFF_CHECK)/$(1)_$(3)_%.written.txt: $(HANDOFF_DIR)/$(1)/$(1)_$(3)_%.sdc $(
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call slack_table,spin_tile,$(TILE_DIR),$(mode))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call slack_table,ising_core,$(TOP_DIR),$(mode),$(TILE_DIR)/views/spin_tile_%.lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call slack_table,ising_core,$(HANDOFF_TOP_DIR),$(mode),$(TILE_DIR)/views/spin_tile_%.lib)))
 
 HANDOFF_CHECK_NAMES := $(foreach level,spin_tile ising_core,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)_$(mode)_$(corner))))
 
@@ -140,7 +155,7 @@ handoff-sdc-cases: $(HANDOFF_TOP)/ising_core_func_slow.sdc $(HANDOFF_CHECK)/isin
 	@mkdir -p $(HANDOFF_CASE)
 	awk -f tests/cases/handoff_sdc/late_core_run.awk $< > $(HANDOFF_CASE)/ising_core_func_slow.sdc
 	! cmp -s $< $(HANDOFF_CASE)/ising_core_func_slow.sdc
-	$(HANDOFF_ENV) DATABASE=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final.spef CORNER=slow \
+	$(HANDOFF_ENV) DATABASE=$(HANDOFF_TOP_DIR)/final.odb SPEF=$(HANDOFF_TOP_DIR)/final.spef CORNER=slow \
 		SDC=$(HANDOFF_CASE)/ising_core_func_slow.sdc OUTPUT=$(HANDOFF_CASE)/slack.txt \
 		$(OPENROAD) flow/handoff/slack.tcl > $(HANDOFF_CASE)/slack.log 2>&1
 	! python3 flow/handoff/compare_slack.py late_core_run $(word 2,$^) $(HANDOFF_CASE)/slack.txt \

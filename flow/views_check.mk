@@ -26,13 +26,13 @@ view-check-tile: $(CHECKS)/spin_tile.final.v $(BUILD)/platform/asap7.done
 
 # The top's own timing is flat, with the tile's SPEF read for each instance.
 # Every port arc is compared once for each of its clocks.
-view-check-top: $(CHECKS)/ising_core.final.v $(CHECKS)/spin_tile.final.v $(BUILD)/platform/asap7.done \
+view-check-top: $(HANDOFF_NETLIST) $(CHECKS)/spin_tile.final.v $(BUILD)/platform/asap7.done \
 		$(foreach corner,slow typical fast,$(TOP_VIEWS_OUT)/ising_core_$(corner).lib)
 	@mkdir -p $(VIEWS_CHECK)
 	status=0; \
-	$(call view_check,ising_core,SS,$(TOP_VIEWS_OUT)/ising_core_slow.lib,$(TOP_VIEWS_SDC),$(CHECKS)/spin_tile.final.v $<,$(TOP_DIR)/final.spef,INSTANCE_SPEF="spin_tile $(TILE_DIR)/final.spef") \
-	$(call view_check,ising_core,TT,$(TOP_VIEWS_OUT)/ising_core_typical.lib,$(TOP_VIEWS_SDC),$(CHECKS)/spin_tile.final.v $<,$(TOP_DIR)/final.spef,INSTANCE_SPEF="spin_tile $(TILE_DIR)/final.spef") \
-	$(call view_check,ising_core,FF,$(TOP_VIEWS_OUT)/ising_core_fast.lib,$(TOP_VIEWS_SDC),$(CHECKS)/spin_tile.final.v $<,$(TOP_DIR)/final.spef,INSTANCE_SPEF="spin_tile $(TILE_DIR)/final.spef") \
+	$(call view_check,ising_core,SS,$(TOP_VIEWS_OUT)/ising_core_slow.lib,$(TOP_VIEWS_SDC),$(CHECKS)/spin_tile.final.v $<,$(HANDOFF_TOP_DIR)/final.spef,INSTANCE_SPEF="spin_tile $(TILE_DIR)/final.spef") \
+	$(call view_check,ising_core,TT,$(TOP_VIEWS_OUT)/ising_core_typical.lib,$(TOP_VIEWS_SDC),$(CHECKS)/spin_tile.final.v $<,$(HANDOFF_TOP_DIR)/final.spef,INSTANCE_SPEF="spin_tile $(TILE_DIR)/final.spef") \
+	$(call view_check,ising_core,FF,$(TOP_VIEWS_OUT)/ising_core_fast.lib,$(TOP_VIEWS_SDC),$(CHECKS)/spin_tile.final.v $<,$(HANDOFF_TOP_DIR)/final.spef,INSTANCE_SPEF="spin_tile $(TILE_DIR)/final.spef") \
 	exit $$status
 
 # The bad case is the slow tile view with the setup of scan_in[2] made 20 ps
