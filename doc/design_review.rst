@@ -274,3 +274,72 @@ is covered by a stage of the flow, a check or a run record.
        delays as plain numbers against the clocks.
      - ``make handoff-sdc-check`` (slack through every port within 0.5 ps
        of the project's SDC, SS and FF), integration notes
+
+Review of the release 1.1 plan
+------------------------------
+
+A reading of the release 1.1 plan, the identification register as a
+functional ECO on release 1.0's routed top, against the requirements and
+the landed interface, RTL, constraints and run records gave five findings.
+The plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - A plain incremental detailed route of the ECO's nets reroutes far
+       more than the patch. A trial on release 1.0's top touched 48 nets,
+       worked over the whole top and stopped on DRT-1231 at an untouched
+       scan input beside the new cells. The router also moves neighbours
+       and clock trunks, so the thin hold path at FF can go negative.
+     - fixed
+     - Only the patch's nets are routed, in a scratch session that holds
+       every net near the patch as FIXED wiring and leaves the rest out.
+       Their wiring is spliced into the patched database, and every other
+       net is compared wire by wire with release 1.0's.
+     - ``frozen`` figures ``nets_rerouted`` and ``cells_moved`` in the
+       ECO's sign-off run, the route stage's wire comparison, hold at FF
+       (*ECO of release 1.1*)
+   * - R25
+     - Each constant bit puts a gate in front of a response register, so
+       every path into that register gains about 18 ps at SS. At the host
+       access unit's ``response_data``, with the top's setup WNS at
+       +10.3 ps, that margin is not there by construction.
+     - fixed
+     - We read the SS slack at every candidate D pin first and put the gates
+       in front of the AXI slave's ``rdata``, ``rresp`` and ``bresp``
+       registers, with 286 ps or more to spare.
+     - slack table in *ECO of release 1.1*, setup at SS in the ECO's
+       sign-off run
+   * - R26
+     - ``make signoff`` with the ECO and a second top sign-off would run
+       about 6 h 30 min serially, against a build that already takes
+       5 h 19 min.
+     - fixed
+     - ``make signoff`` signs off the tile and the ECO's top, and compares
+       the rebuilt release 1.0 with content digests of its finals
+       (``make release-record``). Release 1.0's top sign-off is the target
+       ``signoff-release-1.0``.
+     - build-time record of the release 1.1 build
+   * - R27
+     - CI at 1,145 s already shares 15 cores. A third function run of the
+       top with mutants pushes it past 20 minutes.
+     - fixed
+     - The ECO's configuration takes the function checks, and release 1.0's
+       top keeps lock and design, since its RTL and bench are locked.
+     - CI record
+   * - R28
+     - "Readable at any time, never refused" contradicts the interface. A
+       ``CORE_ID`` read held in the AXI slave when ``core_rst_n`` asserts is
+       cut and answers SLVERR with data 0.
+     - fixed
+     - Every read that the core answers returns the value with OKAY. A read
+       cut by a core reset answers SLVERR, as at any address.
+     - bench test ``reset_core`` (a ``CORE_ID`` read with the core and one
+       just taken by the AXI slave, each cut by a core reset)

@@ -4,8 +4,8 @@ start = "build/ising_core/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # PATCH FIGURES
-# 65 cells added with 16 spare ties and 36 fill cells beside them,
-# 123 fill cells removed, 65 nets added and 57 reconnected.
+# 65 cells added with 16 spare ties and 38 fill cells beside them,
+# 122 fill cells removed, 65 nets added and 57 reconnected.
 [[goal]]
 figure = "cells_moved"
 max = 0

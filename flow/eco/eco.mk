@@ -34,7 +34,8 @@ define eco_stage
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=$(TOP_SDC) TOP_LEFS='$(TOP_LEFS)' TOP_LIBS='$(TOP_LIBS)' \
 		TOP_MEMORY_LIBS='$(TOP_MEMORY_LIBS)' TOP_VIEWS=$(TOP_VIEWS) REPORTS_DIR=$(ECO_DIR)/reports \
-		INPUT_DB=$(3) OUTPUT_DB=$@ PATCH_NETS=$(ECO_DIR)/patch_nets.txt PATCH_CELLS=$(ECO_DIR)/patch_cells.txt \
+		INPUT_DB=$(3) OUTPUT_DB=$@ RELEASE_DB=$(TOP_DIR)/final.odb \
+		PATCH_NETS=$(ECO_DIR)/patch_nets.txt PATCH_CELLS=$(ECO_DIR)/patch_cells.txt \
 		QT_QPA_PLATFORM=offscreen $(TIMER) $(OPENROAD) $(2) 2>&1 | tee $(ECO_DIR)/logs/$(1).log
 endef
 
@@ -44,7 +45,8 @@ eco-route: $(ECO_DIR)/2_route.odb
 eco-finish: $(ECO_DIR)/final.gds
 
 $(eval $(call stamp,$(ECO_DIR)/stamps/patch,$(TOP_DIR)/final.odb flow/eco/eco.tcl))
-$(eval $(call stamp,$(ECO_DIR)/stamps/route,$(ECO_DIR)/1_patch.odb $(ECO_DIR)/patch_nets.txt flow/eco/route.tcl))
+$(eval $(call stamp,$(ECO_DIR)/stamps/route,$(ECO_DIR)/1_patch.odb $(ECO_DIR)/patch_nets.txt $(TOP_DIR)/final.odb $(TOP_LEFS) \
+	flow/eco/route.tcl flow/eco/window_route.tcl flow/eco/compare_wires.tcl flow/eco/compare_objects.tcl))
 $(eval $(call stamp,$(ECO_DIR)/stamps/finish,$(ECO_DIR)/2_route.odb $(TOP_CORNER_LIBS) $(TOP_SDC) flow/top/finish.tcl flow/top/corners.tcl flow/top/libraries.tcl flow/common/corners.tcl flow/common/port_nets.tcl))
 
 # The patch names its nets and its added and removed cells for the route
@@ -52,6 +54,8 @@ $(eval $(call stamp,$(ECO_DIR)/stamps/finish,$(ECO_DIR)/2_route.odb $(TOP_CORNER
 $(ECO_DIR)/1_patch.odb $(ECO_DIR)/patch_nets.txt $(ECO_DIR)/patch_cells.txt &: $(ECO_DIR)/stamps/patch
 	$(call eco_stage,1_patch,flow/eco/eco.tcl,$(TOP_DIR)/final.odb)
 
+# Only the patch's nets are routed, in a scratch session of its own, and
+# spliced in. The router takes eight threads there.
 $(ECO_DIR)/2_route.odb: $(ECO_DIR)/stamps/route
 	$(call eco_stage,2_route,flow/eco/route.tcl,$(ECO_DIR)/1_patch.odb)
 

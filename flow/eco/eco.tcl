@@ -36,10 +36,30 @@ proc named_net {name} {
   return $net
 }
 
+proc above_m1 {layer} {
+  expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT} && [$layer getName] ni {M1 V0}}
+}
+
+# A new cell goes under the released wiring, so its master may have shapes
+# on M1 only. NAND3x2, for one, joins its fingers on M2.
 proc master {name} {
   set master [$::database findMaster $name]
   if {$master eq "NULL"} {
     error "master $name not found"
+  }
+  foreach term [$master getMTerms] {
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[above_m1 [$box getTechLayer]]} {
+          error "master $name has shapes on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[above_m1 [$box getTechLayer]]} {
+      error "master $name has an obstruction on [[$box getTechLayer] getName]"
+    }
   }
   return $master
 }
@@ -317,12 +337,13 @@ set response_valid [named_net response_valid]
 set reset_active [reset_active_net]
 puts "reset net [$reset_active getName], [llength [$reset_active getITerms]] pins"
 
+set answer_centre [centre [[register u_axi/outstanding] findITerm QN]]
 set read_answer [new_net u_axi/core_id_read_answer]
 add_gate u_axi/core_id_read_answer NOR3x1_ASAP7_75t_R $read_answer \
-  [list A $outstanding_inverse B $reset_active C $write]
+  [list A $outstanding_inverse B $reset_active C $write] $answer_centre
 set write_answer [new_net u_axi/core_id_write_answer]
 add_gate u_axi/core_id_write_answer NOR3x1_ASAP7_75t_R $write_answer \
-  [list A $outstanding_inverse B $reset_active C $write_inverse]
+  [list A $outstanding_inverse B $reset_active C $write_inverse] $answer_centre
 
 # RESPONSE REGISTERS
 # Each register's D pin takes a gate that forces its CORE_ID value: an OR
@@ -340,10 +361,10 @@ set read_select [new_net u_axi/core_id_read]
 add_gate u_axi/core_id_read AND3x2_ASAP7_75t_R $read_select \
   [list A $read_answer B $response_valid C $access] $read_centre
 set read_inverse_low [new_net u_axi/core_id_read_inverse_0]
-add_gate u_axi/core_id_read_inverse_0 NAND3x2_ASAP7_75t_R $read_inverse_low \
+add_gate u_axi/core_id_read_inverse_0 NAND3x1_ASAP7_75t_R $read_inverse_low \
   [list A $read_answer B $response_valid C $access] [list $centre_x [expr {$centre_y - 2000}]]
 set read_inverse_high [new_net u_axi/core_id_read_inverse_1]
-add_gate u_axi/core_id_read_inverse_1 NAND3x2_ASAP7_75t_R $read_inverse_high \
+add_gate u_axi/core_id_read_inverse_1 NAND3x1_ASAP7_75t_R $read_inverse_high \
   [list A $read_answer B $response_valid C $access] [list $centre_x [expr {$centre_y + 2000}]]
 
 set write_select [new_net u_axi/core_id_write]
