@@ -214,6 +214,8 @@ FUNCTION_TOP_JOBS ?= 4
 EARLY_JOBS ?= 2
 
 CI_FUNCTION := lock,design,bench,coverage,mutants
+# A comma in call's arguments splits them, so lists go in variables.
+CI_TOP_ONLY := lock,design
 CI_PARTS := ci-function-tile ci-function-top ci-function-eco ci-tile-place ci-top-synth ci-eco-synth \
 	ci-flow-checks ci-early-tile ci-early-top ci-early-eco ci-design-checks ci-cases
 
@@ -260,7 +262,7 @@ ci-function-tile:
 	$(call ci_part,signoff run signoff/spin_tile.toml --only $(CI_FUNCTION) --out $(CI_OUT)/spin_tile -j $(FUNCTION_TILE_JOBS))
 
 ci-function-top:
-	$(call ci_part,signoff run signoff/ising_core.toml --only lock,design --out $(CI_OUT)/ising_core -j 1)
+	$(call ci_part,signoff run signoff/ising_core.toml --only $(CI_TOP_ONLY) --out $(CI_OUT)/ising_core -j 1)
 
 ci-function-eco: ci-eco-synth
 	$(call ci_part,signoff run signoff/ising_core_eco1.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ising_core_eco1 -j $(FUNCTION_TOP_JOBS))

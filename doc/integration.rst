@@ -108,6 +108,48 @@ the kit from that copy.
 We ask the chip team to build its kit with the same script, or with the same
 exclusion, and to run the check on the chip's own netlist.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed top with the read-only register
+``CORE_ID`` at ``0x30230`` added as a metal and placement patch in fill
+sites (``runs/eco_release_1.1.rst``). The tiles and every port are as in
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - in release 1.1
+   * - ``ising_core.gds``, ``ising_core.v``, ``ising_core_supply.v``,
+       ``ising_core.spef``
+     - new, from the ECO's final database
+   * - ``ising_core_*.lib``
+     - new, from the ECO's flat netlist
+   * - ``ising_core.lef``
+     - unchanged, checked equal to release 1.0's by ``make handoff``
+   * - ``ising_core_*.sdc``
+     - unchanged constraints, rewritten by the same script
+   * - every ``spin_tile`` file
+     - unchanged, checked equal to release 1.0's by digest
+
+Software reads ``CORE_ID`` with one AXI4-Lite read at ``0x30230``. It
+answers ``0x1004_0101`` with OKAY whenever the core answers, running or
+not. Bits 31 to 20 give the spins on the die, 19 to 16 the tiles, 15 to 8
+the major and 7 to 0 the minor release. Release 1.0 answers the same
+address with DECERR, which tells the two apart.
+
+A later metal-only change sets the release field without moving a cell.
+Each release bit ``i`` has a tie in use,
+``u_axi/release_bits[i].u_bit/high.u_tie`` or ``low.u_tie``, and an open tie
+of the other value beside it, ``spare_low.u_tie`` or ``spare_high.u_tie``.
+The tie drives pin ``B1`` of the AO22 ``u_axi/core_id_rdata_i_gate``. To
+flip a bit, reconnect ``B1`` to the spare's output. The change touches M1
+and above only, since both ties are already placed. Its sign-off
+configuration then starts ``[frozen]`` from release 1.1's final database
+and keeps ``base_layers`` beside ports, pins, pin order and outline, which
+proves that every cell and fill cell stays in its place.
+
 Hand-off files
 --------------
 

@@ -578,16 +578,19 @@ Control and results:
        release (1), 7 to 0 minor release (1)
 
 ``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
-refused. ``CORE_ID`` reads ``0x1004_0101`` with OKAY at any time the core
-answers, running or not, and is never refused. A write to it answers SLVERR
-and changes nothing. A read cut by a core reset answers SLVERR with data 0,
-as at any address. The AXI slave answers ``CORE_ID`` itself, in place of the
-core's DECERR, from constants and one tie cell for each release bit. The spin
-and tile fields follow ``SPINS_PER_TILE`` and the tile count, so a 48-spin
-derivative reads 192 and 4. When a bit is set and cleared in one cycle it stays set.
+refused. When a bit is set and cleared in one cycle it stays set.
 ``STEP_INDEX`` gives the step of the next trial and reads 16 after the
 schedule has ended and after a core reset. ``STEP_COUNT`` values above 16 act
-as 16 and read back as written. ``core_irq`` is ``(done and enable 4) or (link fault and enable 5)``.
+as 16 and read back as written. ``core_irq`` is ``(done and enable 4) or (link
+fault and enable 5)``.
+
+``CORE_ID`` reads ``0x1004_0101`` with OKAY at any time the core answers,
+running or not, and is never refused. A write to it answers SLVERR and changes
+nothing. A read cut by a core reset answers SLVERR with data 0, as at any
+address. The AXI slave answers ``CORE_ID`` itself, in place of the core's
+DECERR, from constants and one tie cell for each release bit. The spin and
+tile fields follow ``SPINS_PER_TILE`` and the tile count, so a 48-spin
+derivative reads 192 and 4.
 
 Start and stop
 ~~~~~~~~~~~~~~
