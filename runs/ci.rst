@@ -135,5 +135,10 @@ sign-off runs:
    * - d7cad10, ``make release`` brings the tile's finals up to date first, machine otherwise idle
      - 1,145
      - function, ``ising_core`` (1,144 s)
+   * - b72bc05, release 1.1 function checks on the ECO's configuration,
+       beside the tile's flow at 4 and 12 threads
+     - 830
+     - function, ``ising_core_eco1`` (784 s)
 
-Every part passed in each.
+Every part passed in each. The run of commit fa57199 before it failed
+``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.
