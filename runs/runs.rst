@@ -547,3 +547,11 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - not run
      - not an area run
+   * - ising_core_eco1 window route of the 122 patch nets, trial on release 1.0's release build (``make eco-route``, commit fa57199's scripts before the report fix)
+     - scratch route ended, 745 s, then the report step stopped on a script fault (*Release 1.1 ECO*)
+     - not run
+     - not run
+     - not run
+     - not reported
+     - 0 (detailed route)
+     - not an area run
