@@ -142,8 +142,13 @@ touches nothing else.
   not run since.
 
 After the splice, ``compare_wires.tcl`` and ``compare_objects.tcl`` check
-that every net off the patch list keeps its wires and that every other
-object equals the patched database and release 1.0's final one.
+that every net off the patch list keeps its wires, against the patched
+database and release 1.0's final one, and that every other object equals
+the patched database's. We ran
+both scripts on the tile's clock-tree database against itself, where they
+passed (48,197 nets and 102,519 objects alike), and on the tile's placed
+database against its clock-tree database, where they stopped with 2,548
+nets and 5,294 objects that differ.
 
 Equivalence
 -----------
@@ -153,6 +158,40 @@ limited to M1, ``signoff run --only equiv,structure,placement`` passed
 equivalence, structure and placement. The current patch differs from that
 one in two masters (NAND3x1 for NAND3x2) and the answer gates' place. It
 has not been checked again.
+
+Mutants on the patched RTL
+--------------------------
+
+``signoff run signoff/ising_core_eco1.toml --only bench,coverage,mutants -j 4``
+on the patched sources of commit 9d776af drew the same mutants as release
+1.0's top, with the same two survivors of the main bench (*Ising core plan*,
+section "Mutants", top 0 and top 103).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught, both benches
+     - caught, main bench alone
+     - survivors
+   * - all modules
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+     - 0
+   * - control
+     - 20 of 20 (100%)
+     - 19 of 20 (95.0%)
+     - 103, main bench alone
+
+- Mutant 0 (``sum_row[0]`` stuck at 0 in ``tile_noise.v``, line 124) is
+  equivalent, so no test can catch it. ``carry_row[0]`` is always 0, bit 0
+  of the final sum carries nothing into bit 1, and the threshold takes bits
+  24 to 9. The sign-off proof leaves it undecided after its minute. This is
+  our reasoning and not a proof that we ran.
+- Mutant 103 (``message_write_pointer == index`` stuck at 1 in
+  ``rx_lookup.v``) is caught by ``message_buffer`` of the extra bench.
+  The extra bench does not count at a release, where the main bench's 95.0%
+  stands against the bar of 14 of 20.
 
 Timing before and after
 -----------------------
