@@ -25,7 +25,8 @@ if not added or not reconnected or len(routed) != reconnected + counts.get("net 
 
 # The frozen check counts no fill cell, and no cell without a signal pin,
 # such as the spare ties. An exception for the removed fill would match no
-# change and fail.
+# change and fail. Its rerouted nets are the new nets as well as the
+# reconnected ones, so the goal is every routed patch net.
 text = f"""# Written by scripts/frozen_config.py from the ECO's patch record. Do not edit.
 [frozen]
 start = "build/ising_core/final.odb"
@@ -52,13 +53,13 @@ max = {added}
 
 [[goal]]
 figure = "nets_rerouted"
-min = {reconnected}
-max = {reconnected}
+min = {len(routed)}
+max = {len(routed)}
 """
 
 if arguments.check:
     if open(arguments.check).read() != text:
         sys.exit(f"FROZEN CONFIG FAIL: {arguments.check} differs from the patch record; rerun scripts/frozen_config.py")
-    print(f"FROZEN CONFIG PASS: {added} cells added, {reconnected} nets reconnected")
+    print(f"FROZEN CONFIG PASS: {added} cells added, {len(routed)} nets routed")
 else:
     sys.stdout.write(text)

@@ -24,5 +24,5 @@ max = 65
 
 [[goal]]
 figure = "nets_rerouted"
-min = 57
-max = 57
+min = 122
+max = 122
