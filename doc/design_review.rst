@@ -281,8 +281,8 @@ Review of the release 1.1 plan
 A reading of the release 1.1 plan, the identification register as a
 functional ECO on release 1.0's routed top, against the requirements and
 the landed interface, RTL, constraints and run records gave five findings.
-The plan was fixed for each. The runs that cover R24 to R26 have not yet
-run end to end on release 1.1 (*Release 1.1 ECO*, section "Open").
+The plan was fixed for each, and the release 1.1 build ran the runs that
+cover them (*Release 1.1 ECO*).
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ run end to end on release 1.1 (*Release 1.1 ECO*, section "Open").
        worked over the whole top and stopped on DRT-1231 at an untouched
        scan input beside the new cells. The router also moves neighbours
        and clock trunks, so the thin hold path at FF can go negative.
-     - fixed, run open
+     - fixed
      - Only the patch's nets are routed, in a scratch session that holds
        every net near the patch as FIXED wiring and leaves the rest out.
        Their wiring is spliced into the patched database, and every other
@@ -312,7 +312,7 @@ run end to end on release 1.1 (*Release 1.1 ECO*, section "Open").
        every path into that register gains about 18 ps at SS. At the host
        access unit's ``response_data``, with the top's setup WNS at
        +10.3 ps, that margin is not there by construction.
-     - fixed, run open
+     - fixed
      - We read the SS slack at every candidate D pin first and put the gates
        in front of the AXI slave's ``rdata``, ``rresp`` and ``bresp``
        registers, with 286 ps or more to spare.
@@ -322,7 +322,7 @@ run end to end on release 1.1 (*Release 1.1 ECO*, section "Open").
      - ``make signoff`` with the ECO and a second top sign-off would run
        about 6 h 30 min serially, against a build that already takes
        5 h 19 min.
-     - fixed, run open
+     - fixed
      - ``make signoff`` signs off the tile and the ECO's top, and compares
        the rebuilt release 1.0 with content digests of its finals
        (``make release-record``). Release 1.0's top sign-off is the target

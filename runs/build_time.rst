@@ -1,6 +1,84 @@
 Build time
 ==========
 
+Release build of commit f1c2e2a, release 1.1
+--------------------------------------------
+
+One ``make signoff`` on an empty build folder, from a clean checkout, took
+2 h 25 min (145.3 min from the first start to the last end) on the 15
+cores of this machine, against the aim of 5.5 hours. CI ran beside the
+first 11 minutes, and ``make release`` on the other build folder beside
+the rest. The stages ran at their pinned thread counts. The table is
+``make stage-times`` on that build, with stages under 0.5 min folded into
+their neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start (min)
+     - time (min)
+   * - tile synthesis, beside both top syntheses
+     - 0
+     - 1.1
+   * - tile floorplan, grid, scan, placement
+     - 1.1
+     - 2.2
+   * - tile tree
+     - 3.3
+     - 2.4
+   * - tile route
+     - 5.8
+     - 31.4
+   * - tile ECO (extraction, repair, route from the guides)
+     - 37.1
+     - 27.5
+   * - tile threshold swap, finish, GDS
+     - 64.6
+     - 2.3
+   * - tile views, three corners side by side
+     - 66.9
+     - 4.9
+   * - tile sign-off, beside the top's flow
+     - 71.8
+     - 25.8
+   * - top floorplan, grid, scan, placement
+     - 71.9
+     - 3.6
+   * - top tree
+     - 75.5
+     - 8.4
+   * - top route
+     - 83.8
+     - 29.6
+   * - top threshold swap, finish, GDS
+     - 113.5
+     - 1.8
+   * - release record and frozen check
+     - 115.3
+     - under 0.1
+   * - ECO patch
+     - 115.3
+     - 0.1
+   * - ECO route of the patch nets
+     - 115.4
+     - 5.4
+   * - ECO finish and GDS
+     - 120.7
+     - 1.1
+   * - ECO top sign-off, ``-j 12``
+     - 122.0
+     - 23.3
+   * - own checks but the IR sum, beside the ECO top's sign-off
+     - 122.0
+     - 15.7
+
+The first release 1.1 build, at commit 9d776af in the project's own
+checkout, took 2 h 21 min with the machine otherwise idle but for one
+mutant run. Release 1.0's build below ran the same tile and top stages
+at the same thread counts on an earlier machine and took 5 h 19 min. Its
+tile route took 4,687 s against 1,884 s here.
+
 Release build of commit e6f81c9
 -------------------------------
 

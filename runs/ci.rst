@@ -139,6 +139,10 @@ sign-off runs:
        beside the tile's flow at 4 and 12 threads
      - 830
      - function, ``ising_core_eco1`` (784 s)
+   * - f1c2e2a, frozen goal corrected, beside the release 1.1 build's
+       synthesis and tile placement
+     - 643
+     - function, ``ising_core_eco1`` (620 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

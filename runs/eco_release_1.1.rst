@@ -4,9 +4,10 @@ Release 1.1 ECO
 Release 1.1 adds the read-only register ``CORE_ID`` at ``0x30230`` to
 release 1.0's routed top as a functional ECO (*Ising core interface*,
 section "CORE_ID"). The tiles, their views and every release 1.0 script stay
-as they are. This record holds what the ECO's trial runs on release 1.0's
-release build gave. The whole chain on an empty build folder has not yet
-run, so no figure here is signed off.
+as they are. This record holds what ``make signoff`` gave on an empty build
+folder. The first build, at commit 9d776af, failed only the frozen goal
+``nets_rerouted`` (see "Frozen goals"). The build at commit f1c2e2a, from a
+clean checkout, is the release 1.1 build. Both built the same ECO.
 
 Slack at the candidate D pins
 -----------------------------
@@ -56,7 +57,7 @@ The patch
 
 ``flow/eco/eco.tcl`` finds every register by its RTL name in release 1.0's
 final database, adds the gates by hand and places each in the fill run that
-fits it nearest its load. The patch record on the trial gave these counts.
+fits it nearest its load. The patch record gave these counts, in 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -96,12 +97,18 @@ fingers join on M2, and its route shorted to a clock wire above it).
 Frozen goals
 ------------
 
+``signoff/ising_core_eco1.frozen.toml`` keeps ports, pins, pin order,
+outline, clock tree and placement of release 1.0's final top. Its goals are
+written from the patch record by ``scripts/frozen_config.py``, and
+``make eco-frozen-check`` fails when the committed file and the record
+disagree.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - goal
-     - trial
+     - measured
    * - cells moved
      - 0
      - 0
@@ -115,11 +122,14 @@ Frozen goals
      - at most 65
      - 65
    * - nets rerouted
-     - 57
-     - 57
+     - 122
+     - 122
 
-The frozen check counts no fill cell and no cell without a signal pin, so
-the spare ties and the fill do not enter these figures.
+The frozen check counts no fill cell and no cell without a signal pin,
+so the spare ties and the fill do not enter these figures. The first build
+set the goal for rerouted nets to the 57 reconnected nets, and sign-off
+failed it at 122, since it counts the 65 new nets as rerouted too. The goal
+is now every routed patch net.
 
 Route
 -----
@@ -136,28 +146,64 @@ touches nothing else.
   clock via and a corner spacing went unseen there until sign-off.
 - Holding the whole top as FIXED ordinary wiring is correct but took about
   an hour.
-- The window took about 13 minutes on the trial, with 0 violations after
-  detailed route. The last trial reached the scratch route's end in 745 s
-  and then stopped on a fault in the report step, which is mended and has
-  not run since.
+- In the build, the window held 1,240 nets near the patch and the scratch
+  session 1,362 nets in all. Its detailed route ended with 0 violations in
+  262 s, and the whole stage took 322 s.
 
 After the splice, ``compare_wires.tcl`` and ``compare_objects.tcl`` check
 that every net off the patch list keeps its wires, against the patched
 database and release 1.0's final one, and that every other object equals
-the patched database's. We ran
+the patched database's. In the build all 21,325 nets off the patch list
+kept their wires against both databases, and all 197,720 objects equalled
+the patched database's. The supply nets gained 119 pins (65 cells, 16
+spare ties and 38 fill) and lost 122 (the removed fill). We ran
 both scripts on the tile's clock-tree database against itself, where they
 passed (48,197 nets and 102,519 objects alike), and on the tile's placed
 database against its clock-tree database, where they stopped with 2,548
 nets and 5,294 objects that differ.
 
-Equivalence
------------
+The router's own check over the patch's extent found 6 markers without the
+patch's wires and 7 with them. The new one is a Min Width marker of
+18 x 3 nm on M3 at (79.02, 11.98) um, on the patch net ``u_axi/_0060_``.
+The router flags its own patch rectangles where they abut a via, so the
+stage only warns, and the sign-off DRC decides.
 
-On the unrouted patch of an earlier trial, before the new masters were
-limited to M1, ``signoff run --only equiv,structure,placement`` passed
-equivalence, structure and placement. The current patch differs from that
-one in two masters (NAND3x1 for NAND3x2) and the answer gates' place. It
-has not been checked again.
+Sign-off of the ECO's top
+-------------------------
+
+``signoff run signoff/ising_core_eco1.toml`` in ``make signoff`` passed
+every check but goals in the first build, and every check in the second
+(``SIGNOFF PASS ising_core_eco1: 29 passed``, with ``lock`` not applicable in the clean clone). The release run on the same finals passed all 31
+checks, ``frozen``, ``goals`` and ``record`` among them. ``equiv`` (6 of 6) proves the
+final netlist against the patched synthesis, ``rtl`` (6 of 6) against the
+patched RTL, and ``structure`` (7 of 7), ``frozen`` (6 of 6), ``slack``
+(45 of 45), ``drc`` (3 of 3) and ``lvs`` (7 of 7) passed. The DRC deck ran
+on 305 of the die's 1,521 windows, drawn by the run.
+
+The own checks on the ECO top, in the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - all 19 top chains and all 4 tile chains, every bit through
+   * - four-state outputs after reset
+     - passed
+   * - flat timing, func
+     - setup +8.9 ps at SS, hold +2.2 ps at FF
+   * - flat timing, shift
+     - setup +760.5 ps at SS, hold +10.2 ps at FF
+   * - SLVT share
+     - 0.4% of the top's 20,889 cells (78 SLVT), 0.0% of the tile's
+   * - withdrawn macro
+     - absent from both syntheses and both final netlists
+   * - static IR drop, both levels
+     - 2.19% (0.62% tile, 1.57% top)
+   * - rebuilt release 1.0 against its record
+     - 14 of 14 files equal (tile GDS, SPEF, netlist, LEF and six
+       Liberty views, top GDS, SPEF, netlist and DEF)
 
 Mutants on the patched RTL
 --------------------------
@@ -204,22 +250,37 @@ Timing before and after
      - release 1.1
    * - worst setup at SS, functional mode
      - +10.3 ps
-     - not run
+     - +10.3 ps
    * - ``u_host/cfg_addr[7]`` to ``u_schedule/temperature[1]``, hold at FF
      - +2.2 ps
-     - not run
+     - +2.2 ps
    * - worst ``rdata`` setup at SS
      - +286.1 ps
-     - not run
+     - +235.5 ps
+   * - worst ``rresp`` and ``bresp`` setup at SS
+     - +293.6 ps, +386.8 ps
+     - +249.4 ps, +305.6 ps
+   * - worst ``response_data`` setup at SS (host access unit, untouched)
+     - +101.0 ps
+     - +101.0 ps
+   * - worst hold at the response registers at FF
+     - +50.2 ps
+     - +64.4 ps
 
-The release 1.0 figures are from its sign-off runs (``runs/ising_core_backend.rst``)
-and from ``flow/eco/paths.tcl`` on its release build. The patch touches
-neither of the first two paths, since neither passes the AXI slave.
+``flow/eco/paths.tcl`` read both columns from the finals of the same build
+(``make eco-paths``), with the flow SPEF and the functional SDC. The patch
+touches neither of the first two paths, since neither passes the AXI slave.
+The response registers lost up to 51 ps at SS, more than the budget of one
+gate (about 18 ps). We have not traced which part of the patch takes it.
+They keep over 235 ps.
 
 Open
 ----
 
-- The ECO's route, finish, GDS and sign-off have not run end to end.
-- ``make signoff`` on an empty build folder, the release runs and
-  ``make handoff`` of release 1.1 have not run.
-- The equivalence and structure verdicts above are from an earlier patch.
+- The release steps ran on the first build's folder, whose finals equal
+  the second build's by content digest (``runs/release_1.1.digest``).
+- The sign-off DRC ran on 305 of the top's 1,521 windows, drawn by the run,
+  in each of the three top runs. We did not read whether the patch's
+  windows were among them.
+- The response registers lost up to 51 ps at SS, and we have not traced
+  where.

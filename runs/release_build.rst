@@ -181,3 +181,101 @@ build/handoff/*/*`` after the release steps.
 
 The SRAMs stay empty cells in both GDS files. Their layout comes with the
 memory release (*Ising core integration*, section "Hand-over").
+
+Release 1.1
+-----------
+
+Release 1.1 is the ECO top ``ising_core_eco1`` on release 1.0's tile. We
+ran ``make signoff`` on an empty build folder twice on this machine.
+
+- At commit 9d776af, in the project's own checkout (start 17:07, end 19:28,
+  exit status 1). Every check passed but the frozen goal
+  ``nets_rerouted``, whose limit of 57 counted only the reconnected nets.
+  Commit f1c2e2a sets it to all 122 patch nets.
+- At commit f1c2e2a, cloned into a fresh checkout with an empty build
+  folder (start 19:40, end 22:05, wall time 2 h 25 min, exit status 0).
+  The clone has no lock beside it, so ``lock`` did not apply there. It
+  passed in the first build, in the project's own checkout.
+
+CI (``.ci/run`` in another clone, 643 s) ran during the second build's
+synthesis and placement. ``runs/signoff.csv``, rewritten by the second
+build's ``--record`` runs, stayed byte-identical to the first build's.
+The ECO top's finals and its synthesis equal the first build's by content
+digest (``runs/release_1.1.digest``), and so do the tile's and release
+1.0's top finals by the release record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` whole run, ``-j 4 --record``
+     - ``SIGNOFF PASS spin_tile: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record``
+     - 1,551
+   * - ``ising_core_eco1`` whole run, ``-j 12 --record``
+     - ``SIGNOFF PASS ising_core_eco1: 29 passed; not applicable: lock,
+       antenna, rebuilt, faults, record``
+     - 1,399
+   * - release record (``make release-record``)
+     - ``RECORD PASS: 14 of 14 files equal the record``
+     - not timed
+   * - frozen goals (``make eco-frozen-check``)
+     - ``FROZEN CONFIG PASS: 65 cells added, 122 nets routed``
+     - not timed
+   * - own checks
+     - ``SCAN PASS`` (4 tile chains, 19 top chains), ``FOUR-STATE PASS``,
+       ``FLAT TIMING PASS`` at SS and FF in both modes, SLVT share,
+       withdrawn macro, IR sum 2.19%
+     - 941
+
+Release steps
+~~~~~~~~~~~~~
+
+``make release`` ran on the build folder of the first build, with the
+checkout at commit f1c2e2a and the frozen goal corrected (start 19:59, wall
+time 4,080 s, exit status 0). The checkout also held the picture target of
+the next commit, which no release step reads. Its finals equal the second build's by content digest
+(``runs/release_1.1.digest``), so the release runs judged the same files.
+The second build ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` ``--release``, ``-j 4``
+     - ``SIGNOFF PASS spin_tile: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``
+     - 1,796
+   * - ``ising_core_eco1`` ``--release``, ``-j 12``
+     - ``SIGNOFF PASS ising_core_eco1: 31 passed; not applicable: antenna,
+       rebuilt, faults``
+     - 1,749
+   * - ``make handoff``, the ECO top's Liberty views (three corners side by
+       side, 4 threads each)
+     - every file of both levels written
+     - 1,242
+   * - ``make handoff-sdc-check``
+     - all 8 rows within 0.001 ps of the project's SDC
+     - not timed
+   * - ``make handoff-unchanged-check``
+     - ``RECORD PASS: 16 of 16 files equal the record`` (the tile's 15
+       files and the top's LEF against release 1.0's)
+     - not timed
+   * - ``make view-check-tile``, ``make view-check-top``
+     - ``VIEW CHECK PASS`` at SS, TT and FF (0 of 2,608 and 0 of 4,024 arcs
+       beyond 5 ps)
+     - not timed
+
+Both release runs passed their ``record`` check (18 of 18 items at the
+tile, 19 of 19 at the ECO top). The ECO top's release run also passed
+``frozen`` (6 of 6) and ``goals`` (9 of 9).
+
+The content digests of the ECO top's hand-off files are in
+``runs/release_1.1_handoff.digest``. The layout pictures are
+``runs/ising_core_eco1_final.png`` (the whole top, from the finish stage)
+and ``runs/ising_core_eco1_patch.png`` (the patch's cells in green and its
+nets in yellow, ``make eco-picture``), both from the first build.

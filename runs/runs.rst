@@ -555,3 +555,43 @@ DRC count is the detailed router's last figure. Area is
      - not reported
      - 0 (detailed route)
      - not an area run
+   * - ising_core_eco1 window route of the 122 patch nets in ``make signoff`` at commit 9d776af (``make eco-route``)
+     - routed and spliced in 322 s, every other net's wires and every object unchanged, one new router marker of 18 x 3 nm (*Release 1.1 ECO*)
+     - not run
+     - not run
+     - not run
+     - not reported
+     - 0 (detailed route)
+     - not an area run
+   * - ising_core_eco1 whole run in ``make signoff`` at commit 9d776af
+     - SIGNOFF FAIL, goals only (``nets_rerouted`` 122 against a limit of 57 that left out the new nets)
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco1 ``signoff run --release``, release 1.1 (``make release`` at commit f1c2e2a on the first build)
+     - SIGNOFF PASS, 31 checks passed
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read
+   * - both levels' hand-off views, release 1.1, ``make view-check-tile`` and ``make view-check-top``
+     - own check: PASS at SS, TT and FF on both levels (tile 2,608 arcs within 2.3 ps, top 4,024 arcs within 0.5 ps)
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - not run
+     - not an area run
+   * - ising_core_eco1 whole run in ``make signoff`` at commit f1c2e2a, clean checkout, empty build folder
+     - SIGNOFF PASS, 29 checks passed, lock not applicable in the clone
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read

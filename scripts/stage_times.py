@@ -32,6 +32,8 @@ def main(build):
         ("spin_tile", os.path.join(build, "spin_tile", "logs")),
         ("ising_core", os.path.join(build, "ising_core", "synth", "logs")),
         ("ising_core", os.path.join(build, "ising_core", "logs")),
+        ("ising_core_eco1", os.path.join(build, "ising_core_eco1", "synth", "logs")),
+        ("ising_core_eco1", os.path.join(build, "ising_core_eco1", "logs")),
         ("sign-off", os.path.join(build, "logs")),
     ]
     rows = []

@@ -94,3 +94,13 @@ $(ECO_DIR)/reports/paths_eco_%.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef f
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views DATABASE=$< SPEF=$(word 2,$^) CORNER=$* \
 		SDC=constraints/ising_core.func.sdc OUTPUT=$@ $(OPENROAD) flow/eco/paths.tcl > $@.log 2>&1
+
+# PICTURE
+# The patch's cells and nets over the placement. select only works in the
+# GUI, so OpenROAD runs with -gui on an offscreen display.
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/patch.png
+
+$(ECO_DIR)/patch.png: $(ECO_DIR)/final.odb $(ECO_DIR)/patch_cells.txt $(ECO_DIR)/patch_nets.txt flow/eco/picture.tcl
+	DATABASE=$< PATCH_CELLS=$(word 2,$^) PATCH_NETS=$(word 3,$^) OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit -no_init flow/eco/picture.tcl > $(ECO_DIR)/patch.png.log 2>&1
