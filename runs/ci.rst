@@ -143,6 +143,10 @@ sign-off runs:
        synthesis and tile placement
      - 643
      - function, ``ising_core_eco1`` (620 s)
+   * - 9c611ee, release 1.1 records and the patch picture target, machine
+       otherwise idle
+     - 671
+     - function, ``ising_core_eco1`` (644 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.
