@@ -344,3 +344,73 @@ cover them (*Release 1.1 ECO*).
        cut by a core reset answers SLVERR, as at any address.
      - bench test ``reset_core`` (a ``CORE_ID`` read with the core and one
        just taken by the AXI slave, each cut by a core reset)
+
+Review of the release 1.2 plan
+------------------------------
+
+A reading of the release 1.2 plan, a metal-only change of release 1.1's
+final top, against the requirements, the landed release 1.1 scripts and
+records and the sign-off command's help gave four findings. The plan was
+fixed for each, and the release 1.2 build ran the runs that cover them
+(*Release 1.2 change*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - The frozen check counts only cells with a connected signal pin.
+       After the swap, bit 0's and bit 1's spare ties gain a net and the
+       ties that they replace lose theirs, so goals of 0 added and 0
+       removed fail after a full build.
+     - fixed
+     - Each net keeps its name and only its driver moves to the spare.
+       The goals are exactly 2 cells added and 2 removed, with the reason
+       beside them, none moved or resized, and 2 nets rerouted. Placement
+       and ``base_layers`` prove that nothing moved.
+     - ``frozen`` and ``goals`` in release 1.2's sign-off run, after a
+       ``--only frozen`` run on the first database (17 of 17 items, 2 added,
+       2 removed, 2 rerouted)
+   * - R30
+     - The sign-off draws its DRC windows from the design and a seed. If
+       the route stage excuses new router markers by their kind, a real
+       sliver at another via of a rerouted tie net passes the stage, lies
+       outside every drawn window and ships.
+     - fixed
+     - The route stage stops on any router marker that the change adds.
+       A marker is excused only by the geometry read at its own place.
+       The drc check runs again with other seeds until every window that
+       the release 1.1 patch and the release 1.2 change touch has been
+       drawn.
+     - route stage log (no new marker), drc runs with ``--seed`` in the
+       release 1.2 record
+   * - R31
+     - Rewriting the comment in release 1.1's route script changes its
+       content stamp, so make reruns release 1.1's route, finish and GDS in
+       every build folder. A failure rule added there would stop the
+       rebuild of 1.1 on its own marker, and release 1.2 would have no
+       start database.
+     - fixed
+     - Release 1.1's route script stays as it is. Its claim is corrected
+       in release 1.1's run record and the integration notes. Release
+       1.2's route, ``flow/eco/change_route.tcl``, runs it and then fails
+       on any new marker.
+     - the rebuilt release 1.1 top equal to its record in ``make signoff``
+       (``make release-record-1.1``)
+   * - R32
+     - After release 1.2 the cells named ``spare_*`` drive bits 0 and 1. A
+       later change that follows the names reconnects ``B1`` to the tie
+       that already drives it, the bit keeps its value, and the error shows
+       only when ``equiv`` fails after a full build.
+     - fixed
+     - ``flow/eco/release_change.py`` finds the tie in use from the net on
+       ``B1``, reads the whole release field before and after the change,
+       and stops unless it reads the new release. The record and the
+       integration notes list the tie that drives each bit.
+     - change stage log (``0x0101`` before, ``0x0102`` after), bench reads
+       ``0x1004_0102``, ``equiv``

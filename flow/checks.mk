@@ -10,9 +10,11 @@ FOUR_STATE_DESIGN ?= designs/ising_core.json
 KIT_VERILOG = $(PLATFORM_DIR)/verilog
 
 .PHONY: checks scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
-.PHONY: check-cases scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record release-record-cases frozen-config-cases
+.PHONY: check-cases scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record release-record-cases frozen-config-cases frozen-goals-cases
+.PHONY: gds-layers-cases drc-windows-cases \
+	gds-layers-cases drc-windows-cases
 checks: scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
-check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record-cases frozen-config-cases
+check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record-cases frozen-config-cases frozen-goals-cases
 
 # NETLISTS
 $(CHECKS)/spin_tile.%.v: $(TILE_DIR)/%.odb
@@ -186,3 +188,44 @@ frozen-config-cases:
 	! python3 scripts/frozen_config.py $(FROZEN_CASES)/patch_cells.txt $(FROZEN_CASES)/patch_nets.txt --check $(CHECKS)/cases/frozen_config/changed.toml
 	{ cat $(FROZEN_CASES)/patch_cells.txt; echo 'cell moved u_axi/core_id_access_gate 1 0'; } > $(CHECKS)/cases/frozen_config/unparsed.txt
 	! python3 scripts/frozen_config.py $(CHECKS)/cases/frozen_config/unparsed.txt $(FROZEN_CASES)/patch_nets.txt
+
+# The change's goals pass against a record of two swapped ties, and fail
+# with a third net routed or with a record line that is not understood.
+GOALS_CASES := tests/cases/frozen_goals
+
+frozen-goals-cases:
+	@mkdir -p $(CHECKS)/cases/frozen_goals
+	python3 scripts/frozen_goals.py signoff/ising_core_eco2.toml $(GOALS_CASES)/change_cells.txt $(GOALS_CASES)/change_nets.txt
+	{ cat $(GOALS_CASES)/change_nets.txt; echo 'u_axi/_0060_'; } > $(CHECKS)/cases/frozen_goals/three_nets.txt
+	! python3 scripts/frozen_goals.py signoff/ising_core_eco2.toml $(GOALS_CASES)/change_cells.txt $(CHECKS)/cases/frozen_goals/three_nets.txt
+	{ cat $(GOALS_CASES)/change_cells.txt; echo 'cell swapped u_axi/core_id_access_gate'; } > $(CHECKS)/cases/frozen_goals/unparsed.txt
+	! python3 scripts/frozen_goals.py signoff/ising_core_eco2.toml $(CHECKS)/cases/frozen_goals/unparsed.txt $(GOALS_CASES)/change_nets.txt
+
+# LAYER COMPARE
+# Two small tops that differ on M2, V2, M3 and by one moved cell. The
+# compare fails with only the wiring allowed, and passes with the moved
+# cell's layers allowed too.
+LAYERS_CASES := $(CHECKS)/cases/gds_layers
+
+gds-layers-cases: $(BUILD)/platform/asap7.done
+	@mkdir -p $(LAYERS_CASES)
+	python3 tests/cases/compare_gds_layers/make_cases.py $(LAYERS_CASES)
+	! python3 scripts/compare_gds_layers.py $(LAYERS_CASES)/old.gds $(LAYERS_CASES)/new.gds ising_core --allowed M2,V2,M3 \
+		> $(LAYERS_CASES)/outside.log
+	grep -q '^VERDICT FAIL 6 layers differ' $(LAYERS_CASES)/outside.log
+	python3 scripts/compare_gds_layers.py $(LAYERS_CASES)/old.gds $(LAYERS_CASES)/new.gds ising_core \
+		--allowed 'M2,V2,M3,GATE,Active drawing,19/0' > $(LAYERS_CASES)/allowed.log
+	status=0; python3 scripts/compare_gds_layers.py $(LAYERS_CASES)/old.gds $(LAYERS_CASES)/new.gds no_such_top \
+		> $(LAYERS_CASES)/top.log || status=$$?; test $$status -eq 2
+
+# DRC WINDOWS
+# Two drawn windows of a 30 um die. A box in an undrawn window fails, and so
+# does a window file cut short.
+WINDOWS_CASES := $(CHECKS)/cases/drc_windows
+
+drc-windows-cases:
+	@mkdir -p $(WINDOWS_CASES)
+	python3 tests/cases/drc_windows/make_cases.py $(WINDOWS_CASES)
+	python3 scripts/drc_windows.py $(WINDOWS_CASES)/windows --die 0 0 30 30 --boxes tests/cases/drc_windows/boxes_inside.txt
+	! python3 scripts/drc_windows.py $(WINDOWS_CASES)/windows --die 0 0 30 30 --boxes tests/cases/drc_windows/boxes_outside.txt
+	! python3 scripts/drc_windows.py $(WINDOWS_CASES)/broken --die 0 0 30 30 --boxes tests/cases/drc_windows/boxes_inside.txt

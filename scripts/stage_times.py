@@ -34,6 +34,8 @@ def main(build):
         ("ising_core", os.path.join(build, "ising_core", "logs")),
         ("ising_core_eco1", os.path.join(build, "ising_core_eco1", "synth", "logs")),
         ("ising_core_eco1", os.path.join(build, "ising_core_eco1", "logs")),
+        ("ising_core_eco2", os.path.join(build, "ising_core_eco2", "synth", "logs")),
+        ("ising_core_eco2", os.path.join(build, "ising_core_eco2", "logs")),
         ("sign-off", os.path.join(build, "logs")),
     ]
     rows = []

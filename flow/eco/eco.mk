@@ -66,12 +66,17 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.sp
 # GDS
 $(eval $(call stamp,$(ECO_DIR)/stamps/gds,$(ECO_DIR)/final.def $(TOP_TILE_GDS) $(TOP_LEFS)))
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/gds
+# $(call stream_top,DIRECTORY) streams a top's final DEF with the tile's GDS.
+define stream_top
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(ECO_DIR)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(ECO_DIR)
+		--output $(1)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(1)
 	GDS_ALLOW_EMPTY='fake.*$(if $(TOP_TILE_GDS),,|spin_tile)' $(TIMER) klayout -zz -rd design_name=ising_core \
-		-rd in_def=$(ECO_DIR)/final.def -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
-		-rd tech_file=$(ECO_DIR)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/4_gds.log
+		-rd in_def=$(1)/final.def -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
+		-rd tech_file=$(1)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/4_gds.log
+endef
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/gds
+	$(call stream_top,$(ECO_DIR))
 
 # CHECKS OF THE PATCH
 # The frozen check's goals come from the patch record.
@@ -85,15 +90,18 @@ ECO_PATHS := $(foreach top,release_1.0 eco,$(foreach corner,slow fast,$(ECO_DIR)
 
 eco-paths: $(ECO_PATHS)
 
-$(ECO_DIR)/reports/paths_release_1.0_%.txt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/eco/paths.tcl
+# $(call top_paths,CORNER) reports a top's paths from its database and SPEF.
+define top_paths
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views DATABASE=$< SPEF=$(word 2,$^) CORNER=$* \
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views DATABASE=$< SPEF=$(word 2,$^) CORNER=$(1) \
 		SDC=constraints/ising_core.func.sdc OUTPUT=$@ $(OPENROAD) flow/eco/paths.tcl > $@.log 2>&1
+endef
+
+$(ECO_DIR)/reports/paths_release_1.0_%.txt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/eco/paths.tcl
+	$(call top_paths,$*)
 
 $(ECO_DIR)/reports/paths_eco_%.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/eco/paths.tcl
-	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views DATABASE=$< SPEF=$(word 2,$^) CORNER=$* \
-		SDC=constraints/ising_core.func.sdc OUTPUT=$@ $(OPENROAD) flow/eco/paths.tcl > $@.log 2>&1
+	$(call top_paths,$*)
 
 # PICTURE
 # The patch's cells and nets over the placement. select only works in the
