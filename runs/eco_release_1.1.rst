@@ -165,8 +165,21 @@ nets and 5,294 objects that differ.
 The router's own check over the patch's extent found 6 markers without the
 patch's wires and 7 with them. The new one is a Min Width marker of
 18 x 3 nm on M3 at (79.02, 11.98) um, on the patch net ``u_axi/_0060_``.
-The router flags its own patch rectangles where they abut a via, so the
-stage only warns, and the sign-off DRC decides.
+The stage only warns. Its comment says that the sign-off DRC passes such
+shapes, which no run of release 1.1 showed. The comment stays, since make
+stamps the script by content and an edit would rebuild release 1.1.
+
+Release 1.2 read the marker as geometry (*Release 1.2 change*, section
+"Release 1.1's marker"). The marker's box is exactly a 3 nm router patch
+rectangle on the net's own M3 wire and via enclosure, and the three merge
+into one rectangle 18 nm wide, the M3 minimum width. The flow's KLayout deck
+finds no M3 width marker there, and the sign-off DRC drew that window in
+every run of release 1.1. Release 1.1's GDS carries no DRC error at the
+marker.
+
+The patch wiring also reaches M5 and M6 (16 M5 shapes, one M6 shape and two
+VIA56 near (83.3 to 84.2, 12.1) um), which ``scripts/compare_gds_layers.py``
+shows against release 1.0's GDS.
 
 Sign-off of the ECO's top
 -------------------------
@@ -270,17 +283,26 @@ Timing before and after
 ``flow/eco/paths.tcl`` read both columns from the finals of the same build
 (``make eco-paths``), with the flow SPEF and the functional SDC. The patch
 touches neither of the first two paths, since neither passes the AXI slave.
-The response registers lost up to 51 ps at SS, more than the budget of one
-gate (about 18 ps). We have not traced which part of the patch takes it.
-They keep over 235 ps.
+
+The figure of 51 ps that this record first gave compared the worst
+``rdata`` register of each release, which are not the same register.
+Register by register the loss is larger, 48.3 to 58.3 ps at ``rdata[15:0]``,
+37.8 to 45.6 ps at ``rdata[31:16]``, 44.2 and 47.2 ps at ``rresp`` and 81.2
+and 79.1 ps at ``bresp``. Release 1.2 traced it (*Release 1.2 change*,
+section "Loss at the response registers"). The forcing gates take 34 to
+46 ps each, not the 18 ps of the budget, and the five select-gate inputs
+that the patch put on ``u_host/response_valid`` slow its INVx1 driver. No
+wiring or placement fault was found, and every response register keeps
+over 235 ps.
 
 Open
 ----
 
 - The release steps ran on the first build's folder, whose finals equal
   the second build's by content digest (``runs/release_1.1.digest``).
-- The sign-off DRC ran on 305 of the top's 1,521 windows, drawn by the run,
-  in each of the three top runs. We did not read whether the patch's
-  windows were among them.
-- The response registers lost up to 51 ps at SS, and we have not traced
-  where.
+- The sign-off DRC ran on 305 of the top's 1,521 windows in each of the
+  three top runs, the same windows each time. Of the 9 windows that the
+  patch's cells and wires touch, 5 were drawn and 4 were not (column 8,
+  rows 2 to 4, which only the M3 wire of ``request_write`` crosses, and
+  column 9, row 1). Release 1.2's seeded runs drew them on release 1.2's
+  GDS, which equals release 1.1's there (*Release 1.2 change*).

@@ -75,7 +75,7 @@ $(ECO2_DIR)/final.gds: $(ECO2_DIR)/stamps/gds
 # CHECKS OF THE CHANGE
 # The frozen goals against the change record, the masks that differ from
 # release 1.1, and the timing before and after.
-.PHONY: eco2-frozen-check eco2-masks eco2-paths eco2-trace release-record-1.1
+.PHONY: eco2-frozen-check eco2-masks eco2-paths eco2-trace release-change-cases release-record-1.1
 eco2-frozen-check: $(ECO2_DIR)/change_cells.txt $(ECO2_DIR)/change_nets.txt
 	python3 scripts/frozen_goals.py signoff/ising_core_eco2.toml $^
 
@@ -113,6 +113,23 @@ $(ECO2_DIR)/reports/trace_release_1.1_slow.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/
 
 $(ECO2_DIR)/reports/trace_release_1.2_slow.txt: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef flow/eco/trace.tcl
 	$(call top_trace)
+
+# The change must stop when an M2 wire covers every track over each spare's
+# output pin, and when the release asked for is already set. Both read
+# release 1.1's final database.
+CHANGE_CASES := $(ECO2_DIR)/cases
+
+release-change-cases: $(ECO_DIR)/final.odb
+	@mkdir -p $(CHANGE_CASES)
+	openroad -python -no_splash -exit tests/cases/release_change/cover_spares.py $< $(CHANGE_CASES)/covered.odb
+	! INPUT_DB=$(CHANGE_CASES)/covered.odb RELEASE=$(RELEASE_1.2) OUTPUT_DB=$(CHANGE_CASES)/covered_change.odb \
+		CHANGE_NETS=$(CHANGE_CASES)/covered_nets.txt CHANGE_CELLS=$(CHANGE_CASES)/covered_cells.txt \
+		openroad -python -no_splash -exit flow/eco/release_change.py > $(CHANGE_CASES)/covered.log 2>&1
+	grep -q 'has no free access point under the wiring' $(CHANGE_CASES)/covered.log
+	! INPUT_DB=$< RELEASE=0x0101 OUTPUT_DB=$(CHANGE_CASES)/same_change.odb \
+		CHANGE_NETS=$(CHANGE_CASES)/same_nets.txt CHANGE_CELLS=$(CHANGE_CASES)/same_cells.txt \
+		openroad -python -no_splash -exit flow/eco/release_change.py > $(CHANGE_CASES)/same.log 2>&1
+	grep -q 'no bit changes' $(CHANGE_CASES)/same.log
 
 # Release 1.1's top, rebuilt under release 1.2, against its record.
 release-record-1.1:

@@ -97,7 +97,6 @@ def overlaps(a, b, margin):
 # decides; this check stops the change before it if no place is free.
 def free_access(term):
     via = tech.findVia("VIA12")
-    m1, v1, m2 = (tech.findLayer(name) for name in ("M1", "V1", "M2"))
     pin = term.getBBox()
     area = odb.Rect(pin.xMin() - 1000, pin.yMin() - 1000, pin.xMax() + 1000, pin.yMax() + 1000)
     others = []
@@ -117,7 +116,7 @@ def free_access(term):
         else:
             others += [(layer, box) for layer, box in wire_shapes(net) if overlaps(box, area, 0)]
     x = (pin.xMin() + pin.xMax()) // 2
-    tracks = block.findTrackGrid(m2).getGridY()
+    tracks = block.findTrackGrid(tech.findLayer("M2")).getGridY()
     free = []
     for y in tracks:
         if not pin.yMin() <= y <= pin.yMax():
@@ -125,10 +124,10 @@ def free_access(term):
         clear = True
         for box in via.getBoxes():
             layer = box.getTechLayer()
-            if layer not in (v1, m2):
+            if layer.getName() not in ("V1", "M2"):
                 continue
             placed = odb.Rect(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-            if any(other_layer == layer and overlaps(placed, other, layer.getSpacing())
+            if any(other_layer.getName() == layer.getName() and overlaps(placed, other, layer.getSpacing())
                    for other_layer, other in others):
                 clear = False
         if clear:
