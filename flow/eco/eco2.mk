@@ -114,6 +114,36 @@ $(ECO2_DIR)/reports/trace_release_1.1_slow.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/
 $(ECO2_DIR)/reports/trace_release_1.2_slow.txt: $(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef flow/eco/trace.tcl
 	$(call top_trace)
 
+# DRC WINDOWS
+# The sign-off's drc check draws its windows from the design and a seed. The
+# boxes of both patches are every added or spare cell and every wire, via
+# and patch rectangle of their nets. Seeds 2 and 6, beside make signoff's
+# plain run, draw every window that they touch.
+ECO2_SEEDS := 2 6
+ECO2_SEED_JOBS ?= 6
+ECO2_BOXES := $(ECO2_DIR)/drc/boxes.txt
+
+.PHONY: eco2-drc-seeds eco2-drc-windows
+$(ECO2_BOXES): $(ECO2_DIR)/final.odb $(ECO_DIR)/patch_cells.txt $(ECO2_DIR)/change_cells.txt flow/eco/patch_boxes.tcl
+	@mkdir -p $(@D)
+	cat $(ECO_DIR)/patch_cells.txt $(ECO2_DIR)/change_cells.txt > $(@D)/record.txt
+	DATABASE=$< PATCH_CELLS=$(@D)/record.txt OUTPUT=$@ $(OPENROAD) flow/eco/patch_boxes.tcl
+
+eco2-drc-seeds: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.odb
+	@mkdir -p $(BUILD)/logs
+	status=0; \
+	for seed in $(ECO2_SEEDS); do \
+		$(TIMER) signoff run signoff/ising_core_eco2.toml --only drc --seed $$seed --out $(BUILD)/signoff_seeds/seed$$seed \
+			-j $(ECO2_SEED_JOBS) > $(BUILD)/logs/drc_seed$$seed.log 2>&1 || status=1; \
+		tail -n 4 $(BUILD)/logs/drc_seed$$seed.log; \
+	done; \
+	exit $$status
+
+eco2-drc-windows: $(ECO2_BOXES)
+	python3 scripts/drc_windows.py $(BUILD)/signoff/ising_core_eco2/drc $(foreach seed,$(ECO2_SEEDS),$(BUILD)/signoff_seeds/seed$(seed)/drc) \
+		--boxes $< --def $(ECO2_DIR)/final.def > $(ECO2_DIR)/drc/windows.txt
+	tail -n 1 $(ECO2_DIR)/drc/windows.txt
+
 # The change must stop when an M2 wire covers every track over each spare's
 # output pin, and when the release asked for is already set. Both read
 # release 1.1's final database.

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] wire_shapes.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,8 +38,6 @@ foreach {kind name} $cells {
 }
 
 # NET SEGMENTS AND VIAS
-# The path iterator skips the router's patch rectangles, so those are read
-# from the wire's opcodes at the decoder's point.
 set shapes 0
 foreach {kind name} $nets {
   set net [$block findNet $name]
@@ -50,50 +49,12 @@ foreach {kind name} $nets {
     error "patch net $name has no wire"
   }
   set index 0
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set label "via:[$via getName]"
-      } else {
-        set label "segment:[[$shape getTechLayer] getName]"
-      }
-      write_box "net:$kind:$name:$label:[incr index]" [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  foreach shape [wire_shapes $wire] {
+    switch [lindex $shape 0] {
+      via {set label "via:[[lindex $shape 1] getName]"}
+      default {set label "[lindex $shape 0]:[lindex $shape 1]"}
     }
-  }
-
-  set deltas {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    if {([$wire getOpcode $i] & 0x1f) == 14} {
-      lappend deltas [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
-        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
-    }
-  }
-  if {[llength $deltas] > 0} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set rect 0
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint] x y
-      } elseif {$op == $odb::dbWireDecoder_RECT} {
-        lassign [lindex $deltas $rect] dx0 dy0 dx1 dy1
-        incr rect
-        write_box "net:$kind:$name:rect:[[$decoder getLayer] getName]:[incr index]" \
-          [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]
-      }
-    }
-    if {$rect != [llength $deltas]} {
-      error "$name: decoder gave $rect patch rectangles, the opcodes [llength $deltas]"
-    }
+    write_box "net:$kind:$name:$label:[incr index]" {*}[lindex $shape end]
   }
   if {$index == 0} {
     error "patch net $name has a wire without shapes"

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] wire_shapes.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set tech [[$block getDataBase] getTech]
@@ -49,64 +50,21 @@ proc via_rows {kind via origin_x origin_y} {
 }
 
 # ROUTED WIRES
-# The path iterator gives segments with their extensions and the vias, but
-# skips the router's patch rectangles. Those are read from the wire's own
-# opcodes, since the decoder's getRect has no binding for its outputs.
 proc routed_rows {wire} {
   set rows {}
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set point [$path_shape cget -point]
-        lappend rows {*}[via_rows via $via [$point x] [$point y]]
-      } elseif {[$shape getTechLayer] eq $::layer} {
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {[touches $box]} {
-          lappend rows [row segment $box]
+  foreach shape [wire_shapes $wire] {
+    set box [lindex $shape end]
+    switch [lindex $shape 0] {
+      via {
+        lassign $shape - via x y
+        lappend rows {*}[via_rows via $via $x $y]
+      }
+      default {
+        if {[lindex $shape 1] eq [$::layer getName] && [touches $box]} {
+          lappend rows [row [lindex $shape 0] $box]
         }
       }
     }
-  }
-
-  set deltas {}
-  set count [$wire length]
-  for {set i 0} {$i < $count} {incr i} {
-    if {([$wire getOpcode $i] & 0x1f) == 14} {
-      lappend deltas [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
-        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
-    }
-  }
-  if {[llength $deltas] == 0} {
-    return $rows
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set rect 0
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] point_x point_y
-    } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lassign [lindex $deltas $rect] dx0 dy0 dx1 dy1
-      incr rect
-      if {[$decoder getLayer] eq $::layer} {
-        set box [list [expr {$point_x + $dx0}] [expr {$point_y + $dy0}] [expr {$point_x + $dx1}] [expr {$point_y + $dy1}]]
-        if {[touches $box]} {
-          lappend rows [row rect $box]
-        }
-      }
-    }
-  }
-  if {$rect != [llength $deltas]} {
-    error "[[$wire getNet] getName]: decoder gave $rect patch rectangles, the opcodes [llength $deltas]"
   }
   return $rows
 }
