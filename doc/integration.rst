@@ -11,9 +11,10 @@ and 100 C.
 These notes are for the chip team that places the core on the die. What is
 seen at the ports and in the registers is specified in *Ising core
 interface*, and the design behind it in *Ising core plan*. The core is
-signed off at both levels and released as 1.1, which adds the register
-``CORE_ID`` to release 1.0 by a functional ECO. The section "Open work"
-below lists what is left.
+signed off at both levels and released as 1.2. Release 1.1 added the
+register ``CORE_ID`` to release 1.0 by a functional ECO, and release 1.2
+sets its release field to 1.2 by a metal-only change of release 1.1. The
+section "Open work" below lists what is left.
 
 Hand-over
 ---------
@@ -141,16 +142,87 @@ not. Bits 31 to 20 give the spins on the die, 19 to 16 the tiles, 15 to 8
 the major and 7 to 0 the minor release. Release 1.0 answers the same
 address with DECERR, which tells the two apart.
 
-A later metal-only change sets the release field without moving a cell.
-Each release bit ``i`` has a tie in use,
-``u_axi/release_bits[i].u_bit/high.u_tie`` or ``low.u_tie``, and an open tie
-of the other value beside it, ``spare_low.u_tie`` or ``spare_high.u_tie``.
-The tie drives pin ``B1`` of the AO22 ``u_axi/core_id_rdata_i_gate``. To
-flip a bit, reconnect ``B1`` to the spare's output. The change touches M1
-and above only, since both ties are already placed. Its sign-off
-configuration then starts ``[frozen]`` from release 1.1's final database
-and keeps ``base_layers`` beside ports, pins, pin order and outline, which
-proves that every cell and fill cell stays in its place.
+Release 1.1's route stage warns on new router markers, with a comment that
+the sign-off DRC passes such shapes. No run of release 1.1 showed that, and
+its sign-off DRC never drew 4 of the 9 windows that its patch touches.
+Release 1.2 read the one new marker as geometry and found no polygon
+narrower than the M3 rule there (*Release 1.2 change*, section "Release
+1.1's marker"), so release 1.1's GDS carries no DRC error at the marker.
+Release 1.2's seeded DRC runs drew every window of the patch on release
+1.2's GDS, which equals release 1.1's outside window (8, 1).
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's final top with release bits 0 and 1 moved to
+the spare ties beside them. Only the wires and vias of the two nets that
+those bits drive change (``runs/eco_release_1.2.rst``). Every cell and fill
+cell, the tiles and every port are as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - in release 1.2
+   * - ``ising_core.gds``
+     - new, with the masks of M1, V1, M2, V2, M3, V3 and M4 changed and
+       every other layer equal to release 1.1's
+   * - ``ising_core.v``, ``ising_core_supply.v``
+     - new, the two tie cells that drive bits 0 and 1 changed
+   * - ``ising_core.spef``, ``ising_core_*.lib``
+     - new, from release 1.2's final database and flat netlist
+   * - ``ising_core.lef``
+     - unchanged, checked equal to release 1.0's by ``make handoff``
+   * - ``ising_core_*.sdc``
+     - rewritten by the same script on release 1.2's final database and
+       checked against the project's SDC
+   * - every ``spin_tile`` file
+     - unchanged, checked equal to release 1.0's by digest
+
+``make eco2-masks`` lists the layers that differ between the two GDS files.
+The M1 mask changes only by the VIA12 landings on the tie pins.
+
+Software reads ``CORE_ID`` at ``0x30230``. Release 1.2 answers
+``0x1004_0102``, release 1.1 answers ``0x1004_0101``, and release 1.0
+answers DECERR.
+
+Each release bit ``N`` is pin ``B1`` of the AO22
+``u_axi/core_id_rdata_N_gate``, driven by one of the two ties
+``u_axi/release_bits[N].u_bit/...`` beside it, and the other is left open.
+After release 1.2 the names no longer say which is in use, so a later
+change finds the tie in use from the net on ``B1``
+(``flow/eco/release_change.py`` does). The ties in use now are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - value
+     - tie in use
+     - open spare
+   * - 0
+     - 0
+     - ``spare_low.u_tie`` (TIELO)
+     - ``high.u_tie`` (TIEHI)
+   * - 1
+     - 1
+     - ``spare_high.u_tie`` (TIEHI)
+     - ``low.u_tie`` (TIELO)
+   * - 2 to 7, 9 to 15
+     - 0
+     - ``low.u_tie`` (TIELO)
+     - ``spare_high.u_tie`` (TIEHI)
+   * - 8
+     - 1
+     - ``high.u_tie`` (TIEHI)
+     - ``spare_low.u_tie`` (TIELO)
+
+A later metal-only change moves the driver of the bit's net from the tie in
+use to the open one, so the net keeps its name. Its configuration starts
+``[frozen]`` from the last release's final database with ``base_layers``,
+and its goals count each tie that takes over a bit as added and each tie
+that it leaves as removed, since the frozen check counts only cells with a
+connected signal pin.
 
 Hand-off files
 --------------
@@ -162,11 +234,14 @@ from the level's final database (``final.odb``, ``final.spef``,
 views that the top was built on. The rule runs no flow stage of its own, but
 make brings those databases up to date first.
 
-The files of release 1.1 were written by ``make release`` on the finals of
-``make signoff`` at commit 9d776af, which equal those of commit f1c2e2a
-(``runs/release_1.1.digest``). ``runs/release_1.1_handoff.digest`` gives
+The files of release 1.2 were written by ``make release`` on the finals of
+``make signoff`` at commit 098ded9 in the same build folder
+(``runs/release_1.2.digest``). ``runs/release_1.2_handoff.digest`` gives
 the top's files, and ``runs/release_1.0_handoff.digest`` the tile's, which
-release 1.1 keeps. The files of release 1.0 were written by ``make release``
+release 1.2 keeps. The files of release 1.1 were written by ``make
+release`` on the finals of ``make signoff`` at commit 9d776af, which equal
+those of commit f1c2e2a (``runs/release_1.1.digest``, and
+``runs/release_1.1_handoff.digest`` for its top's files). The files of release 1.0 were written by ``make release``
 at commit 61e4523, and ``runs/release_build.rst`` gives a checksum for
 each.
 
@@ -808,7 +883,7 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-Release 1.1 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco1`` in
+Release 1.2 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco2`` in
 the whole runs and the release runs, and every own check passes, the view
 checks at SS, TT and FF included (``runs/release_build.rst``).
 ``signoff/pending`` is empty. What is left lies within its limits.
@@ -817,5 +892,11 @@ checks at SS, TT and FF included (``runs/release_build.rst``).
   registers, whose clock comes over a long spur (design review, R21).
 - The top's clock-pin slew at TT is 55.1 ps against the 60 ps limit, at
   ``u_host/cfg_addr[7]``.
-- The sign-off DRC of release 1.1 ran on 305 of the top's 1,521 windows.
-  We did not read whether the patch's windows were among them.
+- The sign-off DRC of each run checks 305 of the top's 1,521 windows.
+  Release 1.2's plain run and its runs with seeds 2 and 6 drew every window
+  of both patches and passed. Release 1.1's own GDS was not checked again
+  in the four windows that its runs left out. It equals release 1.2's
+  there.
+- The AXI response registers keep over 235 ps at SS after losing 38 to
+  81 ps to release 1.1's patch. A stronger driver of
+  ``u_host/response_valid`` would need a cell.

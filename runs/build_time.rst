@@ -1,6 +1,76 @@
 Build time
 ==========
 
+Release build of commit 098ded9, release 1.2
+--------------------------------------------
+
+One ``make signoff`` on an empty build folder, from a clean checkout, took
+2 h 40 min (159.6 min from the first start to the last end) on the 15
+cores of this machine, against the aim of 3 hours. It built the tile,
+release 1.0's top, release 1.1's ECO and release 1.2's change. CI and two
+seeded DRC runs ran beside its tile route, whose 43.7 min against 31.4 in
+the release 1.1 build come from that load. The table is ``make
+stage-times`` on that build, with stages under 0.5 min folded into their
+neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start (min)
+     - time (min)
+   * - four syntheses (tile, release 1.0, 1.1 and 1.2 tops)
+     - 0
+     - 1.5
+   * - tile floorplan, grid, scan, placement
+     - 1.4
+     - 3.0
+   * - tile tree
+     - 4.4
+     - 3.5
+   * - tile route
+     - 7.8
+     - 43.7
+   * - tile ECO (extraction, repair, route from the guides)
+     - 51.6
+     - 27.0
+   * - tile threshold swap, finish, GDS
+     - 78.5
+     - 2.3
+   * - tile views, three corners side by side
+     - 80.8
+     - 4.4
+   * - tile sign-off, beside the tops' flows
+     - 85.2
+     - 25.3
+   * - release 1.0 top floorplan, grid, scan, placement
+     - 85.2
+     - 3.7
+   * - release 1.0 top tree
+     - 88.9
+     - 6.9
+   * - release 1.0 top route
+     - 95.8
+     - 29.5
+   * - release 1.0 top threshold swap, finish, GDS
+     - 125.3
+     - 1.6
+   * - release 1.1 patch, route, finish, GDS
+     - 126.9
+     - 6.1
+   * - release 1.2 change, route, finish, GDS
+     - 133.0
+     - 5.2
+   * - records of releases 1.0 and 1.1, frozen goals, masks
+     - 138.2
+     - under 0.5
+   * - release 1.2 top sign-off, ``-j 12``
+     - 138.6
+     - 21.1
+   * - own checks on release 1.2's top, beside it
+     - 138.6
+     - 14.2
+
 Release build of commit f1c2e2a, release 1.1
 --------------------------------------------
 

@@ -147,6 +147,12 @@ sign-off runs:
        otherwise idle
      - 671
      - function, ``ising_core_eco1`` (644 s)
+   * - 1a88904, release 1.2 function checks on its configuration and
+       release 1.1's top at lock and design, beside the release 1.2
+       build's tile route and two seeded DRC runs (load about 25 on 15
+       cores)
+     - 990
+     - function, ``ising_core_eco2`` (950 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

@@ -279,3 +279,61 @@ The content digests of the ECO top's hand-off files are in
 ``runs/ising_core_eco1_final.png`` (the whole top, from the finish stage)
 and ``runs/ising_core_eco1_patch.png`` (the patch's cells in green and its
 nets in yellow, ``make eco-picture``), both from the first build.
+
+Release 1.2
+-----------
+
+Release 1.2 is ``ising_core_eco2``, release 1.1's top with release bits 0
+and 1 moved to their spare ties, on release 1.0's tile. We ran ``make
+signoff`` at commit 098ded9 in a fresh clone with an empty build folder
+(start 23:32, end 02:12, wall time 2 h 40 min, exit status 0), and then
+``make release`` in the same build folder. The first build of the change,
+at commit f063a74 in the project's checkout, gave the same finals by
+content digest (``runs/release_1.2.digest``). The verdicts of ``make
+signoff`` are in *Release 1.2 change*, section "Sign-off of release 1.2's
+top". The clone has no lock beside it, so ``lock`` did not apply there. It
+passes in the project's checkout.
+
+Release steps
+~~~~~~~~~~~~~
+
+``make release`` ran in the build folder of ``make signoff`` at commit
+098ded9 (start 02:57, wall time WALL, exit status EXIT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` ``--release``, ``-j 4``
+     - ``SIGNOFF PASS spin_tile: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+     - 1,430
+   * - ``ising_core_eco2`` ``--release``, ``-j 12``
+     - ECO2_VERDICT
+     - ECO2_TIME
+   * - ``make handoff``, release 1.2's Liberty views (three corners side by
+       side, 4 threads each)
+     - every file of both levels written
+     - 1,036
+   * - ``make handoff-sdc-check``
+     - all 8 rows within 0.001 ps of the project's SDC
+     - not timed
+   * - ``make handoff-unchanged-check``
+     - ``RECORD PASS: 16 of 16 files equal the record`` (the tile's 15
+       files and the top's LEF against release 1.0's)
+     - not timed
+   * - ``make view-check-tile``, ``make view-check-top``
+     - ``VIEW CHECK PASS`` at SS, TT and FF (0 of 2,608 and 0 of 4,024 arcs
+       beyond 5 ps)
+     - not timed
+
+Of the top's hand-off files, 14 differ from release 1.1's and the LEF is
+the same.
+
+The content digests of release 1.2's hand-off files of the top are in
+``runs/release_1.2_handoff.digest``. The layout pictures are
+``runs/ising_core_eco2_final.png`` (the whole top, from the finish stage)
+and ``runs/ising_core_eco2_change.png`` (the two spare ties in green and
+their nets in yellow, ``make eco2-picture``), both from the first build.

@@ -595,3 +595,35 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - ising_core_eco2 change and window route of the 2 changed nets, first build at commit f063a74 (``make eco2-finish``)
+     - routed and spliced in 233 s, every other net's wires and every object unchanged, no router marker added (*Release 1.2 change*)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (detailed route)
+     - not an area run
+   * - ising_core_eco2 ``--only frozen,goals`` on the first build
+     - frozen 17 of 17; goals 2 added, 2 removed, 0 moved, 0 resized, 2 rerouted (the other goals need the whole run)
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - not run
+     - not an area run
+   * - ising_core_eco2 ``--only drc`` on the first build, no seed and seeds 2 and 6
+     - pass in each, 0 markers; together they draw all 9 windows of both patches
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - 0 (drc)
+     - not an area run
+   * - ising_core_eco2 whole run in ``make signoff`` at commit 098ded9, clean checkout, empty build folder
+     - SIGNOFF PASS, 29 checks passed, lock not applicable in the clone
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read

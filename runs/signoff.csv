@@ -33,6 +33,23 @@ ising_core_eco1,setup_slack_ns,0.010274
 ising_core_eco1,synth_cells,18475
 ising_core_eco1,timed_endpoints,12749
 ising_core_eco1,wire_length_um,189592
+ising_core_eco2,bench_corrections_per_trial,8
+ising_core_eco2,bench_cycles_per_trial,9
+ising_core_eco2,bench_workload_end_ns,313717
+ising_core_eco2,bench_workload_start_ns,304679
+ising_core_eco2,cell_area_um2,2817.64
+ising_core_eco2,core_area_um2,142884
+ising_core_eco2,die_area_um2,146169
+ising_core_eco2,excepted_endpoints,150
+ising_core_eco2,exceptions,14
+ising_core_eco2,hold_slack_ns,0.002209
+ising_core_eco2,max_delays_ns,1
+ising_core_eco2,period_ns,1
+ising_core_eco2,power_mw,211.974
+ising_core_eco2,setup_slack_ns,0.010274
+ising_core_eco2,synth_cells,18475
+ising_core_eco2,timed_endpoints,12749
+ising_core_eco2,wire_length_um,189592
 spin_tile,bench_corrections_per_trial,8
 spin_tile,bench_cycles_per_trial,9
 spin_tile,bench_workload_end_ns,313717
