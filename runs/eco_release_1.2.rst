@@ -506,7 +506,11 @@ passes in the project's checkout (``signoff lock``).
    * - static IR drop, both levels
      - 2.19% (0.62% tile, 1.57% top)
 
-RELEASE_SECTION
+``make release`` in the same build folder then gave ``SIGNOFF PASS
+spin_tile: 28 passed`` and ``SIGNOFF PASS ising_core_eco2: 30 passed``
+(``record`` 19 of 19, ``frozen`` 17 of 17, ``goals`` 11 of 11), wrote
+every hand-off view and passed the view, standalone SDC and unchanged-file
+checks in 55 min (``runs/release_build.rst``, section "Release 1.2").
 
 Open
 ----

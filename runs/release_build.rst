@@ -298,7 +298,7 @@ Release steps
 ~~~~~~~~~~~~~
 
 ``make release`` ran in the build folder of ``make signoff`` at commit
-098ded9 (start 02:57, wall time WALL, exit status EXIT).
+098ded9 (start 02:57, wall time 55 min, exit status 0).
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +311,9 @@ Release steps
        antenna, rebuilt, levels, faults``
      - 1,430
    * - ``ising_core_eco2`` ``--release``, ``-j 12``
-     - ECO2_VERDICT
-     - ECO2_TIME
+     - ``SIGNOFF PASS ising_core_eco2: 30 passed; not applicable: lock,
+       antenna, rebuilt, faults``
+     - 1,322
    * - ``make handoff``, release 1.2's Liberty views (three corners side by
        side, 4 threads each)
      - every file of both levels written
@@ -328,6 +329,10 @@ Release steps
      - ``VIEW CHECK PASS`` at SS, TT and FF (0 of 2,608 and 0 of 4,024 arcs
        beyond 5 ps)
      - not timed
+
+Both release runs passed their ``record`` check (18 of 18 items at the
+tile, 19 of 19 at the top). The top's release run also passed ``frozen``
+(17 of 17), ``goals`` (11 of 11) and ``equiv`` (6 of 6).
 
 Of the top's hand-off files, 14 differ from release 1.1's and the LEF is
 the same.

@@ -627,3 +627,19 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - ising_core_eco2 ``signoff run --release``, release 1.2 (``make release`` at commit 098ded9, same build folder)
+     - SIGNOFF PASS, 30 checks passed, lock not applicable in the clone
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read
+   * - both levels' hand-off views, release 1.2, ``make view-check-tile`` and ``make view-check-top``
+     - own check: PASS at SS, TT and FF on both levels (tile 2,608 arcs, top 4,024 arcs, none beyond 5 ps)
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - not run
+     - not an area run
