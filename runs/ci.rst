@@ -153,6 +153,10 @@ sign-off runs:
        cores)
      - 990
      - function, ``ising_core_eco2`` (950 s)
+   * - a66cf70, release 1.2 records, beside the release run's DRC at 12
+       jobs
+     - 555
+     - function, ``ising_core_eco2`` (526 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.
