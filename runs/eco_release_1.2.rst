@@ -303,8 +303,8 @@ release 1.1's runs. We then started runs with other seeds, each with its
 own output folder, read each run's draw once its window files were written,
 and let the runs go on whose draw held a window not drawn yet. Seeds 1 to 8
 were drawn. Seeds 2 and 6 together drew the four missing windows, and the
-other six runs were stopped after their draw, before the deck ran. Every
-run that went on passed.
+other six runs were stopped after their draw, as their deck began, and
+give no verdict. Every run that went on passed.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +327,7 @@ run that went on passed.
      - 5,246 s at ``-j 2``
    * - seeds 1, 3, 4, 5, 7 and 8, stopped after the draw
      - no window beyond those above
-     - not run
+     - none, stopped
      - about 8 min each
 
 ``scripts/drc_windows.py`` over the three runs gives ``VERDICT PASS: 2279

@@ -287,7 +287,10 @@ Release 1.2 is ``ising_core_eco2``, release 1.1's top with release bits 0
 and 1 moved to their spare ties, on release 1.0's tile. We ran ``make
 signoff`` at commit 098ded9 in a fresh clone with an empty build folder
 (start 23:32, end 02:12, wall time 2 h 40 min, exit status 0), and then
-``make release`` in the same build folder. The first build of the change,
+``make release`` in the same build folder. A first clean build at commit
+f063a74 was stopped by us in its tile route, 12 minutes in, once the
+change stage's free-access check was found to match no shape, so that the
+release build would carry the fixed check. The first build of the change,
 at commit f063a74 in the project's checkout, gave the same finals by
 content digest (``runs/release_1.2.digest``). The verdicts of ``make
 signoff`` are in *Release 1.2 change*, section "Sign-off of release 1.2's

@@ -643,3 +643,11 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - not run
      - not an area run
+   * - ``make signoff`` at commit f063a74, clean checkout, empty build folder
+     - stopped by us in the tile route, 12 min in, to rebuild with the fixed free-access check (commit 098ded9)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not an area run
