@@ -157,6 +157,10 @@ sign-off runs:
        jobs
      - 555
      - function, ``ising_core_eco2`` (526 s)
+   * - fa7ce96, on a new machine, beside the first 13 minutes of a
+       clean ``make signoff``
+     - 781
+     - function, ``ising_core_eco2`` (752 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

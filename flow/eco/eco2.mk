@@ -129,20 +129,45 @@ $(ECO2_BOXES): $(ECO2_DIR)/final.odb $(ECO_DIR)/patch_cells.txt $(ECO2_DIR)/chan
 	cat $(ECO_DIR)/patch_cells.txt $(ECO2_DIR)/change_cells.txt > $(@D)/record.txt
 	DATABASE=$< PATCH_CELLS=$(@D)/record.txt OUTPUT=$@ $(OPENROAD) flow/eco/patch_boxes.tcl
 
-eco2-drc-seeds: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.odb
+# $(call drc_seeds,CONFIGURATION,FOLDER,SEEDS) runs the drc check once a
+# seed, the seeds side by side.
+define drc_seeds
 	@mkdir -p $(BUILD)/logs
-	status=0; \
-	for seed in $(ECO2_SEEDS); do \
-		$(TIMER) signoff run signoff/ising_core_eco2.toml --only drc --seed $$seed --out $(BUILD)/signoff_seeds/seed$$seed \
-			-j $(ECO2_SEED_JOBS) > $(BUILD)/logs/drc_seed$$seed.log 2>&1 || status=1; \
-		tail -n 4 $(BUILD)/logs/drc_seed$$seed.log; \
+	status=0; runs=""; \
+	for seed in $(3); do \
+		$(TIMER) signoff run $(1) --only drc --seed $$seed --out $(BUILD)/$(2)/seed$$seed \
+			-j $(ECO2_SEED_JOBS) > $(BUILD)/logs/$(2)_seed$$seed.log 2>&1 & runs="$$runs $$!"; \
 	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for seed in $(3); do tail -n 4 $(BUILD)/logs/$(2)_seed$$seed.log; done; \
 	exit $$status
+endef
+
+eco2-drc-seeds: $(ECO2_DIR)/final.gds $(ECO2_DIR)/final.odb
+	$(call drc_seeds,signoff/ising_core_eco2.toml,signoff_seeds,$(ECO2_SEEDS))
 
 eco2-drc-windows: $(ECO2_BOXES)
 	python3 scripts/drc_windows.py $(BUILD)/signoff/ising_core_eco2/drc $(foreach seed,$(ECO2_SEEDS),$(BUILD)/signoff_seeds/seed$(seed)/drc) \
 		--boxes $< --def $(ECO2_DIR)/final.def > $(ECO2_DIR)/drc/windows.txt
 	tail -n 1 $(ECO2_DIR)/drc/windows.txt
+
+# Release 1.1's own GDS in the windows of its patch, over the plain run of
+# make signoff-release-1.1 and seeded runs.
+ECO_SEEDS := 2 6
+ECO_BOXES := $(ECO_DIR)/drc/boxes.txt
+
+.PHONY: eco-drc-seeds eco-drc-windows
+$(ECO_BOXES): $(ECO_DIR)/final.odb $(ECO_DIR)/patch_cells.txt flow/eco/patch_boxes.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< PATCH_CELLS=$(word 2,$^) OUTPUT=$@ $(OPENROAD) flow/eco/patch_boxes.tcl
+
+eco-drc-seeds: $(ECO_DIR)/final.gds $(ECO_DIR)/final.odb
+	$(call drc_seeds,signoff/ising_core_eco1.toml,signoff_seeds_1.1,$(ECO_SEEDS))
+
+eco-drc-windows: $(ECO_BOXES)
+	python3 scripts/drc_windows.py $(BUILD)/signoff/ising_core_eco1/drc $(foreach seed,$(ECO_SEEDS),$(BUILD)/signoff_seeds_1.1/seed$(seed)/drc) \
+		--boxes $< --def $(ECO_DIR)/final.def > $(ECO_DIR)/drc/windows.txt
+	tail -n 1 $(ECO_DIR)/drc/windows.txt
 
 # The change must stop when an M2 wire covers every track over each spare's
 # output pin, and when the release asked for is already set. Both read
