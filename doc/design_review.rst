@@ -387,8 +387,8 @@ fixed for each, and the release 1.2 build ran the runs that cover them
        The drc check runs again with other seeds until every window that
        the release 1.1 patch and the release 1.2 change touch has been
        drawn.
-     - route stage log (no new marker), drc runs with ``--seed`` in the
-       release 1.2 record
+     - route stage log (no new marker), drc runs with ``--seed`` on the
+       release 1.2 and release 1.1 GDS files in the release 1.2 record
    * - R31
      - Rewriting the comment in release 1.1's route script changes its
        content stamp, so make reruns release 1.1's route, finish and GDS in

@@ -149,7 +149,9 @@ Release 1.2 read the one new marker as geometry and found no polygon
 narrower than the M3 rule there (*Release 1.2 change*, section "Release
 1.1's marker"), so release 1.1's GDS carries no DRC error at the marker.
 Release 1.2's seeded DRC runs drew every window of the patch on release
-1.2's GDS, which equals release 1.1's outside window (8, 1).
+1.2's GDS, which equals release 1.1's outside window (8, 1). Runs with the
+same seeds on release 1.1's own GDS drew all 9 windows as well and passed
+with 0 markers (``runs/eco_release_1.1_windows.txt``).
 
 Release 1.2
 -----------
@@ -894,9 +896,8 @@ checks at SS, TT and FF included (``runs/release_build.rst``).
   ``u_host/cfg_addr[7]``.
 - The sign-off DRC of each run checks 305 of the top's 1,521 windows.
   Release 1.2's plain run and its runs with seeds 2 and 6 drew every window
-  of both patches and passed. Release 1.1's own GDS was not checked again
-  in the four windows that its runs left out. It equals release 1.2's
-  there.
+  of both patches and passed. The same seeds on release 1.1's own GDS
+  drew and passed all 9 windows of its patch.
 - The AXI response registers keep over 235 ps at SS after losing 38 to
   81 ps to release 1.1's patch. A stronger driver of
   ``u_host/response_valid`` would need a cell.

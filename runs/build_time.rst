@@ -1,6 +1,76 @@
 Build time
 ==========
 
+Rebuild of commit fa7ce96 on a new machine
+-------------------------------------------
+
+One ``make signoff`` on an empty build folder, from a clean checkout of
+commit fa7ce96, took 2 h 39 min (159.1 min from the first start to the
+last end, exit status 0) on the 15 cores of a newly started machine. CI
+ran beside its first 13 minutes, and nothing else. Its finals equal the
+release build's by content digest (``runs/release_1.2.digest``,
+``runs/release_1.1.digest`` and ``runs/release_1.0.digest``). The table
+is ``make stage-times`` on that build, with stages under 0.5 min folded
+into their neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start (min)
+     - time (min)
+   * - four syntheses (tile, release 1.0, 1.1 and 1.2 tops)
+     - 0
+     - 1.4
+   * - tile floorplan, grid, scan, placement
+     - 1.3
+     - 2.6
+   * - tile tree
+     - 3.9
+     - 3.0
+   * - tile route
+     - 7.0
+     - 31.2
+   * - tile ECO (extraction, repair, route from the guides)
+     - 38.2
+     - 26.2
+   * - tile threshold swap, finish, GDS
+     - 64.4
+     - 2.3
+   * - tile views, three corners side by side
+     - 66.7
+     - 4.4
+   * - tile sign-off, beside the tops' flows
+     - 71.1
+     - 27.5
+   * - release 1.0 top floorplan, grid, scan, placement
+     - 71.1
+     - 3.3
+   * - release 1.0 top tree
+     - 74.4
+     - 7.0
+   * - release 1.0 top route
+     - 81.4
+     - 35.6
+   * - release 1.0 top threshold swap, finish, GDS
+     - 117.0
+     - 2.1
+   * - release 1.1 patch, route, finish, GDS
+     - 119.0
+     - 7.0
+   * - release 1.2 change, route, finish, GDS
+     - 126.0
+     - 6.0
+   * - records of releases 1.0 and 1.1, frozen goals, masks
+     - 132.0
+     - under 0.5
+   * - release 1.2 top sign-off, ``-j 12``
+     - 132.6
+     - 26.5
+   * - own checks on release 1.2's top, beside it
+     - 132.6
+     - 18.4
+
 Release build of commit 098ded9, release 1.2
 --------------------------------------------
 

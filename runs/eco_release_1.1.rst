@@ -305,4 +305,8 @@ Open
   patch's cells and wires touch, 5 were drawn and 4 were not (column 8,
   rows 2 to 4, which only the M3 wire of ``request_write`` crosses, and
   column 9, row 1). Release 1.2's seeded runs drew them on release 1.2's
-  GDS, which equals release 1.1's there (*Release 1.2 change*).
+  GDS, which equals release 1.1's there (*Release 1.2 change*). In the
+  rebuild at commit fa7ce96, the runs with seeds 2 and 6 on release 1.1's
+  own GDS drew them too and passed with 0 markers, and ``make
+  signoff-release-1.1`` gave ``SIGNOFF PASS ising_core_eco1: 30 passed``
+  (``runs/eco_release_1.1_windows.txt``).

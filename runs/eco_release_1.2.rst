@@ -339,6 +339,29 @@ equals the release build's by content digest (``runs/release_1.2.digest``).
 ``make eco2-drc-seeds`` and ``make eco2-drc-windows`` repeat them in a
 build folder.
 
+In the rebuild at commit fa7ce96, ``make signoff-release-1.1`` and ``make
+eco-drc-seeds`` ran the plain drc run and seeds 2 and 6 on release 1.1's
+own GDS. Each drew the same windows as on release 1.2's GDS, so together
+they drew every one of the 9 windows that release 1.1's patch touches, and each passed with 0 markers (``VERDICT PASS: 2249 of 2249
+boxes drawn in full``, ``runs/eco_release_1.1_windows.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on release 1.1's GDS
+     - verdict
+     - time
+   * - ``make signoff-release-1.1``, whole run
+     - ``SIGNOFF PASS ising_core_eco1: 30 passed``, drc 3 of 3, 168,351
+       stock markers not judged
+     - 2,855 s at ``-j 6``
+   * - ``--only drc --seed 2``
+     - pass, 0 markers, 166,635 stock markers not judged
+     - 3,092 s at ``-j 4``
+   * - ``--only drc --seed 6``
+     - pass, 0 markers, 169,524 stock markers not judged
+     - 3,112 s at ``-j 4``
+
 Loss at the response registers
 ------------------------------
 
@@ -433,7 +456,10 @@ Sign-off of release 1.2's top
 -----------------------------
 
 ``make signoff`` at commit 098ded9, from a clean checkout and an empty
-build folder, took 2 h 40 min (``runs/build_time.rst``). In it:
+build folder, took 2 h 40 min (``runs/build_time.rst``). The same target at
+commit fa7ce96, on a newly started machine, took 2 h 39 min and gave the
+same verdicts and figures, with finals equal to these by content digest.
+In the release build:
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +541,11 @@ checks in 55 min (``runs/release_build.rst``, section "Release 1.2").
 Open
 ----
 
-- Release 1.1's sign-off runs never drew 4 of the windows that its patch
-  touches. Release 1.2's seeded runs drew them on release 1.2's GDS, which
-  equals release 1.1's there. Release 1.1's own GDS was not checked again
-  in those windows.
+- Release 1.1's sign-off runs before release 1.2 never drew 4 of the
+  windows that its patch touches. The seeded runs since have drawn and
+  passed them on both GDS files.
 - The loss at the response registers stays as release 1.1 left it.
 - The free-access check of the spare pins is our estimate. The router's
   pin access in the route stage decides, and it found access.
-- ``make signoff-release-1.1`` was not run in this build. Release 1.1's
-  finals equal its record, and its sign-off runs passed before.
+- ``make signoff-release-1.1`` did not run in the release build. It ran
+  in the rebuild at commit fa7ce96 and passed.

@@ -345,3 +345,50 @@ The content digests of release 1.2's hand-off files of the top are in
 ``runs/ising_core_eco2_final.png`` (the whole top, from the finish stage)
 and ``runs/ising_core_eco2_change.png`` (the two spare ties in green and
 their nets in yellow, ``make eco2-picture``), both from the first build.
+
+Rebuild on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine of the release build was replaced, and the build folder went
+with it. We ran ``make signoff`` at commit fa7ce96 in a fresh clone with an
+empty build folder on the new machine (start 04:18, end 06:57, wall time
+2 h 39 min, exit status 0). Commits after 098ded9 change records and
+documents only. CI ran beside its first 13 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` whole run, ``-j 4 --record``
+     - ``SIGNOFF PASS spin_tile: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record``
+     - 1,649
+   * - ``ising_core_eco2`` whole run, ``-j 12 --record``
+     - ``SIGNOFF PASS ising_core_eco2: 29 passed; not applicable: lock,
+       antenna, rebuilt, faults, record``
+     - 1,589
+   * - records of releases 1.0 and 1.1, frozen goals, masks
+     - ``RECORD PASS`` 14 of 14 and 5 of 5, ``FROZEN CONFIG PASS``,
+       ``FROZEN GOALS PASS``, ``VERDICT PASS 7 layers differ``
+     - not timed
+   * - own checks on release 1.2's top
+     - ``SCAN PASS`` (4 tile chains, 19 top chains), ``FOUR-STATE PASS``,
+       ``FLAT TIMING PASS`` at SS and FF in both modes, SLVT share,
+       withdrawn macro, IR sum 2.19%
+     - 1,102
+   * - ``make signoff-release-1.1``, ``-j 6``
+     - ``SIGNOFF PASS ising_core_eco1: 30 passed; not applicable: lock,
+       antenna, rebuilt, faults``
+     - 2,855
+   * - ``make eco-drc-seeds``, seeds 2 and 6 side by side, ``-j 4`` each
+     - ``SIGNOFF PARTIAL`` with drc passing (3 of 3) in each, and ``make
+       eco-drc-windows``: ``VERDICT PASS: 2249 of 2249 boxes drawn in
+       full``
+     - 3,112
+
+``python3 scripts/content_digest.py --check`` on the rebuild gives
+``RECORD PASS`` for ``runs/release_1.2.digest`` (5 of 5),
+``runs/release_1.1.digest`` (5 of 5) and ``runs/release_1.0.digest`` (14
+of 14). The ``--record`` runs left ``runs/signoff.csv`` byte-identical.

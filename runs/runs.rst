@@ -651,3 +651,35 @@ DRC count is the detailed router's last figure. Area is
      - not reached
      - not reached
      - not an area run
+   * - spin_tile whole run in ``make signoff`` at commit fa7ce96, new machine, clean checkout, empty build folder
+     - SIGNOFF PASS, 27 checks passed, lock not applicable in the clone
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco2 whole run in ``make signoff`` at commit fa7ce96, same build
+     - SIGNOFF PASS, 29 checks passed, finals equal the release build's by content digest
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco1 whole run, ``make signoff-release-1.1`` on the same build
+     - SIGNOFF PASS, 30 checks passed, lock not applicable in the clone
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco1 ``--only drc`` with seeds 2 and 6 on the same build (``make eco-drc-seeds``)
+     - pass in each, 0 markers; with the plain run they draw all 9 windows of release 1.1's patch
+     - not a timing run
+     - not a timing run
+     - not a timing run
+     - not run
+     - 0 (drc)
+     - not an area run
