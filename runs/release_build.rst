@@ -353,7 +353,10 @@ The machine of the release build was replaced, and the build folder went
 with it. We ran ``make signoff`` at commit fa7ce96 in a fresh clone with an
 empty build folder on the new machine (start 04:18, end 06:57, wall time
 2 h 39 min, exit status 0). Commits after 098ded9 change records and
-documents only. CI ran beside its first 13 minutes.
+documents only. CI ran beside its first 13 minutes. The runs after ``make
+signoff`` ran with the clone moved on to commit 652d82e, which adds the
+targets ``eco-drc-seeds`` and ``eco-drc-windows`` and changes no input of
+any stage.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +395,39 @@ documents only. CI ran beside its first 13 minutes.
 ``RECORD PASS`` for ``runs/release_1.2.digest`` (5 of 5),
 ``runs/release_1.1.digest`` (5 of 5) and ``runs/release_1.0.digest`` (14
 of 14). The ``--record`` runs left ``runs/signoff.csv`` byte-identical.
+
+``make release`` then ran in the same build folder (start 07:54, wall time
+56 min, exit status 0), after the runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` ``--release``, ``-j 4``
+     - ``SIGNOFF PASS spin_tile: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+     - 1,493
+   * - ``ising_core_eco2`` ``--release``, ``-j 12``
+     - ``SIGNOFF PASS ising_core_eco2: 30 passed; not applicable: lock,
+       antenna, rebuilt, faults``
+     - 1,292
+   * - ``make handoff``, release 1.2's Liberty views (three corners side by
+       side, 4 threads each)
+     - every file of both levels written
+     - 1,058
+   * - ``make handoff-sdc-check``
+     - all 8 rows within 0.001 ps of the project's SDC
+     - not timed
+   * - ``make handoff-unchanged-check``
+     - ``RECORD PASS: 16 of 16 files equal the record``
+     - not timed
+   * - ``make view-check-tile``, ``make view-check-top``
+     - ``VIEW CHECK PASS`` at SS, TT and FF on both levels
+     - not timed
+
+The release runs passed ``record`` (18 of 18 at the tile, 19 of 19 at the
+top), and the top's passed ``frozen`` (17 of 17), ``goals`` (11 of 11) and
+``equiv`` (6 of 6). The top's hand-off files equal the release build's
+(``runs/release_1.2_handoff.digest``, ``RECORD PASS: 15 of 15``).

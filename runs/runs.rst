@@ -683,3 +683,11 @@ DRC count is the detailed router's last figure. Area is
      - not run
      - 0 (drc)
      - not an area run
+   * - ising_core_eco2 ``signoff run --release`` (``make release`` on the rebuild at commit fa7ce96's finals, checkout at 652d82e)
+     - SIGNOFF PASS, 30 checks passed, record 19 of 19, hand-off equal to the release build's
+     - +10.3
+     - 0
+     - +2.2
+     - 0
+     - 0 (drc)
+     - not read
