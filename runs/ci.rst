@@ -161,6 +161,10 @@ sign-off runs:
        clean ``make signoff``
      - 781
      - function, ``ising_core_eco2`` (752 s)
+   * - f49e299, rebuild and release records on the new machine, machine
+       otherwise idle
+     - 595
+     - function, ``ising_core_eco2`` (573 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.
