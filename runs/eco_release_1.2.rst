@@ -342,8 +342,11 @@ build folder.
 In the rebuild at commit fa7ce96, ``make signoff-release-1.1`` and ``make
 eco-drc-seeds`` ran the plain drc run and seeds 2 and 6 on release 1.1's
 own GDS. Each drew the same windows as on release 1.2's GDS, so together
-they drew every one of the 9 windows that release 1.1's patch touches, and each passed with 0 markers (``VERDICT PASS: 2249 of 2249
-boxes drawn in full``, ``runs/eco_release_1.1_windows.txt``).
+they drew every one of the 9 windows that release 1.1's patch touches,
+and each passed with 0 markers (``VERDICT PASS: 2249 of 2249 boxes drawn
+in full``, ``runs/eco_release_1.1_windows.txt``). The window verdict reads
+only which windows were drawn. Each run's own drc verdict is in its log
+and in the table below.
 
 .. list-table::
    :header-rows: 1
