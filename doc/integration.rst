@@ -863,9 +863,11 @@ These come from *Ising core interface* and hold for every die on a board.
 - The host writes a symmetric coupling matrix with a zero diagonal, across
   dies too, and keeps every bias within 2^19 - 1 - 4096 = 520,191 in magnitude
   (the opening section).
-- Flips in flight across a link reset are lost, and the host then restarts
-  the run with a new sweep.
-- The host writes every field's bias before each start, a restart included.
+- Flips in flight across a link reset are lost. To recover, with every die
+  stopped and the links idle, the host writes each die's boundary state from
+  the spin images of the dies that its map covers, then writes every field's
+  bias and starts (section "Resets").
+- The host writes every field's bias before each start.
   A start is refused with SLVERR until all 256 fields have been written
   since the last start or core reset (STATUS bit 5, section "Start and
   stop").

@@ -84,11 +84,12 @@ zero seed stays zero.
      - same as tile pick
      - once at each slot that carries candidates
 
-A threshold fill runs eight steps of the noise generator. After step ``j``
+A threshold fill runs eight steps of the noise generator, at E3 to E10 of
+the update that starts it (section "Trials and slots"). After step ``j``
 (0 to 7), byte ``m`` of the state (bits ``8m + 7`` to ``8m``) is ``r`` for spin
 ``8j + m``, and the fill loads ``t`` and ``r[0]`` of that spin. A fill starts
-after the first row of the sweep and after every accept stage, so each trial
-uses thresholds of its own temperature and fresh noise.
+with sweep row 0 and with every trial slot, so each trial uses thresholds of
+its own temperature and fresh noise.
 
 After the tile pick generator advances, its state gives ``o_g`` in bits
 ``4g + 3`` to ``4g`` and ``p`` in bits 17 to 16. After the top pick generator
@@ -170,6 +171,8 @@ initial energy and the tiles copy their spins into the best spins.
 - Capture at step end (capture mode 1). After the flip from the last trial of
   each step, the best energy takes the running energy and the tiles copy
   their spins, whatever the value.
+
+A change of the capture mode applies from the next flip.
 
 The running energy is the die's own share, the sum of its flips' energy
 changes. It is exact on a single die and with the link disabled. On a board,
@@ -316,13 +319,16 @@ messages is never sent.
 
 - Transmit. Each issued local flip of a die with the link enabled is sent once,
   with the die number register as ``die``. Flips are sent in issue order, two
-  in a beat when two are waiting, else one in message 0. A beat is sent only
+  in a beat. A flip without a partner waits while an earlier beat is still in
+  the TX FIFO, and is otherwise sent alone in message 0. A beat is sent only
   with credit. The transmitter starts with no credit after ``link_rst_n``
   releases and gains one per ``link_tx_credit`` pulse, up to 64.
-- Receive. The receiver holds 64 beats. After ``link_rst_n`` releases it grants
-  64 credits by pulses on ``link_rx_credit``, then returns one pulse for each
-  beat that it frees. A beat that arrives without credit (FIFO full) is
-  dropped and raises the link fault.
+- Receive. Link enable governs sending only, and received flips are looked
+  up and applied whatever its value. The receiver holds 64 beats. After
+  ``link_rst_n`` releases it grants 64 credits by pulses on
+  ``link_rx_credit``, then returns one pulse for each beat that it frees. A
+  beat that arrives without credit (FIFO full) is dropped and raises the link
+  fault.
 - Lookup. Each valid message is looked up in the boundary map, at word
   ``spin_id[12:2]``, entry ``spin_id[1:0]``. Entry ``e`` lies in bits
   ``9e + 8`` to ``9e`` of the 39-bit word as ``{valid, slot[7:0]}``. A valid
@@ -357,8 +363,14 @@ the tiles' reset two cycles longer. SRAM contents survive every reset.
      - other domains see
    * - ``core_rst_n``
      - the core domain: tiles, arbiter, schedule, energy, configuration
-       registers, correction queue, both FIFOs (core side)
+       registers, correction queue, both FIFOs (core side). Afterwards every
+       register of the core domain reads 0, the boundary state, schedule,
+       seeds, initial energy, die number and tile registers included.
+       ``STEP_INDEX`` reads 16, and ``STATUS`` bit 4 follows ``core_run``
      - AXI ready low; an accepted access that the reset cuts answers SLVERR.
+       An access that waits in the AXI slave behind a response that the
+       master has not yet taken is served after the reset, in the state that
+       the reset left.
        The link side discards the TX FIFO and keeps its TX credit count. RX
        beats that were flushed, or that arrive while either side is in reset,
        are dropped and counted, and one credit for each is returned once both
@@ -369,8 +381,10 @@ the tiles' reset two cycles longer. SRAM contents survive every reset.
        is dropped
    * - ``link_rst_n``
      - the link side: credits, TX credit count, both FIFOs (link side)
-     - both FIFOs are flushed, the link fault is raised, and the TX path is
-       full until both sides are out of reset
+     - both FIFOs are flushed, and the TX path is full until both sides are
+       out of reset. The link fault is raised only when the reset finds the
+       core side of the FIFOs running, so power-up leaves it clear, and so
+       does a link reset within a core reset
 
 Each FIFO is reset as one unit, through a handshake between the two sides.
 Its pointers are cleared by that handshake and not directly by either
@@ -383,9 +397,12 @@ itself is in reset, arriving beats are ignored and earn no credit, since the
 partner's link reset clears its count too. Only a beat that arrives at a
 full FIFO outside a reset raises it. The board must release the partner's
 transmitter from link reset no later than this receiver, or the first grant
-pulses are lost. Flips in flight across a link
-reset are lost, so the host restarts the run, writing every field's bias
-again before the start.
+pulses are lost.
+
+Flips in flight across a link reset are lost. To recover, with every die
+stopped and the links idle, the host writes each die's boundary state from the
+spin images of the dies that its map covers, then writes every field's bias
+and starts.
 
 The TX credit count and the RX credit return belong to the link side and
 count through a core reset. Credits granted by the partner while this core is
@@ -401,7 +418,8 @@ AXI4-Lite slave
 One access is served at a time. A write needs both AW and W, in either order.
 When a write and a read are both waiting in one cycle the write is served
 first. ``RRESP`` and ``BRESP`` are OKAY (0), SLVERR (2) or DECERR (3). Every
-ready output is low while the core domain or the AXI domain is in reset.
+ready output is low from the first ``axi_clk`` edge after ``core_rst_n`` or
+``axi_rst_n`` falls, and stays low while that domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +458,9 @@ merges its half of the 39-bit word in the same way.
 Address map
 ~~~~~~~~~~~
 
-Byte addresses, word aligned. Bits 1 to 0 are ignored.
+Byte addresses, word aligned. Bits 1 to 0 are ignored. Data bits that a
+table does not name read 0 and are ignored on write (``RUN_CONTROL`` 31 to 6,
+``STEP_COUNT`` and ``DIE_NUMBER`` 31 to 5, the map word's high half 31 to 7).
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +532,10 @@ Tile registers, at ``0x10000 + 0x400 * tile + 4 * index``:
      - RW
      - tile pick generator
 
+At ``SPINS_PER_TILE`` = 48, ``FIELD`` indices 48 to 63 and coupling words 6
+and 7 read an undefined value, and a write to them changes nothing, though a
+``FIELD`` write still counts as written for ``STATUS`` bit 5.
+
 Control and results:
 
 .. list-table::
@@ -580,9 +604,9 @@ Control and results:
 ``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
 refused. When a bit is set and cleared in one cycle it stays set.
 ``STEP_INDEX`` gives the step of the next trial and reads 16 after the
-schedule has ended and after a core reset. ``STEP_COUNT`` values above 16 act
-as 16 and read back as written. ``core_irq`` is ``(done and enable 4) or (link
-fault and enable 5)``.
+schedule has ended. ``STEP_COUNT`` values above 16 act as 16 and read back as
+written. ``core_irq`` is ``(done and enable 4) or (link fault and enable
+5)``.
 
 ``CORE_ID`` reads ``0x1004_0102`` in release 1.2 and ``0x1004_0101`` in
 release 1.1, with OKAY at any time the core answers, running or not, and is
@@ -600,10 +624,12 @@ Writing start while not running sets running, clears done, zeroes the trial,
 flip and correction counts, loads the running and best energy from the
 initial energy, copies spins into best spins, and runs the sweep. Start while
 running is ignored. Stop clears running, and a flip in flight completes. A
-write with both start and stop set is a stop. The schedule ends after the
-flip of its last trial, sets done, and running stays set until a stop. Steps
-with a trial count of 0 are skipped, and a step count of 0 ends the schedule
-with no trial.
+stop during the sweep ends it at the row in progress, so the fields hold a
+partial sum. A write with both start and stop set is a stop. The schedule
+ends after the flip of its last trial, sets done, and running stays set until
+a stop. Steps with a trial count of 0 are skipped. With a step count of 0, or
+no step with trials, the schedule ends after the sweep, where the first trial
+would start.
 
 The sweep adds the couplings to what the fields hold, so a start over the
 fields of an earlier run would count them twice. A start while not running is
@@ -622,7 +648,8 @@ Orders on one resource
      - outcome
    * - host coupling read and update bus, while running
      - the read takes a cycle with no trial slot, so at most one correction
-       waits a cycle
+       waits a cycle. During the sweep it takes one cycle from the sweep,
+       which ends one cycle later for each read
    * - host map access and a lookup
      - the host access goes first and the lookup follows in the next cycle
    * - host boundary-state write and a correction of a bit in that word, in
@@ -635,7 +662,8 @@ Orders on one resource
    * - host seed write and a threshold fill
      - the written seed replaces the state, and the fill goes on from it
    * - schedule or step-count write while running
-     - allowed, read at the next step boundary
+     - allowed. A step's entry and the step count are read when the last
+       trial of the step before it starts
    * - start and stop in one write
      - stop
 
@@ -698,7 +726,7 @@ in the top and reaches the tile's flops directly.
    * - ``cand_valid``, ``cand_spin``, ``cand_value``
      - out
      - 1, 6, 1
-     - candidate at E6
+     - candidate at E6, ``cand_value`` its present spin bit
    * - ``cand_delta``
      - out
      - 20
@@ -748,7 +776,8 @@ E4. The top sends a new request only after the previous response.
   ``rsp_data`` is 0 for a write.
 - A ``NOISE_SEED`` write replaces its half of the state, and that half is not
   stepped in that cycle. A ``PICK_SEED`` write wins over an advance in the same
-  cycle.
+  cycle. The group pick takes ``o_g`` from the pick state after E4, and the
+  tile pick takes ``p`` from the state after E5.
 - The temperature is sampled at E2 of the update that starts a fill and held
   for the whole fill, so the top changes it no earlier than that edge.
 - ``capture`` is sampled at E0, and the best spins load at E1 from the spin

@@ -215,8 +215,8 @@ The top drives one update per core cycle to all four tiles (*Ising core
 interface*, section "Tile interface"). Of the nine cycles of a trial, one is
 the trial slot, which carries the local flip picked in the previous trial. The
 other eight carry a host coupling read when one is waiting and otherwise
-corrections from the queue. During the sweep, rows take all cycles and the
-queue holds.
+corrections from the queue. During the sweep, rows take every cycle that no
+host coupling read takes, and the queue holds.
 
 - A local flip reads the local bank and a correction reads the remote bank.
   Both pass through the same pipeline with the same latency. Each field adder
