@@ -242,7 +242,8 @@ There are no clock groups, no disabled arcs and no full false paths.
      - the tester drives each reset past its synchronizer
    * - ``set_max_delay 1000 -ignore_clock_latency`` from the three reset pins
      - ``func``, ``flow``, top
-     - asserted asynchronously, the pin's wire to its synchronizer is bounded
+     - asserted asynchronously, the pin's wire to its synchronizers is
+       bounded. ``core_rst_n`` has two, on ``core_clk`` and on ``axi_clk``
    * - ``set_false_path -hold`` from the three reset pins
      - ``func``, top
      - the synchronizer takes up the release, so removal is not checked at the pin.
@@ -252,7 +253,10 @@ There are no clock groups, no disabled arcs and no full false paths.
    * - ``set_max_delay 1000 -ignore_clock_latency`` between ``link_clk`` and
        the first stages of the ``core_clk`` synchronizers, and back
      - all three, top
-     - bits of a Gray pointer land within one core cycle of each other
+     - bits of a Gray pointer land within one core cycle of each other. A
+       reset request and a pointer are bounded apart and may land in either
+       order, which the FIFO unit reset allows for (*Ising core interface*,
+       section "Resets")
    * - ``set_false_path -hold`` on the same paths
      - all three, top
      - hold has no meaning between unrelated clocks

@@ -414,3 +414,84 @@ fixed for each, and the release 1.2 build ran the runs that cover them
        integration notes list the tie that drives each bit.
      - change stage log (``0x0101`` before, ``0x0102`` after), bench reads
        ``0x1004_0102``, ``equiv``
+
+Faults of the release 1.2 top
+-----------------------------
+
+Five faults of release 1.2's top RTL break rules of *Ising core interface* or
+of the requirements. The tiles are not involved. Release 1.3 mends each at its
+cause and lays the top out again. Each test below fails on release 1.2's RTL
+and passes on release 1.3's (``make release-1.2-misses``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R33
+     - A reset of one domain alone made the other side read a stale FIFO word.
+       Each pointer was cleared by its own domain's reset, while the other
+       side stopped only on the reset request. Pointer and request cross on
+       separate synchronizers, each bounded only by its own 1.0 ns maximum
+       delay, so the cleared pointer could land an edge first. With both FIFOs
+       empty at pointer 70, a core reset sent the TX beat written 64 positions
+       earlier (``0x0000c506``, die 5, row 6), and a link reset made the core
+       push an old correction. The same held for both read pointers.
+     - high
+     - Pointers, their Gray registers and the other side's copies hold through
+       the domain reset. A side clears its pointers only while it sees the
+       other side stopped, and releases its request or acknowledge only once
+       it sees the other side's pointers at zero. Both requests leave reset
+       high, which gives every pointer its first value at power-on.
+     - link skew bench (``make link-skew``), runs ``request_late`` (16 stale
+       TX beats and 28 stale corrections in 40 resets of each domain on
+       release 1.2, none on release 1.3) and ``pointer_late``, the bound check
+       ``pointer_copy_check`` and the link messages model (*Link protocol
+       model*)
+   * - R34
+     - Link enable cleared and set again while trials wait on a full
+       transmitter (64 beats, two flips staged, no credit). The push took link
+       enable at the flip's slot, not at the trial's start where the room rule
+       had read it, so the stage count wrapped and flips 127 and 128 were
+       never sent.
+     - high
+     - The arbiter keeps the link enable of the trial in flight from its start
+       and pushes the flip by it. The room rule counts the carried flip only
+       when it goes to the link.
+     - bench part ``link_reenable``, also under the stage check in the
+       ``tx_stall`` run of the extra bench
+   * - R35
+     - Step 0 of two trials at T = 0 and step 1 of one trial at T = 0xFFFF
+       gave no flip. The fill for the first trial of a step took the previous
+       step's temperature, since the temperature moved two cycles after the
+       tiles' E2.
+     - medium
+     - The schedule loads its temperature output at the end of the step
+       search, at E1 of the slot whose fill serves the step's first trial.
+     - bench part ``step_temperature``
+   * - R36
+     - A stop in any of the nine cycles of the loop lost the flip of the trial
+       in flight, with its push, its step of the top pick generator and, in
+       capture mode 1, the step-end capture.
+     - medium
+     - A stopping state lets the trial in flight reach its slot and starts no
+       trial. Running clears two cycles after that slot, so no refused write
+       meets the flip's updates.
+     - bench part ``stop_phases`` (nine phases, a stop with ``core_run`` low
+       and one in the sweep)
+   * - R37
+     - A core reset falling after the core edge in the second half of an AXI
+       cycle left AWREADY, WREADY and ARREADY high at the second ``axi_clk``
+       edge, and a write was taken there. The ready registers followed
+       ``core_up``, which the core reset clears one core edge after the pin.
+     - medium
+     - The core reset also passes a reset synchronizer of its own on
+       ``axi_clk``, which the slave ANDs with ``core_up`` for its ready
+       registers and for launching and cutting an access.
+     - bench part ``reset_core_ready`` (a long reset and a pulse shorter than
+       a core cycle), and the bench's ready monitor from the first edge after
+       either reset falls

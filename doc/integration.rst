@@ -798,25 +798,27 @@ Resets
 ------
 
 ``core_rst_n``, ``axi_rst_n`` and ``link_rst_n`` are active low, one for each
-clock domain. Each is asserted asynchronously and released through a
-two-flop synchronizer in its own domain, so the chip may release it without
-regard to the clock. Each can be asserted alone, at any time, and what each
-does alone is specified in *Ising core interface*, section "Resets".
+clock domain. Each is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, and ``core_rst_n`` through a second one on
+``axi_clk`` for the AXI slave, so the chip may release it without regard to
+the clock. Each can be asserted alone, at any time, and what each does alone
+is specified in *Ising core interface*, section "Resets".
 
 The rest of each domain resets synchronously from its synchronizer, so the
 domain's clock must run while its reset is held.
 
 - No port accepts a transfer while the logic behind it is in reset.
 - SRAM contents survive every reset.
-- ``test_mode`` bypasses the three synchronizers. It must be low in normal
+- ``test_mode`` bypasses the four synchronizers. It must be low in normal
   operation.
 
 Test
 ----
 
-All functional flops are scan flops with a synchronous reset. Only the
-reset synchronizers are outside scan. Clock gates take their test enable
-from ``scan_en``, so gated flops shift. The SRAMs are not in the chains.
+All functional flops are scan flops, with a synchronous reset except the link
+FIFO pointers. Only the reset synchronizers are outside scan. Clock gates take
+their test enable from ``scan_en``, so gated flops shift. The SRAMs are not in
+the chains.
 
 Shift runs at 100 MHz on all three clock ports with ``scan_en`` and
 ``test_mode`` high. A chain stays in one clock domain and has no lockup

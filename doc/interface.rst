@@ -148,14 +148,14 @@ The flip loop is fixed at 9 cycles.
 
 Slots are at least 9 cycles apart. A picked flip issues at the next slot and
 never waits. A slot starts a trial only while ``core_run`` is high and, with
-the link enabled, while the transmitter can take every flip still to come
-from it, that is two flips when the slot carries one and one when it carries
-none. So a candidate never waits while corrections change the fields under
-it, and a trial's fields lag the board's by the link delay plus at most one
-trial. Corrections take every other cycle, that is every cycle with no trial
-slot, sweep row or coupling access (see Link). A correction entering a tile
-after a trial's E0 reaches the fields after that trial's accept stage, so it
-counts from the next trial.
+the link enabled, while the transmitter can take every flip still to come from
+it, that is two flips when the slot carries a flip that goes to the link and
+one otherwise. So a candidate never waits while corrections change the fields
+under it, and a trial's fields lag the board's by the link delay plus at most
+one trial. Corrections take every other cycle, that is every cycle with no
+trial slot, sweep row or coupling access (see Link). A correction entering a
+tile after a trial's E0 reaches the fields after that trial's accept stage, so
+it counts from the next trial.
 
 Energy and best state
 ~~~~~~~~~~~~~~~~~~~~~
@@ -185,12 +185,12 @@ and uses the running and best energies only to choose the capture points.
 Running and refused writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core is running from a start until a stop, through the sweep, pauses with
-``core_run`` low and the end of the schedule included. While it runs, writes
-to couplings, the boundary map, fields, spins, the boundary state and the die
-number are refused with SLVERR and change nothing. Reads are always allowed.
-Trials start only while running, after the sweep, with ``core_run`` high and
-the schedule not ended.
+The core is running from a start until a stop has let the flip in flight
+issue, through the sweep, pauses with ``core_run`` low and the end of the
+schedule included. While it runs, writes to couplings, the boundary map,
+fields, spins, the boundary state and the die number are refused with SLVERR
+and change nothing. Reads are always allowed. Trials start only while running,
+after the sweep, with ``core_run`` high and the schedule not ended.
 
 Ports of ising_core
 -------------------
@@ -317,11 +317,13 @@ A message is 16 bits: bit 15 valid, bit 14 value, bit 13 reserved (0), bits
 in bits 15 to 0 and message 1 in bits 31 to 16. A beat with two invalid
 messages is never sent.
 
-- Transmit. Each issued local flip of a die with the link enabled is sent once,
-  with the die number register as ``die``. Flips are sent in issue order, two
-  in a beat. A flip without a partner waits while an earlier beat is still in
-  the TX FIFO, and is otherwise sent alone in message 0. A beat is sent only
-  with credit. The transmitter starts with no credit after ``link_rst_n``
+- Transmit. The flip of a trial that started with the link enabled is sent
+  once, with the die number register as ``die``, whatever link enable says
+  when the flip issues. So a change of link enable applies from the flip of
+  the first trial that starts after the write. Flips are sent in issue order,
+  two in a beat. A flip without a partner waits while an earlier beat is still
+  in the TX FIFO, and is otherwise sent alone in message 0. A beat is sent
+  only with credit. The transmitter starts with no credit after ``link_rst_n``
   releases and gains one per ``link_tx_credit`` pulse, up to 64.
 - Receive. Link enable governs sending only, and received flips are looked
   up and applied whatever its value. The receiver holds 64 beats. After
@@ -350,10 +352,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer (bypassed while ``test_mode`` is high). Every other register is
-reset synchronously, so a domain's clock must run while its reset is low. The
-synchronized reset lasts at least two cycles after the pin is released, and
-the tiles' reset two cycles longer. SRAM contents survive every reset.
+synchronizer (bypassed while ``test_mode`` is high). ``core_rst_n`` has a
+second synchronizer on ``axi_clk`` for the AXI slave. Every other register is
+reset synchronously, except the FIFO pointers below, so a domain's clock must
+run while its reset is low. The synchronized reset lasts at least two cycles
+after the pin is released, and the tiles' reset two cycles longer. SRAM
+contents survive every reset.
 
 .. list-table::
    :header-rows: 1
@@ -363,41 +367,49 @@ the tiles' reset two cycles longer. SRAM contents survive every reset.
      - other domains see
    * - ``core_rst_n``
      - the core domain: tiles, arbiter, schedule, energy, configuration
-       registers, correction queue, both FIFOs (core side). Afterwards every
-       register of the core domain reads 0, the boundary state, schedule,
-       seeds, initial energy, die number and tile registers included.
-       ``STEP_INDEX`` reads 16, and ``STATUS`` bit 4 follows ``core_run``
-     - AXI ready low; an accepted access that the reset cuts answers SLVERR.
-       An access that waits in the AXI slave behind a response that the
-       master has not yet taken is served after the reset, in the state that
-       the reset left.
-       The link side discards the TX FIFO and keeps its TX credit count. RX
-       beats that were flushed, or that arrive while either side is in reset,
-       are dropped and counted, and one credit for each is returned once both
+       registers, correction queue, both FIFOs through the unit reset.
+       Afterwards every register of the core domain reads 0, the boundary
+       state, schedule, seeds, initial energy, die number and tile registers
+       included. ``STEP_INDEX`` reads 16, and ``STATUS`` bit 4 follows
+       ``core_run``
+     - AXI ready low from the first ``axi_clk`` edge after the fall, and an
+       accepted access that the reset cuts answers SLVERR. An access that
+       waits in the AXI slave behind a response that the master has not yet
+       taken is served after the reset, in the state that the reset left. The
+       link side discards the TX FIFO and keeps its TX credit count. RX beats
+       that were flushed, or that arrive while either side is in reset, are
+       dropped and counted, and one credit for each is returned once both
        sides are out of reset
    * - ``axi_rst_n``
      - the AXI slave
      - an access already handed to the core completes there and its response
        is dropped
    * - ``link_rst_n``
-     - the link side: credits, TX credit count, both FIFOs (link side)
+     - the link side: credits, TX credit count, both FIFOs through the unit
+       reset
      - both FIFOs are flushed, and the TX path is full until both sides are
        out of reset. The link fault is raised only when the reset finds the
        core side of the FIFOs running, so power-up leaves it clear, and so
        does a link reset within a core reset
 
-Each FIFO is reset as one unit, through a handshake between the two sides.
-Its pointers are cleared by that handshake and not directly by either
-domain's reset. Neither side reads or writes it until both sides are out of
-reset. After ``link_rst_n`` releases, exactly 64 initial credits are granted
-once both sides are out of reset, and beats flushed by that reset are not
-credited again. While a core reset holds the FIFO, a beat that arrives is
-dropped and credited without raising the link fault. While the link side
-itself is in reset, arriving beats are ignored and earn no credit, since the
-partner's link reset clears its count too. Only a beat that arrives at a
-full FIFO outside a reset raises it. The board must release the partner's
-transmitter from link reset no later than this receiver, or the first grant
-pulses are lost.
+Each FIFO is reset as one unit, through a handshake between the two sides. Its
+pointers, and each side's copy of the other's, hold their values through
+either domain's reset. Each side clears its own pointers only once it sees the
+other side stopped, and ends its part of the handshake only once it sees the
+other side's pointers at zero, so neither side takes an old word for a new
+one. At power-on both sides request a unit reset, which gives every pointer
+its first value. Neither side reads or writes the FIFO until both sides are
+out of reset and the handshake has ended. Beats written before a core reset
+may still leave in the two or three link cycles before the link side sees the
+request, and no word older than those leaves. After ``link_rst_n`` releases,
+exactly 64 initial credits are granted once both sides are out of reset, and
+beats flushed by that reset are not credited again. While a core reset holds
+the FIFO, a beat that arrives is dropped and credited without raising the link
+fault. While the link side itself is in reset, arriving beats are ignored and
+earn no credit, since the partner's link reset clears its count too. Only a
+beat that arrives at a full FIFO outside a reset raises it. The board must
+release the partner's transmitter from link reset no later than this receiver,
+or the first grant pulses are lost.
 
 Flips in flight across a link reset are lost. To recover, with every die
 stopped and the links idle, the host writes each die's boundary state from the
@@ -599,7 +611,8 @@ Control and results:
      - ``CORE_ID``
      - RO, release 1.1 and later
      - 31 to 20 spins on the die (256), 19 to 16 tiles (4), 15 to 8 major
-       release (1), 7 to 0 minor release (2 in release 1.2, 1 in 1.1)
+       release (1), 7 to 0 minor release (3 in release 1.3, 2 in 1.2, 1 in
+       1.1)
 
 ``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
 refused. When a bit is set and cleared in one cycle it stays set.
@@ -608,28 +621,35 @@ schedule has ended. ``STEP_COUNT`` values above 16 act as 16 and read back as
 written. ``core_irq`` is ``(done and enable 4) or (link fault and enable
 5)``.
 
-``CORE_ID`` reads ``0x1004_0102`` in release 1.2 and ``0x1004_0101`` in
-release 1.1, with OKAY at any time the core answers, running or not, and is
-never refused. A write to it answers SLVERR and changes
-nothing. A read cut by a core reset answers SLVERR with data 0, as at any
-address. The AXI slave answers ``CORE_ID`` itself, in place of the core's
-DECERR, from constants and one tie cell for each release bit. The spin and
-tile fields follow ``SPINS_PER_TILE`` and the tile count, so a 48-spin
+``CORE_ID`` reads ``0x1004_0103`` in release 1.3, ``0x1004_0102`` in release
+1.2 and ``0x1004_0101`` in release 1.1, with OKAY at any time the core
+answers, running or not, and is never refused. A write to it answers SLVERR
+and changes nothing. A read cut by a core reset answers SLVERR with data 0, as
+at any address. The AXI slave answers ``CORE_ID`` itself, in place of the
+core's DECERR, from constants and one tie cell for each release bit. The spin
+and tile fields follow ``SPINS_PER_TILE`` and the tile count, so a 48-spin
 derivative reads 192 and 4.
 
 Start and stop
 ~~~~~~~~~~~~~~
 
 Writing start while not running sets running, clears done, zeroes the trial,
-flip and correction counts, loads the running and best energy from the
-initial energy, copies spins into best spins, and runs the sweep. Start while
-running is ignored. Stop clears running, and a flip in flight completes. A
-stop during the sweep ends it at the row in progress, so the fields hold a
-partial sum. A write with both start and stop set is a stop. The schedule
-ends after the flip of its last trial, sets done, and running stays set until
-a stop. Steps with a trial count of 0 are skipped. With a step count of 0, or
-no step with trials, the schedule ends after the sweep, where the first trial
-would start.
+flip and correction counts, loads the running and best energy from the initial
+energy, copies spins into best spins, and runs the sweep. Start while running
+is ignored. A stop starts no further trial. The flip picked from the last
+trial started issues at its slot with all its effects, the step-end capture
+and done after the schedule's last trial included, and running clears two
+cycles after that slot, at most 12 core cycles after the stop. Writes refused
+while running stay refused until then, so the host reads ``STATUS`` until
+running is clear. The stop's own write of ``RUN_CONTROL`` applies as any
+other. Its link enable does not hold back that flip, which follows its trial's
+start (section "Link"), and its capture mode applies to that flip, so a stop
+that is to keep the step-end capture keeps capture mode 1. A stop during the
+sweep ends it at the row in progress, so the fields hold a partial sum. A
+write with both start and stop set is a stop. The schedule ends after the flip
+of its last trial, sets done, and running stays set until a stop. Steps with a
+trial count of 0 are skipped. With a step count of 0, or no step with trials,
+the schedule ends after the sweep, where the first trial would start.
 
 The sweep adds the couplings to what the fields hold, so a start over the
 fields of an earlier run would count them twice. A start while not running is
@@ -662,8 +682,8 @@ Orders on one resource
    * - host seed write and a threshold fill
      - the written seed replaces the state, and the fill goes on from it
    * - schedule or step-count write while running
-     - allowed. A step's entry and the step count are read when the last
-       trial of the step before it starts
+     - allowed. A step's entry and the step count are read in the second cycle
+       after the slot that starts the last trial of the step before it
    * - start and stop in one write
      - stop
 
@@ -779,7 +799,9 @@ E4. The top sends a new request only after the previous response.
   cycle. The group pick takes ``o_g`` from the pick state after E4, and the
   tile pick takes ``p`` from the state after E5.
 - The temperature is sampled at E2 of the update that starts a fill and held
-  for the whole fill, so the top changes it no earlier than that edge.
+  for the whole fill. The top changes it two cycles after a start and at E1 of
+  the slot that starts the last trial of a step, so each fill takes the
+  temperature of the trial that it serves.
 - ``capture`` is sampled at E0, and the best spins load at E1 from the spin
   bits as they stood before that edge.
 - ``cand_valid``, ``cand_spin`` and ``cand_value`` are one-cycle pulses at E6.

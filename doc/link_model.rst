@@ -11,7 +11,8 @@ Murphi models, checked with Rumur.
   ``core_clk``, each with its own reset. The core side reads beats while the
   correction queue has room. Each rule is one step of one side, and rules
   interleave freely, so every phase relation between the two clocks and every
-  synchronizer delay is covered.
+  synchronizer delay is covered. Its unit reset is the one the RTL builds, two
+  request and acknowledge pairs with the pointer rules below.
 - The pipeline model is the core side cycle by cycle. It covers the RX FIFO
   read, the two boundary-map lookups of each beat, the correction queue, the
   drain into update-bus slots, the boundary state and the fields, with the host
@@ -19,7 +20,9 @@ Murphi models, checked with Rumur.
 
 Both run at the smallest size at which their requests collide. The messages
 model has an RX FIFO of 2 words (so a credit limit of 2), a queue of 2 entries
-and beats numbered modulo 4. The pipeline model has a queue of 3 entries, the
+and beats numbered modulo 4. It starts either after a completed unit reset with
+the FIFO empty, or at power-on with both domains in reset and every pointer and
+copy at any value. The pipeline model has a queue of 3 entries, the
 smallest at which a beat can be read while a message of the previous beat still
 waits for its lookup.
 
@@ -35,28 +38,34 @@ entries after counting the lookups in flight, and advances its read pointer.
 The link side sees the read pointer through a synchronizer and owes one credit
 for each step it moves.
 
-A reset of either domain resets the RX FIFO as one unit through a four-phase
-handshake that the link side leads. Three signals cross, each through its own
-synchronizer.
+A reset of either domain resets the RX FIFO as one unit. Each side has a
+request, raised by its own reset, and an acknowledge of the other side's
+request, and each of the four signals crosses through its own synchronizer.
 
-- Core reset request (core to link). Raised by a core reset and held until the
-  core is out of reset and has acknowledged.
-- Stop request (link to core). Raised by a link reset, or on seeing the core
-  reset request, and only once the acknowledge of the previous FIFO reset has
-  been seen low.
-- Acknowledge (core to link). On seeing the stop request the core side stops
-  reading, clears its read pointer and its copy of the write pointer, and
-  raises the acknowledge. It drops the acknowledge on seeing the stop request
-  low.
+- A side runs only while it sees no request or acknowledge, its own or the
+  other side's, and it stops in the step in which it sees one. When the link
+  side stops it owes one credit for every beat it holds (its write pointer less
+  the read pointer it has credited). A stop caused by a link reset owes
+  nothing, because the link reset has already set the credits owed to the full
+  depth.
+- A side's own pointer holds through its own domain's reset. The side clears
+  it only while it sees the other side stopped, that is while it sees the
+  other side's request or the acknowledge of its own request.
+- A side acknowledges the other side's request once its own pointer is
+  cleared. It drops its request, or its acknowledge of the other side's
+  request, only when it has cleared its own pointer and sees the other side's
+  pointer at zero through its synchronizer.
 
-On seeing the acknowledge the link side flushes. It owes one credit for every
-beat it holds (its write pointer less its copy of the read pointer), then clears
-its write pointer and its copy of the read pointer. While its stop request is
-high it drops every arriving beat and owes a credit for each. It releases the
-stop request once the link is out of reset and the core reset request is seen
-low, and only then returns the credits it owes. A flush that a link reset caused
-returns nothing, because the link reset has already set the credits owed to the
-full depth.
+The last rule matters because the release and the cleared pointer cross on
+different synchronizers. A release that overtook the cleared pointer would let
+the other side start with an old copy and read, or credit, a word that holds no
+beat. With it, each side has seen the other's pointer at zero while the other
+side was still held, and the pointers stay at zero until that side runs.
+
+While the link side is up (out of its own unit reset) but stopped, it drops
+every arriving beat and owes a credit for each. While it is in its own unit
+reset it ignores arriving beats, since the partner's link reset cleared its
+credits too. Credits go out only while the link side runs.
 
 Pipeline model
 --------------
@@ -96,14 +105,17 @@ Checks
        reset, more credits owed than the depth are errors
    * - no beat overwritten or read twice
      - messages
-     - each FIFO word records whether it holds an unread beat
+     - each FIFO word records whether it holds an unread beat, and the core
+       may read only such a word
    * - no beat lost, duplicated or reordered outside a reset
      - messages
      - the core must read beats in sending order, skipping only beats that a
        reset dropped or flushed
    * - pointers stay within the depth
      - messages
-     - each side's pointer distance is at most the depth
+     - the link side never holds more than the depth, the core side never sees
+       more at a read, and no advance of the read pointer frees more beats
+       than the link side holds
    * - no deadlock
      - both
      - Rumur's deadlock detection, and in the messages model an invariant that
@@ -139,20 +151,20 @@ threads.
      - run time
    * - messages
      - depth 2, queue 2, beats modulo 4
-     - 51,812
-     - 227,732
-     - 0.3 s
+     - 28,474
+     - 99,079
+     - 0.1 s
    * - pipeline
      - queue 3, one slot, two spins
-     - 2,284
-     - 23,032
+     - 2,888
+     - 26,846
      - 0.7 s
 
-``make model`` takes about 8 s with generation and compilation. Idle fields
+``make model`` takes about 4 s with generation and compilation. Idle fields
 (empty FIFO words, wire places, queue entries and pipeline stages) are left
-undefined, without which the counts grow to 691,792 and 19,818 states. We also
-ran the messages model at depth 3 (278,382 states, 1.5 s) and the pipeline
-model with the full queue of 8 (106,444 states, 40 s), and both pass.
+undefined, without which the counts grow to 462,589 and 43,374 states. We also
+ran the messages model at depth 3 (104,695 states, 0.6 s) and the pipeline
+model with the full queue of 8 (153,548 states, 34 s), and both pass.
 
 Decisions
 ---------
@@ -166,23 +178,34 @@ Messages model:
 - The wires keep order and have any delay.
 - A link reset reaches both ends at once and empties the wires.
 - The transmitter leaves link reset no later than the receiver.
-- A synchronized copy takes the source's present value at any later time. A
-  Gray pointer moves one step at a time, so any value it passes through can be
-  sampled.
+- A synchronized copy takes the source's present value at any later time, and
+  each copy moves on its own. A request can therefore be seen before or after a
+  pointer that changed in the same cycle, which covers any skew between the two
+  wires and a first stage that resolves an edge late.
+- A Gray pointer moves one step at a time, so any value it passes through can
+  be sampled. A cleared pointer jumps to zero, and a copy caught in the jump
+  can hold a mix of old and new bits. Only a stopped side looks at such a copy,
+  and only to compare it with zero, which a mix equals only once every bit is
+  new. The model therefore takes the jump as one step.
 - Credits owed are a counter, because the copy of the read pointer can move two
   steps in one ``link_clk`` cycle while one pulse goes out a cycle.
-- FIFO pointers are cleared only by the handshake, never by a domain reset.
-- The handshake registers keep their state through their own domain's reset.
-- A new FIFO reset waits until the previous acknowledge has been seen low.
-- The link side keeps writing until its stop request rises, and drops beats
-  only while it is high.
-- No credit is returned while the core reset request is seen or the stop
-  request is high. Credits owed meanwhile go out after the FIFO reset.
-- A flush caused by a link reset returns no credit.
-- The core side does not read while its own reset request is pending.
-- A core reset that begins while the core still acknowledges the previous FIFO
-  reset joins that reset.
-- The model starts after a completed link reset, with the FIFO empty.
+- A pointer holds through its own domain's reset and is cleared only while its
+  side sees the other side stopped. Under the old rule, switched off, a pointer
+  and the copy on its side are cleared by their domain's reset and whenever
+  their side stops, and the link side clips a read pointer advance to what it
+  holds, as the release 1.2 RTL did.
+- A side releases its request or acknowledge only once its own pointer is
+  cleared and it sees the other side's pointer at zero.
+- The handshake registers and their synchronizers are cleared by their own
+  domain's reset, and the reset raises that side's request.
+- A side stops in the step in which it sees a request or an acknowledge, since
+  its run register falls with the register that sees it.
+- A stop caused by a link reset returns no credit.
+- A reset begins only once the unit reset of any earlier reset has ended (see
+  What the models leave out).
+- The TX FIFO is not in the model. Its handshake is the same with the sides
+  swapped, so a core reset against the TX FIFO is the case of a link reset
+  against the RX FIFO.
 
 Pipeline model:
 
@@ -222,42 +245,41 @@ traces are below, with the test that each becomes.
      - test
    * - flushed beats credited
      - credits not conserved
-     - one beat is written, a core reset flushes it, and its credit is never
-       returned
+     - one beat is written, a core reset stops the link side with the beat
+       held, and its credit is never returned
      - core reset alone with beats in the RX FIFO, partner counts its credits
        back to 64
    * - beats held in reset credited
      - credits not conserved
-     - a beat on the wire arrives after the stop request rose and is dropped
-       without credit
+     - a beat on the wire arrives after the link side saw the core request and
+       is dropped without credit
      - core reset alone while the partner sends, partner counts its credits
        back to 64
    * - link reset restarts credits
      - more credits owed than the depth
-     - a link reset flushes one held beat and credits it on top of the new full
-       grant
+     - a link reset stops the link side with one beat held and credits it on
+       top of the new full grant
      - link reset with beats in the RX FIFO, partner never exceeds 64 credits
    * - pointers cleared by the handshake
-     - core sees more beats than the depth
+     - core reads a word that holds no beat
      - one beat is written and read, a link reset clears the write pointer from
-       1 to 0, and the core counts 3 beats
-     - each reset alone in mid-traffic after beats were read, partner fails on
-       a duplicated message or more than 64 credits
-   * - wait for the acknowledge low
-     - core sees more beats than the depth
-     - a second link reset comes while the link side still sees the first
-       acknowledge, so it flushes while the core reads
-     - two link resets with one beat between, the second a few cycles after
-       the first FIFO reset ends
-   * - handshake kept through reset
-     - core reads an empty word
-     - a second link reset clears the stop request before the flush, so the
-       core resumes and reads an abandoned word
-     - two link resets, the second during the first FIFO reset, with a beat in
-       the RX FIFO
+       1 to 0, the core sees the cleared pointer before the link request and
+       reads word 1 again
+     - ``link_adapter_tb +skew=request_late``, 40 core and 40 link resets with
+       both FIFOs empty and the request 0.8 ns behind the pointer, fails on any
+       stale beat or correction, and so does the bound check
+       ``pointer_copy_check``
+   * - release after the pointer is seen at zero
+     - the core frees more beats than the link side holds
+     - at power-on the link side clears, drops its request and starts while its
+       copy of the core read pointer still shows 1, and credits a beat it never
+       held
+     - ``link_adapter_tb +skew=pointer_late``, the pointer 0.8 ns behind the
+       release and its bits an edge late at random, which fails with stale
+       corrections when the check is taken out of the RTL
    * - transmitter leaves reset first
      - credit to a transmitter in reset
-     - the receiver finishes its FIFO reset and grants while the partner's
+     - the receiver finishes its unit reset and grants while the partner's
        transmitter is still in reset
      - partner leaves link reset after us, and fails on a credit pulse while
        in reset
@@ -302,9 +324,21 @@ pipeline model drains while the core is stopped and passes.
 What the models leave out
 -------------------------
 
-- The TX FIFO. It needs the same handshake with the roles of the two sides
-  swapped.
-- Power-on. Both models start consistent and empty.
+- The TX FIFO and its credit count. Its unit reset is covered by symmetry, as
+  said under Decisions.
+- Power-on in the pipeline model, which starts empty.
+- Resets that overlap. A reset that begins before the unit reset of an earlier
+  one has ended is left out (``RESETS_ONE_AT_A_TIME``). With it let in, the
+  checker fails on lost credits. A link reset is acknowledged by the core side,
+  a core reset then clears that acknowledge, and the link side drops its
+  request on the acknowledge it saw before. The core side, out of its reset,
+  acknowledges the old request again, so the link side counts itself in its own
+  unit reset for a while and ignores a beat that the partner sent on a credit.
+  The handshake registers are cleared by their own domain's reset, and a new
+  request does not wait for the previous acknowledge to fall. This is open.
+- Bounds on the synchronizer delay. Every copy can lag for any time, which is
+  more than the 1.0 ns bound allows, so some traces need a longer lag than the
+  constraints give.
 - Liveness under fairness. We check that some rule is always enabled, not that
   the transmitter sends again in bounded time.
 - The AXI path, field arithmetic, more than one boundary slot and map contents
@@ -326,12 +360,13 @@ which the models needed and the text does not settle.
   reset flushed are not credited again.
 - The transmitter must leave link reset no later than the receiver, or a credit
   pulse reaches a transmitter in reset and is lost.
-- The FIFO pointers and the handshake registers are cleared only through the
-  FIFO reset, not by their own domain's reset. How they get their first values
-  at power-on has to be stated.
-- A FIFO reset requested while the previous one is still ending waits for its
-  acknowledge to be seen low. A core reset that begins in that window joins the
-  previous FIFO reset, so beats that arrived just after it ended survive.
+- The FIFO pointers hold through their own domain's reset. Each side clears
+  its pointer only while it sees the other side stopped, and releases its
+  request or acknowledge only once it sees the other side's pointer at zero. At
+  power-on both requests leave reset high, so the same handshake gives every
+  pointer its first value.
+- What a reset does that begins before the unit reset of an earlier one has
+  ended, in the same domain or the other.
 - The lookups in flight include the messages of the beat at the FIFO output not
   yet looked up, and an invalid message counts.
 - A host map access that delays the lookup of a beat's last message also delays
@@ -347,5 +382,5 @@ Running
 
 ``make model`` builds and runs both checkers and fails on the first error, with
 its trace. ``make model-counterexamples`` rebuilds each model with one choice
-switched off and keeps each trace in ``build/model``, in about a minute.
+switched off and keeps each trace in ``build/model``, in about 30 s.
 Neither runs in CI.

@@ -120,7 +120,7 @@ Units
      - 3,500
    * - resets and test control
      - top
-     - three reset synchronizers, ``test_mode`` bypass
+     - four reset synchronizers, ``test_mode`` bypass
      - 500
 
 The tile sums to 25,000 cells and the top to 12,000. With four tiles the die
@@ -569,21 +569,28 @@ Resets
 What a reset of one domain alone does is specified in *Ising core
 interface*, section "Resets". The design behind it:
 
-- Three synchronizers in the west strip, one per domain, assert
+- Four synchronizers in the west strip, one per domain and a second one of the
+  core reset on ``axi_clk`` for the AXI slave's ready outputs, assert
   asynchronously and release through two flops. Each sits behind a wrapper,
   and ``test_mode`` bypasses it.
-- All other flops reset synchronously. The core reset reaches the tiles from
-  a second register that sits at the channel crossing, and inside each tile
-  it goes straight to the flops through a buffer tree. It is timed as data at
-  1.0 ns.
+- All other flops reset synchronously, except the link FIFO pointers. The core
+  reset reaches the tiles from a second register that sits at the channel
+  crossing, and inside each tile it goes straight to the flops through a
+  buffer tree. It is timed as data at 1.0 ns.
 - Each FIFO resets as one unit. Each side sends its reset request to the other
-  through a synchronizer, both pointers clear, and neither side moves until
-  both are out of reset.
+  through a synchronizer. The pointers and their synchronized copies have no
+  reset and hold through either domain's reset. A side clears its pointers
+  once it sees the other side stopped, and ends the handshake once it sees the
+  other side's pointers at zero, so a pointer that crosses faster than the
+  request is never read as a new one. Neither side moves until both are out of
+  reset. Both sides request at power-on, which gives the pointers their first
+  value.
 - A clock gate's enable is ORed with the synchronous reset to let gated flops
   see the reset.
 - No port accepts a transfer while the logic behind it is in reset. AXI ready
-  is low while the core or AXI domain is in reset, and no RX credit leaves
-  while either side of the RX FIFO is in reset.
+  is low from the first ``axi_clk`` edge after the core or AXI reset falls
+  until that domain is out of reset, and no RX credit leaves while either side
+  of the RX FIFO is in reset.
 - RX beats flushed by a core reset, and beats dropped while the FIFO is held
   in reset, are each credited once both sides are out of reset. A link reset
   ends instead with exactly 64 initial credits, and the beats that it flushed
@@ -591,16 +598,19 @@ interface*, section "Resets". The design behind it:
 
 The bench parts ``reset_core``, ``reset_axi`` and ``reset_link`` assert each
 reset alone in mid-traffic and make an access in the first cycle after it
-ends. A short four-state simulation checks that no
-control output is unknown after reset.
+ends. ``reset_core_ready`` drops the core reset between two AXI edges, and the
+link skew bench delays each reset request against the pointers within their
+bound (*Ising core interface*, section "Resets"). A short four-state
+simulation checks that no control output is unknown after reset.
 
 Scan and clock gating
 ---------------------
 
-All functional flops are scan flops with a synchronous reset. Only the reset
-synchronizers use asynchronous flops, and ``test_mode`` bypasses them in test.
-A chain stays within one clock domain and needs no lockup latch. Shift
-runs at 100 MHz on all three clock ports with ``scan_en`` high.
+All functional flops are scan flops, with a synchronous reset except the link
+FIFO pointers. Only the reset synchronizers use asynchronous flops, and
+``test_mode`` bypasses them in test. A chain stays within one clock domain and
+needs no lockup latch. Shift runs at 100 MHz on all three clock ports with
+``scan_en`` high.
 
 .. list-table::
    :header-rows: 1

@@ -9,11 +9,13 @@ const
   HELD_ARRIVAL_CREDITS : true;
   LINK_RESET_RESTARTS_CREDITS : true;
   POINTERS_CLEAR_BY_HANDSHAKE : true;
-  WAIT_FOR_ACKNOWLEDGE_LOW : true;
-  HANDSHAKE_KEEPS_STATE_IN_RESET : true;
+  RELEASE_AFTER_POINTERS_ZERO : true;
   TRANSMITTER_LEAVES_RESET_FIRST : true;
   COUNT_LOOKUPS_IN_FLIGHT : true;
   ROOM_NEEDED : 2;
+
+  -- Scope. A reset begins only once the unit reset of any earlier one has ended.
+  RESETS_ONE_AT_A_TIME : true;
 
 type
   pointer_t : 0..2 * DEPTH - 1;
@@ -33,16 +35,18 @@ var
   beat_on_wire : array[0..WIRE - 1] of sequence_t;   -- oldest first
   credits_in_flight : credit_t;
 
-  -- WRITE SIDE, LINK CLOCK
+  -- LINK SIDE, WRITE END
   link_reset : boolean;
+  link_request : boolean;
+  core_ack : boolean;
+  link_run : boolean;
+  link_clear : boolean;                 -- write pointer cleared since the link side last ran
   write_pointer : pointer_t;
-  read_pointer_seen : pointer_t;
+  read_pointer_copy : pointer_t;        -- synchronizer output
+  read_pointer_seen : pointer_t;        -- read pointer already credited
   credits_owed : credit_t;
-  stop_request : boolean;
-  flushed : boolean;
-  link_flush_pending : boolean;         -- a link reset waits for its flush
-  acknowledge_seen : boolean;
-  read_request_seen : boolean;
+  link_ack_seen : boolean;
+  core_request_seen : boolean;
 
   -- FIFO WORDS
   word : array[0..DEPTH - 1] of record
@@ -50,13 +54,16 @@ var
     sequence : sequence_t;
   end;
 
-  -- READ SIDE, CORE CLOCK
+  -- CORE SIDE, READ END
   core_reset : boolean;
+  core_request : boolean;
+  link_ack : boolean;
+  core_run : boolean;
+  core_clear : boolean;                 -- read pointer cleared since the core side last ran
   read_pointer : pointer_t;
-  write_pointer_seen : pointer_t;
-  read_request : boolean;
-  acknowledge : boolean;
-  stop_request_seen : boolean;
+  write_pointer_copy : pointer_t;       -- synchronizer output
+  core_ack_seen : boolean;
+  link_request_seen : boolean;
   queued : 0..QUEUE;
   lookups : lookup_t;
 
@@ -84,19 +91,29 @@ end;
 
 -- SIDE STATES
 
-function write_side_open() : boolean;
+function link_up() : boolean;
 begin
-  return !link_reset & !link_flush_pending & !stop_request;
+  return !link_reset & !link_request & !link_ack_seen;
 end;
 
-function credit_return_open() : boolean;
+function core_seen_stopped() : boolean;
 begin
-  return write_side_open() & !read_request_seen;
+  return core_request_seen | link_ack_seen;
 end;
 
-function read_side_open() : boolean;
+function link_seen_stopped() : boolean;
 begin
-  return !core_reset & !read_request & !acknowledge & !stop_request_seen;
+  return core_ack_seen | link_request_seen;
+end;
+
+function core_pointer_seen_zero() : boolean;
+begin
+  return read_pointer_copy = 0 | !RELEASE_AFTER_POINTERS_ZERO;
+end;
+
+function link_pointer_seen_zero() : boolean;
+begin
+  return write_pointer_copy = 0 | !RELEASE_AFTER_POINTERS_ZERO;
 end;
 
 function queue_room() : boolean;
@@ -110,6 +127,16 @@ begin
   return free >= ROOM_NEEDED;
 end;
 
+function link_unit_reset() : boolean;
+begin
+  return link_reset | link_request | link_ack | link_request_seen | link_ack_seen;
+end;
+
+function core_unit_reset() : boolean;
+begin
+  return core_reset | core_request | core_ack | core_request_seen | core_ack_seen;
+end;
+
 -- RULE GUARDS
 
 function can_send() : boolean;
@@ -117,63 +144,79 @@ begin
   return !transmitter_reset & credits > 0;
 end;
 
-function can_sample_read_pointer() : boolean;
+function can_clear_link_side() : boolean;
 begin
-  return write_side_open() & read_pointer_seen != read_pointer;
+  return !link_reset & !link_run & !link_clear & core_seen_stopped();
+end;
+
+function can_raise_core_ack() : boolean;
+begin
+  return !link_reset & !core_ack & core_request_seen & (link_clear | !POINTERS_CLEAR_BY_HANDSHAKE);
+end;
+
+function can_drop_core_ack() : boolean;
+begin
+  return !link_reset & core_ack & !core_request_seen & core_pointer_seen_zero();
+end;
+
+function can_drop_link_request() : boolean;
+begin
+  return !link_reset & link_request & link_ack_seen & (link_clear | !POINTERS_CLEAR_BY_HANDSHAKE)
+       & core_pointer_seen_zero();
+end;
+
+function can_start_link_side() : boolean;
+begin
+  return !link_reset & !link_run & !link_request & !link_ack_seen & !core_request_seen & !core_ack;
+end;
+
+function can_count_freed() : boolean;
+begin
+  return link_run & read_pointer_copy != read_pointer_seen;
 end;
 
 function can_return_credit() : boolean;
 begin
-  return credit_return_open() & credits_owed > 0;
+  return link_run & link_up() & credits_owed > 0;
 end;
 
-function can_request_stop() : boolean;
+function can_clear_core_side() : boolean;
 begin
-  return !stop_request
-       & (!acknowledge_seen | !WAIT_FOR_ACKNOWLEDGE_LOW)
-       & (link_reset | link_flush_pending | read_request_seen);
+  return !core_reset & !core_run & !core_clear & link_seen_stopped();
 end;
 
-function can_flush() : boolean;
+function can_raise_link_ack() : boolean;
 begin
-  return stop_request & acknowledge_seen & !flushed;
+  return !core_reset & !link_ack & link_request_seen & (core_clear | !POINTERS_CLEAR_BY_HANDSHAKE);
 end;
 
-function can_release() : boolean;
+function can_drop_link_ack() : boolean;
 begin
-  return stop_request & flushed & !link_reset & !read_request_seen;
+  return !core_reset & link_ack & !link_request_seen & link_pointer_seen_zero();
 end;
 
-function can_sample_write_pointer() : boolean;
+function can_drop_core_request() : boolean;
 begin
-  return read_side_open() & write_pointer_seen != write_pointer;
+  return !core_reset & core_request & core_ack_seen & (core_clear | !POINTERS_CLEAR_BY_HANDSHAKE)
+       & link_pointer_seen_zero();
 end;
 
-function can_clear_read_side() : boolean;
+function can_start_core_side() : boolean;
 begin
-  return stop_request_seen & !acknowledge;
-end;
-
-function can_drop_acknowledge() : boolean;
-begin
-  return acknowledge & !stop_request_seen;
-end;
-
-function can_drop_read_request() : boolean;
-begin
-  return read_request & !core_reset & acknowledge;
+  return !core_reset & !core_run & !core_request & !core_ack_seen & !link_request_seen & !link_ack;
 end;
 
 function can_read() : boolean;
 begin
-  return read_side_open() & write_pointer_seen != read_pointer & queue_room();
+  return core_run & write_pointer_copy != read_pointer & queue_room();
 end;
 
 function synchronizer_moving() : boolean;
 begin
-  return acknowledge_seen != acknowledge
-       | read_request_seen != read_request
-       | stop_request_seen != stop_request;
+  return (!link_reset & (link_ack_seen != link_ack | core_request_seen != core_request))
+       | (!core_reset & (core_ack_seen != core_ack | link_request_seen != link_request))
+       | ((!link_reset | POINTERS_CLEAR_BY_HANDSHAKE) & read_pointer_copy != read_pointer)
+       | ((!core_reset | POINTERS_CLEAR_BY_HANDSHAKE) & write_pointer_copy != write_pointer);
 end;
 
 function protocol_can_move() : boolean;
@@ -181,17 +224,20 @@ begin
   return can_send()
        | credits_in_flight > 0
        | beats_in_flight > 0
-       | can_sample_read_pointer()
+       | can_clear_link_side()
+       | can_raise_core_ack()
+       | can_drop_core_ack()
+       | can_drop_link_request()
+       | can_start_link_side()
+       | can_count_freed()
        | can_return_credit()
-       | can_request_stop()
-       | can_flush()
-       | can_release()
-       | synchronizer_moving()
-       | can_sample_write_pointer()
-       | can_clear_read_side()
-       | can_drop_acknowledge()
-       | can_drop_read_request()
+       | can_clear_core_side()
+       | can_raise_link_ack()
+       | can_drop_link_ack()
+       | can_drop_core_request()
+       | can_start_core_side()
        | can_read()
+       | synchronizer_moving()
        | (!core_reset & (lookups > 0 | queued > 0));
 end;
 
@@ -222,9 +268,51 @@ begin
   skip_lost();
 end;
 
+-- Words that a cleared pointer leaves behind are never read.
+procedure abandon_words();
+begin
+  for i : 0..DEPTH - 1 do
+    if word[i].full then
+      mark_lost(word[i].sequence);
+      word[i].full := false;
+      undefine word[i].sequence;
+    end;
+  end;
+end;
+
+-- STOPS
+-- A side stops in the step in which it sees the other side's request or acknowledge,
+-- as its run register falls with the register that sees it.
+
+procedure stop_link_side();
+begin
+  if link_run & (link_ack_seen | core_request_seen) then
+    if FLUSH_CREDITS then
+      assert credits_owed + held() <= DEPTH "more credits owed than the depth";
+      credits_owed := credits_owed + held();
+    end;
+    link_run := false;
+    read_pointer_seen := 0;
+    if !POINTERS_CLEAR_BY_HANDSHAKE then
+      write_pointer := 0;
+    end;
+  end;
+end;
+
+procedure stop_core_side();
+begin
+  if core_run & (core_ack_seen | link_request_seen) then
+    core_run := false;
+    if !POINTERS_CLEAR_BY_HANDSHAKE then
+      abandon_words();
+      read_pointer := 0;
+    end;
+  end;
+end;
+
 -- START
 
-startstate "after link reset"
+procedure clear_record();
 begin
   transmitter_reset := false;
   credits := 0;
@@ -236,27 +324,11 @@ begin
   end;
   credits_in_flight := 0;
 
-  link_reset := false;
-  write_pointer := 0;
-  read_pointer_seen := 0;
-  credits_owed := DEPTH;
-  stop_request := false;
-  flushed := false;
-  link_flush_pending := false;
-  acknowledge_seen := false;
-  read_request_seen := false;
-
   for i : 0..DEPTH - 1 do
     word[i].full := false;
     undefine word[i].sequence;
   end;
 
-  core_reset := false;
-  read_pointer := 0;
-  write_pointer_seen := 0;
-  read_request := false;
-  acknowledge := false;
-  stop_request_seen := false;
   queued := 0;
   lookups := 0;
 
@@ -264,6 +336,71 @@ begin
   outstanding := 0;
   for s : sequence_t do
     lost[s] := false;
+  end;
+end;
+
+startstate "after a unit reset"
+begin
+  clear_record();
+
+  link_reset := false;
+  link_request := false;
+  core_ack := false;
+  link_run := true;
+  link_clear := false;
+  write_pointer := 0;
+  read_pointer_copy := 0;
+  read_pointer_seen := 0;
+  credits_owed := DEPTH;
+  link_ack_seen := false;
+  core_request_seen := false;
+
+  core_reset := false;
+  core_request := false;
+  link_ack := false;
+  core_run := true;
+  core_clear := false;
+  read_pointer := 0;
+  write_pointer_copy := 0;
+  core_ack_seen := false;
+  link_request_seen := false;
+end;
+
+-- Every pointer and copy starts at any value, with both domains and the transmitter in reset.
+ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_copy : pointer_t do
+  startstate "power-on"
+  begin
+    clear_record();
+    transmitter_reset := true;
+
+    link_reset := true;
+    link_request := true;
+    core_ack := false;
+    link_run := false;
+    link_clear := false;
+    write_pointer := written;
+    read_pointer_copy := read_copy;
+    read_pointer_seen := 0;
+    credits_owed := DEPTH;
+    link_ack_seen := false;
+    core_request_seen := false;
+
+    core_reset := true;
+    core_request := true;
+    link_ack := false;
+    core_run := false;
+    core_clear := false;
+    read_pointer := read;
+    write_pointer_copy := written_copy;
+    core_ack_seen := false;
+    link_request_seen := false;
+
+    if !POINTERS_CLEAR_BY_HANDSHAKE then
+      write_pointer := 0;
+      read_pointer_copy := 0;
+      read_pointer := 0;
+      write_pointer_copy := 0;
+    end;
   end;
 end;
 
@@ -292,9 +429,9 @@ begin
   credits := credits + 1;
 end;
 
--- WRITE SIDE
+-- LINK SIDE
 
-rule "beat reaches the write side"
+rule "beat reaches the link side"
   beats_in_flight > 0
 ==>
 var
@@ -312,33 +449,83 @@ begin
   undefine beat_on_wire[WIRE - 1];
   beats_in_flight := beats_in_flight - 1;
 
-  if write_side_open() then
+  if link_up() & link_run then
     assert held() < DEPTH "a beat arrives at a full FIFO";
     slot := write_pointer % DEPTH;
     assert !word[slot].full "a beat overwrites a word not yet read";
     word[slot].full := true;
     word[slot].sequence := sequence;
     write_pointer := next_pointer(write_pointer);
-  else
-    -- The FIFO is held in reset, so the beat is dropped and its credit kept for later.
+  elsif link_up() then
+    -- The FIFO is held by a unit reset, so the beat is dropped and credited later.
     mark_lost(sequence);
-    if HELD_ARRIVAL_CREDITS & !(LINK_RESET_RESTARTS_CREDITS & link_flush_pending) then
+    if HELD_ARRIVAL_CREDITS then
       assert credits_owed < DEPTH "more credits owed than the depth";
       credits_owed := credits_owed + 1;
     end;
+  else
+    mark_lost(sequence);
   end;
 end;
 
-rule "write side samples the read pointer"
-  can_sample_read_pointer()
+rule "link side sees the core side stopped and clears"
+  can_clear_link_side()
 ==>
 begin
-  assert credits_owed + distance(read_pointer, read_pointer_seen) <= DEPTH "more credits owed than the depth";
-  credits_owed := credits_owed + distance(read_pointer, read_pointer_seen);
-  read_pointer_seen := read_pointer;
+  link_clear := true;
+  if POINTERS_CLEAR_BY_HANDSHAKE then
+    abandon_words();
+  end;
+  write_pointer := 0;
 end;
 
-rule "write side returns a credit"
+rule "link side acknowledges the core request"
+  can_raise_core_ack()
+==>
+begin
+  core_ack := true;
+end;
+
+rule "link side drops the acknowledge"
+  can_drop_core_ack()
+==>
+begin
+  core_ack := false;
+end;
+
+rule "link side drops its request"
+  can_drop_link_request()
+==>
+begin
+  link_request := false;
+end;
+
+rule "link side starts"
+  can_start_link_side()
+==>
+begin
+  link_run := true;
+  link_clear := false;
+end;
+
+rule "link side counts freed beats"
+  can_count_freed()
+==>
+var
+  freed : pointer_t;
+begin
+  freed := distance(read_pointer_copy, read_pointer_seen);
+  if !POINTERS_CLEAR_BY_HANDSHAKE & freed > held() then
+    -- the old rule clips an advance that a cleared read pointer causes
+    freed := held();
+  end;
+  assert freed <= held() "the core frees more beats than the link side holds";
+  assert credits_owed + freed <= DEPTH "more credits owed than the depth";
+  credits_owed := credits_owed + freed;
+  read_pointer_seen := (read_pointer_seen + freed) % (2 * DEPTH);
+end;
+
+rule "link side returns a credit"
   can_return_credit()
 ==>
 begin
@@ -347,94 +534,96 @@ begin
   credits_in_flight := credits_in_flight + 1;
 end;
 
-rule "write side requests a FIFO reset"
-  can_request_stop()
+-- SYNCHRONIZERS
+-- A copy takes its source's present value at any later time, each on its own, so a
+-- request can be seen before or after a pointer that changed with it.
+
+rule "link side synchronizes the acknowledge"
+  !link_reset & link_ack_seen != link_ack
 ==>
 begin
-  stop_request := true;
-  flushed := false;
+  link_ack_seen := link_ack;
+  stop_link_side();
 end;
 
-rule "write side flushes"
-  can_flush()
+rule "link side synchronizes the core request"
+  !link_reset & core_request_seen != core_request
 ==>
 begin
-  -- A link reset has already regranted the full depth, so its flush returns nothing.
-  if FLUSH_CREDITS & !(LINK_RESET_RESTARTS_CREDITS & link_flush_pending) then
-    assert credits_owed + held() <= DEPTH "more credits owed than the depth";
-    credits_owed := credits_owed + held();
+  core_request_seen := core_request;
+  stop_link_side();
+end;
+
+rule "link side synchronizes the read pointer"
+  (!link_reset | POINTERS_CLEAR_BY_HANDSHAKE) & read_pointer_copy != read_pointer
+==>
+begin
+  read_pointer_copy := read_pointer;
+end;
+
+rule "core side synchronizes the acknowledge"
+  !core_reset & core_ack_seen != core_ack
+==>
+begin
+  core_ack_seen := core_ack;
+  stop_core_side();
+end;
+
+rule "core side synchronizes the link request"
+  !core_reset & link_request_seen != link_request
+==>
+begin
+  link_request_seen := link_request;
+  stop_core_side();
+end;
+
+rule "core side synchronizes the write pointer"
+  (!core_reset | POINTERS_CLEAR_BY_HANDSHAKE) & write_pointer_copy != write_pointer
+==>
+begin
+  write_pointer_copy := write_pointer;
+end;
+
+-- CORE SIDE
+
+rule "core side sees the link side stopped and clears"
+  can_clear_core_side()
+==>
+begin
+  core_clear := true;
+  if POINTERS_CLEAR_BY_HANDSHAKE then
+    abandon_words();
+    read_pointer := 0;
   end;
-  write_pointer := 0;
-  read_pointer_seen := 0;
-  flushed := true;
-  link_flush_pending := false;
 end;
 
-rule "write side releases the FIFO"
-  can_release()
+rule "core side acknowledges the link request"
+  can_raise_link_ack()
 ==>
 begin
-  stop_request := false;
+  link_ack := true;
 end;
 
-rule "write side synchronizes the acknowledge"
-  acknowledge_seen != acknowledge
+rule "core side drops the acknowledge"
+  can_drop_link_ack()
 ==>
 begin
-  acknowledge_seen := acknowledge;
+  link_ack := false;
 end;
 
-rule "write side synchronizes the read request"
-  read_request_seen != read_request
+rule "core side drops its request"
+  can_drop_core_request()
 ==>
 begin
-  read_request_seen := read_request;
+  core_request := false;
 end;
 
--- READ SIDE
-
-rule "read side synchronizes the stop request"
-  stop_request_seen != stop_request
+rule "core side starts"
+  can_start_core_side()
 ==>
 begin
-  stop_request_seen := stop_request;
-end;
-
-rule "read side samples the write pointer"
-  can_sample_write_pointer()
-==>
-begin
-  write_pointer_seen := write_pointer;
-end;
-
-rule "read side clears and acknowledges"
-  can_clear_read_side()
-==>
-begin
-  for i : 0..DEPTH - 1 do
-    if word[i].full then
-      mark_lost(word[i].sequence);
-      word[i].full := false;
-      undefine word[i].sequence;
-    end;
-  end;
-  read_pointer := 0;
-  write_pointer_seen := 0;
-  acknowledge := true;
-end;
-
-rule "read side drops the acknowledge"
-  can_drop_acknowledge()
-==>
-begin
-  acknowledge := false;
-end;
-
-rule "read side drops its reset request"
-  can_drop_read_request()
-==>
-begin
-  read_request := false;
+  core_run := true;
+  core_clear := false;
 end;
 
 rule "core reads a beat"
@@ -445,6 +634,7 @@ var
 begin
   slot := read_pointer % DEPTH;
   assert word[slot].full "the core reads a word that holds no beat";
+  assert distance(write_pointer_copy, read_pointer) <= DEPTH "the core sees more beats than the depth";
   deliver(word[slot].sequence);
   word[slot].full := false;
   undefine word[slot].sequence;
@@ -469,9 +659,11 @@ begin
 end;
 
 -- RESETS
+-- A domain reset clears the handshake registers and synchronizers of its side. Under the
+-- old rule it also clears that side's pointer and its copy of the other pointer.
 
 rule "link reset asserts at both ends"
-  !link_reset
+  !link_reset & (!RESETS_ONE_AT_A_TIME | !link_unit_reset() & !core_unit_reset())
 ==>
 begin
   link_reset := true;
@@ -485,17 +677,21 @@ begin
   end;
   beats_in_flight := 0;
   credits_in_flight := 0;
+  if !LINK_RESET_RESTARTS_CREDITS & link_run then
+    -- the flush credits the held beats on top of the full grant
+    assert DEPTH + held() <= DEPTH "more credits owed than the depth";
+  end;
   credits_owed := DEPTH;
-  link_flush_pending := true;
-  flushed := false;
+  link_request := true;
+  core_ack := false;
+  link_run := false;
+  link_clear := false;
+  read_pointer_seen := 0;
+  link_ack_seen := false;
+  core_request_seen := false;
   if !POINTERS_CLEAR_BY_HANDSHAKE then
     write_pointer := 0;
-    read_pointer_seen := 0;
-  end;
-  if !HANDSHAKE_KEEPS_STATE_IN_RESET then
-    stop_request := false;
-    acknowledge_seen := false;
-    read_request_seen := false;
+    read_pointer_copy := 0;
   end;
 end;
 
@@ -506,7 +702,7 @@ begin
   transmitter_reset := false;
 end;
 
-rule "write side leaves link reset"
+rule "link side leaves reset"
   link_reset & (!TRANSMITTER_LEAVES_RESET_FIRST | !transmitter_reset)
 ==>
 begin
@@ -514,20 +710,22 @@ begin
 end;
 
 rule "core reset asserts"
-  !core_reset
+  !core_reset & (!RESETS_ONE_AT_A_TIME | !link_unit_reset() & !core_unit_reset())
 ==>
 begin
   core_reset := true;
-  read_request := true;
+  core_request := true;
+  link_ack := false;
+  core_run := false;
+  core_clear := false;
+  core_ack_seen := false;
+  link_request_seen := false;
   queued := 0;
   lookups := 0;
   if !POINTERS_CLEAR_BY_HANDSHAKE then
+    abandon_words();
     read_pointer := 0;
-    write_pointer_seen := 0;
-  end;
-  if !HANDSHAKE_KEEPS_STATE_IN_RESET then
-    acknowledge := false;
-    stop_request_seen := false;
+    write_pointer_copy := 0;
   end;
 end;
 
@@ -540,15 +738,11 @@ end;
 
 -- INVARIANTS
 
-invariant "credits are conserved outside a link reset"
-  !link_reset & !link_flush_pending
-  -> credits + beats_in_flight + held() + credits_in_flight + credits_owed = DEPTH;
+invariant "credits are conserved"
+  credits + beats_in_flight + (link_run ? held() : 0) + credits_in_flight + credits_owed = DEPTH;
 
-invariant "the write side never counts more than the depth"
-  held() <= DEPTH;
-
-invariant "the read side never sees more than the depth"
-  distance(write_pointer_seen, read_pointer) <= DEPTH;
+invariant "the link side never counts more than the depth"
+  link_run -> held() <= DEPTH;
 
 invariant "some protocol rule is enabled unless a reset is held"
   core_reset | link_reset | transmitter_reset | protocol_can_move();
