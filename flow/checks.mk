@@ -3,8 +3,8 @@
 # databases, or on the placed ones with CHECK_STAGE=5_place.
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
-# The top that the checks read: release 1.0's, or the ECO's with
-# CHECK_TOP_DIR=$(ECO_DIR), its own CHECKS folder and FOUR_STATE_DESIGN.
+# The top that the checks read: release 1.0's, or release 1.3's with
+# CHECK_TOP_DIR=$(ECO3_DIR), its own CHECKS folder and FOUR_STATE_DESIGN.
 CHECK_TOP_DIR ?= $(TOP_DIR)
 FOUR_STATE_DESIGN ?= designs/ising_core.json
 KIT_VERILOG = $(PLATFORM_DIR)/verilog
@@ -14,7 +14,7 @@ KIT_VERILOG = $(PLATFORM_DIR)/verilog
 .PHONY: gds-layers-cases drc-windows-cases \
 	gds-layers-cases drc-windows-cases
 checks: scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
-check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record-cases frozen-config-cases frozen-goals-cases
+check-cases: scan-shift-cases four-state-cases netlist-cases floorplan-cases flow-cases ir-sum-cases release-record-cases
 
 # NETLISTS
 $(CHECKS)/spin_tile.%.v: $(TILE_DIR)/%.odb

@@ -15,9 +15,9 @@ HANDOFF_SDC_CORNERS := slow fast
 
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views
 
-# Release 1.2 hands off its top with release 1.0's tile.
-# HANDOFF_TOP_DIR=$(ECO_DIR) or $(TOP_DIR) writes an older top instead.
-HANDOFF_TOP_DIR ?= $(ECO2_DIR)
+# Release 1.3 hands off its top with release 1.0's tile.
+# HANDOFF_TOP_DIR=$(TOP_DIR) writes release 1.0's top instead.
+HANDOFF_TOP_DIR ?= $(ECO3_DIR)
 HANDOFF_NETLIST := $(HANDOFF_DIR)/netlists/ising_core.v
 
 $(HANDOFF_NETLIST): $(HANDOFF_TOP_DIR)/final.odb scripts/write_netlist.tcl

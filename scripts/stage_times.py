@@ -32,10 +32,8 @@ def main(build):
         ("spin_tile", os.path.join(build, "spin_tile", "logs")),
         ("ising_core", os.path.join(build, "ising_core", "synth", "logs")),
         ("ising_core", os.path.join(build, "ising_core", "logs")),
-        ("ising_core_eco1", os.path.join(build, "ising_core_eco1", "synth", "logs")),
-        ("ising_core_eco1", os.path.join(build, "ising_core_eco1", "logs")),
-        ("ising_core_eco2", os.path.join(build, "ising_core_eco2", "synth", "logs")),
-        ("ising_core_eco2", os.path.join(build, "ising_core_eco2", "logs")),
+        ("ising_core_eco3", os.path.join(build, "ising_core_eco3", "synth", "logs")),
+        ("ising_core_eco3", os.path.join(build, "ising_core_eco3", "logs")),
         ("sign-off", os.path.join(build, "logs")),
     ]
     rows = []
