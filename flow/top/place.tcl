@@ -55,6 +55,27 @@ estimate_parasitics -placement
 # once routed.
 repair_design -max_wire_length 80
 set_case_analysis 0 [get_ports test_mode]
+
+# SPARE RELEASE TIES
+# Each release bit's tie gets a tie of the other value on its spot, left
+# open, so that a metal-only change can set the bit. Detailed placement
+# moves the spare to the nearest free site. A top without release bits
+# gets none.
+set spares 0
+foreach tie [$block getInsts] {
+  if {![regexp {release_bits.*\.u_bit/(high|low)\.u_tie$} [$tie getName] -> kind]} continue
+  set spare_kind [expr {$kind eq "high" ? "low" : "high"}]
+  set master [[ord::get_db] findMaster [expr {$kind eq "high" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]]
+  set spare [odb::dbInst_create $block $master [regsub {(high|low)\.u_tie$} [$tie getName] "spare_$spare_kind.u_tie"]]
+  $spare setLocation {*}[$tie getLocation]
+  $spare setPlacementStatus PLACED
+  incr spares
+}
+if {$spares} {
+  global_connect
+}
+utl::info FLW 23 "$spares spare release ties placed"
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
