@@ -57,8 +57,8 @@ reason = "scan flops are swapped in and the top's chains stitched by location af
 # LINK FIFO POINTERS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_receiver.write_pointer_gray", "u_link.u_receiver.write_pointer[6]", "u_link.u_lookup.read_pointer_gray", "u_link.u_lookup.read_pointer[6]", "u_link.u_packer.write_pointer_gray", "u_link.u_packer.write_pointer[6]", "u_link.u_transmitter.read_pointer_gray", "u_link.u_transmitter.read_pointer[6]"]
-reason = "Gray-coded FIFO pointers between link_clk and core_clk, each bit through a two-flop bit_synchronizer; synthesis shares the top Gray bit with the binary count's"
+from = ["u_link.u_receiver.write_pointer_gray", "u_link.u_lookup.read_pointer_gray", "u_link.u_packer.write_pointer_gray", "u_link.u_transmitter.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers between link_clk and core_clk, each bit through a two-flop bit_synchronizer"
 
 # LINK FIFO UNIT RESET
 [[crossing]]
