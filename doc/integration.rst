@@ -11,10 +11,11 @@ and 100 C.
 These notes are for the chip team that places the core on the die. What is
 seen at the ports and in the registers is specified in *Ising core
 interface*, and the design behind it in *Ising core plan*. The core is
-signed off at both levels and released as 1.2. Release 1.1 added the
-register ``CORE_ID`` to release 1.0 by a functional ECO, and release 1.2
-sets its release field to 1.2 by a metal-only change of release 1.1. The
-section "Open work" below lists what is left.
+released as 1.3. Release 1.1 added the register ``CORE_ID`` to release 1.0
+by a functional ECO, and release 1.2 set its release field to 1.2 by a
+metal-only change of release 1.1. Release 1.3 mends five faults of the top's
+RTL and lays the top out again on release 1.0's tile. The section "Open
+work" below lists what is left.
 
 Hand-over
 ---------
@@ -32,8 +33,8 @@ The constraint files are part of the checkout.
      - target
    * - GDS
      - ``build/spin_tile/final.gds``
-     - ``build/ising_core/final.gds``
-     - ``tile-finish``, ``top-finish``
+     - ``build/ising_core_eco3/final.gds``
+     - ``tile-finish``, ``eco3-finish``
    * - LEF
      - ``build/spin_tile/views/spin_tile.lef``
      - ``build/handoff/ising_core/ising_core.lef``
@@ -46,16 +47,16 @@ The constraint files are part of the checkout.
      - ``tile-views``, ``handoff``
    * - netlist
      - ``build/spin_tile/final.v``
-     - ``build/ising_core/final.v``
-     - ``tile-finish``, ``top-finish``
+     - ``build/ising_core_eco3/final.v``
+     - ``tile-finish``, ``eco3-finish``
    * - SPEF
      - ``build/spin_tile/final.spef``
-     - ``build/ising_core/final.spef``
-     - ``tile-finish``, ``top-finish``
+     - ``build/ising_core_eco3/final.spef``
+     - ``tile-finish``, ``eco3-finish``
    * - DEF, database
      - ``build/spin_tile/final.def``, ``final.odb``
-     - ``build/ising_core/final.def``, ``final.odb``
-     - ``tile-finish``, ``top-finish``
+     - ``build/ising_core_eco3/final.def``, ``final.odb``
+     - ``tile-finish``, ``eco3-finish``
    * - SDC, functional
      - ``constraints/spin_tile.func.sdc``
      - ``constraints/ising_core.func.sdc``
@@ -225,6 +226,57 @@ use to the open one, so the net keeps its name. Its configuration starts
 and its goals count each tie that takes over a bit as added and each tie
 that it leaves as removed, since the frozen check counts only cells with a
 connected signal pin.
+
+Release 1.3
+-----------
+
+Release 1.3 mends five faults of release 1.2's top RTL and lays the top out
+again from the patched RTL on release 1.0's tile (``runs/release_1.3.rst``).
+The ports, pins, outline, floorplan, constraints and flow stages are
+release 1.0's, with the spare ties below added at placement. The top's
+cells and wires are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - in release 1.3
+   * - ``ising_core.gds``, ``ising_core.v``, ``ising_core_supply.v``,
+       ``ising_core.spef``, ``ising_core_*.lib``
+     - new, from release 1.3's final database and flat netlist
+   * - ``ising_core.lef``
+     - unchanged, checked equal to release 1.0's by ``make
+       handoff-unchanged-check``
+   * - ``ising_core_*.sdc``
+     - rewritten by the same script on release 1.3's final database
+   * - every ``spin_tile`` file
+     - unchanged, release 1.0's
+
+What the chip sees changes in five places, each now as *Ising core
+interface* states it.
+
+- AXI ready falls at the first ``axi_clk`` edge after ``core_rst_n`` falls,
+  as after ``axi_rst_n``. ``core_rst_n`` has a second synchronizer, on
+  ``axi_clk``, and its wire to both is bounded as before.
+- A reset of one domain alone no longer sends a stale TX beat or applies a
+  stale correction. The unit reset of the link FIFOs takes about 3 ns
+  longer.
+- A stop lets the flip of the trial in flight issue, and running clears up
+  to 12 core cycles after the stop. Host software reads ``STATUS`` until
+  running is clear before a write that running refuses.
+- A trial's flip goes to the link when the link was enabled at the trial's
+  start.
+- The first trial of each step uses that step's temperature.
+
+Software reads ``CORE_ID`` at ``0x30230``. Release 1.3 answers
+``0x1004_0103``.
+
+Each release bit ``N`` is driven by ``u_axi/release_bits[N].u_bit/high.u_tie``
+(TIEHI) for bits 0, 1 and 8 and by ``.../low.u_tie`` (TIELO) for the
+others, each on its net ``u_axi/core_id[N]``. The placement puts a tie of
+the other value beside each, ``spare_low.u_tie`` or ``spare_high.u_tie``,
+left open. A later metal-only change moves the driver of the bit's net to
+the spare, as release 1.2 did.
 
 Hand-off files
 --------------

@@ -107,7 +107,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call standalone_sdc,spin_tile,$(TILE_DI
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call standalone_sdc,ising_core,$(HANDOFF_TOP_DIR),$(mode),$(TILE_DIR)/views/spin_tile_%.lib)))
 
 # UNCHANGED FILES
-# The tile's files and the top's LEF of release 1.2 equal release 1.0's.
+# The tile's files and the top's LEF of release 1.3 equal release 1.0's.
 .PHONY: handoff-unchanged-check
 handoff-unchanged-check: $(call handoff_files,spin_tile) $(HANDOFF_TOP)/ising_core.lef
 	python3 scripts/content_digest.py --check runs/release_1.0_handoff.digest
