@@ -165,6 +165,12 @@ sign-off runs:
        otherwise idle
      - 595
      - function, ``ising_core_eco2`` (573 s)
+   * - 25a6f39, release 1.3 function checks, link skew bench and the new
+       tests on release 1.2's RTL, beside the release 1.3 build's tile
+       route and the hand-off of the first build (load about 20 on 15
+       cores)
+     - 1,120
+     - function, ``ising_core_eco3`` (1,079 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

@@ -691,3 +691,11 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - ising_core_eco3 whole run, first build of release 1.3 in the project's checkout (layout of commit cf64216), ``-j 10``
+     - SIGNOFF FAIL, 27 passed. ``crossings`` named the binary top bits that the new pointers no longer share (configuration fixed in 25a6f39, then 9 of 9), ``levels`` had no tile run in that folder, ``record`` had no row yet
+     - +6.1
+     - 0
+     - +0.7
+     - 0
+     - 0 (drc)
+     - not read
