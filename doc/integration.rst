@@ -941,19 +941,21 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-Release 1.2 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco2`` in
-the whole runs and the release runs, and every own check passes, the view
-checks at SS, TT and FF included (``runs/release_build.rst``).
+Release 1.3 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco3`` in
+the whole runs of ``make signoff``, and every own check passes
+(``runs/release_build.rst``, section "Release 1.3"). The top's release
+run has not run on release 1.3. Its hand-off views were written from the
+finals of our first build, which equal the release build's by content
+digest, and pass the view, SDC and unchanged-file checks.
 ``signoff/pending`` is empty. What is left lies within its limits.
 
-- The top's thinnest hold path has 2.2 ps at FF and ends on the centre
-  registers, whose clock comes over a long spur (design review, R21).
-- The top's clock-pin slew at TT is 55.1 ps against the 60 ps limit, at
-  ``u_host/cfg_addr[7]``.
-- The sign-off DRC of each run checks 305 of the top's 1,521 windows.
-  Release 1.2's plain run and its runs with seeds 2 and 6 drew every window
-  of both patches and passed. The same seeds on release 1.1's own GDS
-  drew and passed all 9 windows of its patch.
-- The AXI response registers keep over 235 ps at SS after losing 38 to
-  81 ps to release 1.1's patch. A stronger driver of
-  ``u_host/response_valid`` would need a cell.
+- The top's thinnest hold path has 0.7 ps at FF, from
+  ``u_host/map_write_data[26]`` into the data pins of the boundary map
+  macro, whose timing view is typical-only.
+- The worst slew is 314.7 ps at SS against 320 ps, on the test enable of
+  the arbiter's candidate clock gate.
+- The sign-off DRC of each run checks 305 of the top's 1,521 windows. Each
+  window it drew passed.
+- Overlapping resets, where a reset begins before the unit reset of an
+  earlier one has ended, can lose a link credit (*Link protocol model*,
+  section "What the models leave out"). Releases 1.2 and 1.3 both have it.

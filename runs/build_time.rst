@@ -1,6 +1,76 @@
 Build time
 ==========
 
+Release build of commit 25a6f39, release 1.3
+---------------------------------------------
+
+One ``make signoff`` on an empty build folder, from a clean checkout of
+commit 25a6f39, took 2 h 52 min (171.7 min) from the first start to the
+last end
+(exit status 0). It built the tile, release 1.3's top and, at low
+priority beside it, release 1.0's top for its record. CI, the first
+build's hand-off and the tile's release run ran beside the tile's route
+and ECO, which took 45.3 and 29.1 min against 31.2 and 26.2 in the
+rebuild of commit fa7ce96. Release 1.3's sign-off waited 13 min for
+release 1.0's top after its own GDS, since the make target runs release
+1.0's record first. The table is ``make stage-times`` on that build, with
+stages under 0.5 min folded into their neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start (min)
+     - time (min)
+   * - three syntheses (tile, release 1.0 and 1.3 tops)
+     - 0
+     - 1.4
+   * - tile floorplan, grid, scan, placement
+     - 1.4
+     - 2.6
+   * - tile tree
+     - 4.0
+     - 2.9
+   * - tile route
+     - 6.9
+     - 45.3
+   * - tile ECO (extraction, repair, route from the guides)
+     - 52.2
+     - 29.4
+   * - tile threshold swap, finish, GDS
+     - 81.6
+     - 2.4
+   * - tile views, three corners side by side
+     - 84.0
+     - 4.1
+   * - tile sign-off, beside the tops' flows
+     - 88.1
+     - 26.6
+   * - release 1.3 top floorplan, grid, scan, placement
+     - 88.1
+     - 3.3
+   * - release 1.3 top tree
+     - 91.4
+     - 7.5
+   * - release 1.3 top route
+     - 98.9
+     - 33.0
+   * - release 1.3 top threshold swap, finish, GDS
+     - 131.9
+     - 1.9
+   * - release 1.0 top, beside it at low priority, to its GDS
+     - 88.1
+     - 58.8
+   * - record of release 1.0
+     - 146.7
+     - under 0.5
+   * - release 1.3 top sign-off, ``-j 12``
+     - 147.1
+     - 24.6
+   * - own checks on release 1.3's top, beside it
+     - 147.1
+     - 14.1
+
 Rebuild of commit fa7ce96 on a new machine
 -------------------------------------------
 

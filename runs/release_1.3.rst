@@ -165,3 +165,30 @@ project's checkout.
      - 20,882 cells
 
 ``axi_clk`` and ``link_clk`` keep over 200 ps of setup and 14 ps of hold.
+
+The release build of commit 25a6f39 from an empty build folder gave the
+same finals by content digest (``runs/release_1.3.digest``).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``spin_tile``, release build
+     - SIGNOFF PASS, 27 passed
+   * - ``ising_core_eco3``, release build, ``--record``
+     - SIGNOFF PASS, 28 passed; setup +6.1 ps at SS, hold +0.7 ps at FF,
+       211.9 mW, drop 1.57%, mutants 29 of 30 and 19 of 20, coverage 100%
+       of lines and 99.6% of branches
+   * - own checks, release build
+     - all passing, IR sum 2.19%
+   * - ``spin_tile`` ``--release``, first build's finals
+     - SIGNOFF PASS, 29 passed
+   * - ``ising_core_eco3`` ``--release``
+     - not run
+
+``runs/release_build.rst``, section "Release 1.3", gives the verdict lines
+and times.

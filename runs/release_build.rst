@@ -431,3 +431,96 @@ The release runs passed ``record`` (18 of 18 at the tile, 19 of 19 at the
 top), and the top's passed ``frozen`` (17 of 17), ``goals`` (11 of 11) and
 ``equiv`` (6 of 6). The top's hand-off files equal the release build's
 (``runs/release_1.2_handoff.digest``, ``RECORD PASS: 15 of 15``).
+
+Release 1.3
+-----------
+
+Release 1.3 is ``ising_core_eco3``, a new layout of the top from release
+1.2's RTL with the third patch pair, on release 1.0's tile. We ran ``make
+signoff`` at commit 25a6f39 in a fresh clone with an empty build folder
+(start 00:07, end 02:59, wall time 2 h 52 min, exit status 0). Two earlier clean builds, at commits 8f08ac5 and cf64216,
+were stopped by us in their tile stages, once the first build showed that
+the top's placement needed the spare ties and that the crossing entry
+named registers that the new RTL no longer has. Neither change touches an
+input of the tile. CI ran beside the tile route, and the hand-off of the
+first build and the tile's release run ran beside the tile's ECO and route
+at low priority. The clone has no lock beside it, so ``lock`` did not
+apply there. It passes in the project's checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` whole run, ``-j 4``, beside the tops' flows
+     - ``SIGNOFF PASS spin_tile: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record``
+     - 1,599
+   * - ``make release-record``
+     - ``RECORD PASS: 14 of 14 files equal the record`` (the rebuilt tile
+       and release 1.0's top)
+     - not timed
+   * - ``ising_core_eco3`` whole run, ``-j 12``, with ``--record``
+     - ``SIGNOFF PASS ising_core_eco3: 28 passed; not applicable: lock,
+       frozen, antenna, rebuilt, faults, record``
+     - 1,476
+   * - own checks on release 1.3's top, beside it
+     - scan shift on all 4 tile chains and all 19 top chains, four-state,
+       flat timing in both modes at SS and FF, SLVT share 0.0% and 0.6%,
+       withdrawn macro, all passing
+     - 846
+   * - ``make ir-sum``
+     - ``PASS static IR drop 0.62% tile + 1.57% top = 2.19%, limit 3.0%``
+     - not timed
+
+``runs/signoff.csv`` gained the rows of ``ising_core_eco3`` from this run,
+and the tile's rows came out unchanged. The finals of release 1.3's top
+equal those of the first build in the project's checkout by content
+digest (``runs/release_1.3.digest``), and so does the layout picture.
+The top's setup is +6.1 ps at SS, from
+``u_arbiter/cand_valid_held[2]`` to ``u_arbiter/upd_row[0]``, the slot
+decision, and its hold +0.7 ps at FF. The drop is 1.57% and the power on
+the workload 211.9 mW, with each tile at its own run's 48.25 mW.
+
+Release steps
+~~~~~~~~~~~~~
+
+``make release`` has not run on release 1.3. On the finals of the first
+build, which equal the release build's by content digest, we ran the
+release steps that do not need the release build's record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` ``--release``, ``-j 4``, at low priority
+     - ``SIGNOFF PASS spin_tile: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``
+     - 1,549
+   * - ``make handoff``, release 1.3's Liberty views (three corners side by
+       side, 4 threads each, at low priority)
+     - every file of both levels written
+     - not timed
+   * - ``make handoff-sdc-check``
+     - all 8 rows within 0.001 ps of the project's SDC
+     - not timed
+   * - ``make handoff-unchanged-check``
+     - ``RECORD PASS: 16 of 16 files equal the record`` (the tile's 15
+       files and the top's LEF against release 1.0's)
+     - not timed
+   * - ``make view-check-tile``, ``make view-check-top``
+     - ``VIEW CHECK PASS`` at SS, TT and FF (0 of 2,608 and 0 of 4,048 arcs
+       beyond 5 ps)
+     - not timed
+
+The top's ``--release`` run needs the row that the release build's
+``--record`` writes, and it has not run. The content digests of release
+1.3's hand-off files of the top are in ``runs/release_1.3_handoff.digest``.
+The handoff target took the first build's ``final.v`` and ``final.gds`` as
+intermediate files and deleted them at its end, since we had passed them as
+old with ``-o``. The finish stage and the stream wrote them again with the
+same content digests as the hand-off copies.
+

@@ -699,3 +699,27 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - spin_tile whole run, release 1.3's ``make signoff`` at commit 25a6f39 from an empty build folder
+     - SIGNOFF PASS, 27 checks passed, lock not applicable in the clone
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco3 whole run with ``--record``, same build
+     - SIGNOFF PASS, 28 checks passed, lock not applicable in the clone; finals equal the first build's
+     - +6.1
+     - 0
+     - +0.7
+     - 0
+     - 0 (drc)
+     - not read
+   * - spin_tile ``signoff run --release`` on the first build's finals
+     - SIGNOFF PASS, 29 checks passed, record 18 of 18
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - not read

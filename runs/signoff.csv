@@ -50,6 +50,23 @@ ising_core_eco2,setup_slack_ns,0.010274
 ising_core_eco2,synth_cells,18475
 ising_core_eco2,timed_endpoints,12749
 ising_core_eco2,wire_length_um,189592
+ising_core_eco3,bench_corrections_per_trial,8
+ising_core_eco3,bench_cycles_per_trial,9
+ising_core_eco3,bench_workload_end_ns,313717
+ising_core_eco3,bench_workload_start_ns,304679
+ising_core_eco3,cell_area_um2,2816.35
+ising_core_eco3,core_area_um2,142884
+ising_core_eco3,die_area_um2,146169
+ising_core_eco3,excepted_endpoints,156
+ising_core_eco3,exceptions,14
+ising_core_eco3,hold_slack_ns,0.000656
+ising_core_eco3,max_delays_ns,1
+ising_core_eco3,period_ns,1
+ising_core_eco3,power_mw,211.946
+ising_core_eco3,setup_slack_ns,0.006078
+ising_core_eco3,synth_cells,18307
+ising_core_eco3,timed_endpoints,12704
+ising_core_eco3,wire_length_um,189147
 spin_tile,bench_corrections_per_trial,8
 spin_tile,bench_cycles_per_trial,9
 spin_tile,bench_workload_end_ns,313717
