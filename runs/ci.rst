@@ -171,6 +171,9 @@ sign-off runs:
        cores)
      - 1,120
      - function, ``ising_core_eco3`` (1,079 s)
+   * - 66869b1, release 1.3 records, machine otherwise idle
+     - 842
+     - function, ``ising_core_eco3`` (808 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.
