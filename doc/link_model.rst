@@ -275,8 +275,9 @@ traces are below, with the test that each becomes.
        copy of the core read pointer still shows 1, and credits a beat it never
        held
      - ``link_adapter_tb +skew=pointer_late``, the pointer 0.8 ns behind the
-       release and its bits an edge late at random, which fails with stale
-       corrections when the check is taken out of the RTL
+       release and its bits an edge late at random, which fails with 65
+       credits granted after a link reset when the core side's check is
+       taken out of the RTL
    * - transmitter leaves reset first
      - credit to a transmitter in reset
      - the receiver finishes its unit reset and grants while the partner's

@@ -85,8 +85,10 @@ runs the link skew bench on release 1.2's RTL the same way. CI runs it.
 
 The ``pointer_late`` run guards the second half of the link fix, that no
 side releases the handshake before it sees the other side's pointers at
-zero. With that check taken out of the RTL it fails with stale
-corrections. The bound check ``pointer_copy_check`` also fires on release
+zero. With the core side's check taken out (``link_pointers_zero`` held at
+1) it fails with 65 credits granted after a link reset. With the link
+side's check alone taken out, or with either term of the core side's, it
+passes (see mutant 110 below). The bound check ``pointer_copy_check`` also fires on release
 1.2's RTL in the link skew bench, at the first copy that moves back while
 its side runs. The messages model finds the stale read under the old rule
 (*Link protocol model*).
