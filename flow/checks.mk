@@ -3,10 +3,12 @@
 # databases, or on the placed ones with CHECK_STAGE=5_place.
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
-# The top that the checks read: release 1.0's, or release 1.3's with
-# CHECK_TOP_DIR=$(ECO3_DIR), its own CHECKS folder and FOUR_STATE_DESIGN.
+# The top that the checks read: release 1.0's, or release 1.4's with
+# CHECK_TOP_DIR=$(ECO4_DIR), its own CHECKS folder, FOUR_STATE_DESIGN and
+# FOUR_STATE_BENCH.
 CHECK_TOP_DIR ?= $(TOP_DIR)
 FOUR_STATE_DESIGN ?= designs/ising_core.json
+FOUR_STATE_BENCH ?= tb/four_state_tb.v
 KIT_VERILOG = $(PLATFORM_DIR)/verilog
 
 .PHONY: checks scan-shift-tile scan-shift-top four-state flat-timing ir-sum slvt-share withdrawn-macro
@@ -67,7 +69,7 @@ define four_state
 	for macro in fakeram_256x64 fakeram7_2048x39; do \
 		sed '/^ *specify/,/^ *endspecify/d' $(KIT_VERILOG)/$$macro.v > $(1)/$$macro.v; \
 	done
-	iverilog -g2012 -s four_state_tb -o $(1)/four_state.vvp tb/four_state_tb.v $(2) \
+	iverilog -g2012 -s four_state_tb -o $(1)/four_state.vvp $(FOUR_STATE_BENCH) $(2) \
 		$(1)/fakeram_256x64.v $(1)/fakeram7_2048x39.v models/fakeregfile_64x64.v \
 		$(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v $(KIT_VERILOG)/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v)
 	vvp -n $(1)/four_state.vvp | tee $(1)/four_state.log

@@ -12,10 +12,9 @@ const
   RELEASE_AFTER_POINTERS_ZERO : true;
   TRANSMITTER_LEAVES_RESET_FIRST : true;
   COUNT_LOOKUPS_IN_FLIGHT : true;
+  HANDSHAKE_HOLDS_THROUGH_RESET : true;
+  FRESH_ACK_AFTER_RESET : true;
   ROOM_NEEDED : 2;
-
-  -- Scope. A reset begins only once the unit reset of any earlier one has ended.
-  RESETS_ONE_AT_A_TIME : true;
 
 type
   pointer_t : 0..2 * DEPTH - 1;
@@ -37,6 +36,7 @@ var
 
   -- LINK SIDE, WRITE END
   link_reset : boolean;
+  link_pending : boolean;               -- no acknowledge seen low since the last link reset
   link_request : boolean;
   core_ack : boolean;
   link_run : boolean;
@@ -56,6 +56,7 @@ var
 
   -- CORE SIDE, READ END
   core_reset : boolean;
+  core_pending : boolean;               -- no acknowledge seen low since the last core reset
   core_request : boolean;
   link_ack : boolean;
   core_run : boolean;
@@ -93,7 +94,7 @@ end;
 
 function link_up() : boolean;
 begin
-  return !link_reset & !link_request & !link_ack_seen;
+  return !link_reset & !link_pending & !link_request & !link_ack_seen;
 end;
 
 function core_seen_stopped() : boolean;
@@ -146,17 +147,27 @@ end;
 
 function can_clear_link_side() : boolean;
 begin
-  return !link_reset & !link_run & !link_clear & core_seen_stopped();
+  return (!link_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & !link_run & !link_clear & core_seen_stopped();
 end;
 
 function can_raise_core_ack() : boolean;
 begin
-  return !link_reset & !core_ack & core_request_seen & (link_clear | !POINTERS_CLEAR_BY_HANDSHAKE);
+  return (!link_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & !core_ack & core_request_seen & (link_clear | !POINTERS_CLEAR_BY_HANDSHAKE);
 end;
 
 function can_drop_core_ack() : boolean;
 begin
-  return !link_reset & core_ack & !core_request_seen & core_pointer_seen_zero();
+  return (!link_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & core_ack & !core_request_seen & core_pointer_seen_zero();
+end;
+
+function can_raise_link_request() : boolean;
+begin
+  return link_pending & !link_request & !link_ack_seen;
+end;
+
+function can_take_up_link_request() : boolean;
+begin
+  return !link_reset & link_pending & link_request & !link_ack_seen;
 end;
 
 function can_drop_link_request() : boolean;
@@ -167,7 +178,8 @@ end;
 
 function can_start_link_side() : boolean;
 begin
-  return !link_reset & !link_run & !link_request & !link_ack_seen & !core_request_seen & !core_ack;
+  return !link_reset & !link_run & !link_pending & !link_request & !link_ack_seen & !core_request_seen & !core_ack
+       & (link_clear | !HANDSHAKE_HOLDS_THROUGH_RESET | !POINTERS_CLEAR_BY_HANDSHAKE);
 end;
 
 function can_count_freed() : boolean;
@@ -182,17 +194,27 @@ end;
 
 function can_clear_core_side() : boolean;
 begin
-  return !core_reset & !core_run & !core_clear & link_seen_stopped();
+  return (!core_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & !core_run & !core_clear & link_seen_stopped();
 end;
 
 function can_raise_link_ack() : boolean;
 begin
-  return !core_reset & !link_ack & link_request_seen & (core_clear | !POINTERS_CLEAR_BY_HANDSHAKE);
+  return (!core_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & !link_ack & link_request_seen & (core_clear | !POINTERS_CLEAR_BY_HANDSHAKE);
 end;
 
 function can_drop_link_ack() : boolean;
 begin
-  return !core_reset & link_ack & !link_request_seen & link_pointer_seen_zero();
+  return (!core_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & link_ack & !link_request_seen & link_pointer_seen_zero();
+end;
+
+function can_raise_core_request() : boolean;
+begin
+  return core_pending & !core_request & !core_ack_seen;
+end;
+
+function can_take_up_core_request() : boolean;
+begin
+  return !core_reset & core_pending & core_request & !core_ack_seen;
 end;
 
 function can_drop_core_request() : boolean;
@@ -203,7 +225,8 @@ end;
 
 function can_start_core_side() : boolean;
 begin
-  return !core_reset & !core_run & !core_request & !core_ack_seen & !link_request_seen & !link_ack;
+  return !core_reset & !core_run & !core_pending & !core_request & !core_ack_seen & !link_request_seen & !link_ack
+       & (core_clear | !HANDSHAKE_HOLDS_THROUGH_RESET | !POINTERS_CLEAR_BY_HANDSHAKE);
 end;
 
 function can_read() : boolean;
@@ -213,8 +236,10 @@ end;
 
 function synchronizer_moving() : boolean;
 begin
-  return (!link_reset & (link_ack_seen != link_ack | core_request_seen != core_request))
-       | (!core_reset & (core_ack_seen != core_ack | link_request_seen != link_request))
+  return ((!link_reset | HANDSHAKE_HOLDS_THROUGH_RESET)
+          & (link_ack_seen != link_ack | core_request_seen != core_request))
+       | ((!core_reset | HANDSHAKE_HOLDS_THROUGH_RESET)
+          & (core_ack_seen != core_ack | link_request_seen != link_request))
        | ((!link_reset | POINTERS_CLEAR_BY_HANDSHAKE) & read_pointer_copy != read_pointer)
        | ((!core_reset | POINTERS_CLEAR_BY_HANDSHAKE) & write_pointer_copy != write_pointer);
 end;
@@ -227,6 +252,8 @@ begin
        | can_clear_link_side()
        | can_raise_core_ack()
        | can_drop_core_ack()
+       | can_raise_link_request()
+       | can_take_up_link_request()
        | can_drop_link_request()
        | can_start_link_side()
        | can_count_freed()
@@ -234,10 +261,13 @@ begin
        | can_clear_core_side()
        | can_raise_link_ack()
        | can_drop_link_ack()
+       | can_raise_core_request()
+       | can_take_up_core_request()
        | can_drop_core_request()
        | can_start_core_side()
        | can_read()
        | synchronizer_moving()
+
        | (!core_reset & (lookups > 0 | queued > 0));
 end;
 
@@ -344,6 +374,7 @@ begin
   clear_record();
 
   link_reset := false;
+  link_pending := false;
   link_request := false;
   core_ack := false;
   link_run := true;
@@ -356,6 +387,7 @@ begin
   core_request_seen := false;
 
   core_reset := false;
+  core_pending := false;
   core_request := false;
   link_ack := false;
   core_run := true;
@@ -367,13 +399,17 @@ begin
 end;
 
 -- Every pointer and copy starts at any value, with both domains and the transmitter in reset.
-ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_copy : pointer_t do
+-- Under the held handshake the requests and acknowledges start at any value. Both resets
+-- last longer than the synchronizer delay, so each copy of them starts at its source's value.
+ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_copy : pointer_t;
+        handshake : 0..15 do
   startstate "power-on"
   begin
     clear_record();
     transmitter_reset := true;
 
     link_reset := true;
+    link_pending := FRESH_ACK_AFTER_RESET;
     link_request := true;
     core_ack := false;
     link_run := false;
@@ -386,6 +422,7 @@ ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_co
     core_request_seen := false;
 
     core_reset := true;
+    core_pending := FRESH_ACK_AFTER_RESET;
     core_request := true;
     link_ack := false;
     core_run := false;
@@ -394,6 +431,18 @@ ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_co
     write_pointer_copy := written_copy;
     core_ack_seen := false;
     link_request_seen := false;
+
+    if HANDSHAKE_HOLDS_THROUGH_RESET then
+      -- without the wait a reset raises the request at once
+      link_request := handshake % 2 = 1 | !FRESH_ACK_AFTER_RESET;
+      core_ack := handshake / 2 % 2 = 1;
+      core_request := handshake / 4 % 2 = 1 | !FRESH_ACK_AFTER_RESET;
+      link_ack := handshake / 8 = 1;
+      link_ack_seen := link_ack;
+      core_request_seen := core_request;
+      core_ack_seen := core_ack;
+      link_request_seen := link_request;
+    end;
 
     if !POINTERS_CLEAR_BY_HANDSHAKE then
       write_pointer := 0;
@@ -493,6 +542,20 @@ begin
   core_ack := false;
 end;
 
+rule "link side raises its request"
+  can_raise_link_request()
+==>
+begin
+  link_request := true;
+end;
+
+rule "link side takes up its request"
+  can_take_up_link_request()
+==>
+begin
+  link_pending := false;
+end;
+
 rule "link side drops its request"
   can_drop_link_request()
 ==>
@@ -539,7 +602,7 @@ end;
 -- request can be seen before or after a pointer that changed with it.
 
 rule "link side synchronizes the acknowledge"
-  !link_reset & link_ack_seen != link_ack
+  (!link_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & link_ack_seen != link_ack
 ==>
 begin
   link_ack_seen := link_ack;
@@ -547,7 +610,7 @@ begin
 end;
 
 rule "link side synchronizes the core request"
-  !link_reset & core_request_seen != core_request
+  (!link_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & core_request_seen != core_request
 ==>
 begin
   core_request_seen := core_request;
@@ -562,7 +625,7 @@ begin
 end;
 
 rule "core side synchronizes the acknowledge"
-  !core_reset & core_ack_seen != core_ack
+  (!core_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & core_ack_seen != core_ack
 ==>
 begin
   core_ack_seen := core_ack;
@@ -570,7 +633,7 @@ begin
 end;
 
 rule "core side synchronizes the link request"
-  !core_reset & link_request_seen != link_request
+  (!core_reset | HANDSHAKE_HOLDS_THROUGH_RESET) & link_request_seen != link_request
 ==>
 begin
   link_request_seen := link_request;
@@ -609,6 +672,20 @@ rule "core side drops the acknowledge"
 ==>
 begin
   link_ack := false;
+end;
+
+rule "core side raises its request"
+  can_raise_core_request()
+==>
+begin
+  core_request := true;
+end;
+
+rule "core side takes up its request"
+  can_take_up_core_request()
+==>
+begin
+  core_pending := false;
 end;
 
 rule "core side drops its request"
@@ -659,11 +736,13 @@ begin
 end;
 
 -- RESETS
--- A domain reset clears the handshake registers and synchronizers of its side. Under the
--- old rule it also clears that side's pointer and its copy of the other pointer.
+-- A domain reset raises its side's request and stops that side. The acknowledge and the
+-- synchronized copies hold, and the copies go on following their sources. Under the old
+-- rules the reset also clears the acknowledge and the copies of the other side's request
+-- and acknowledge, or that side's pointer and its copy of the other pointer.
 
 rule "link reset asserts at both ends"
-  !link_reset & (!RESETS_ONE_AT_A_TIME | !link_unit_reset() & !core_unit_reset())
+  !link_reset
 ==>
 begin
   link_reset := true;
@@ -682,13 +761,18 @@ begin
     assert DEPTH + held() <= DEPTH "more credits owed than the depth";
   end;
   credits_owed := DEPTH;
-  link_request := true;
-  core_ack := false;
+  if !FRESH_ACK_AFTER_RESET then
+    link_request := true;
+  end;
+  link_pending := FRESH_ACK_AFTER_RESET;
   link_run := false;
   link_clear := false;
   read_pointer_seen := 0;
-  link_ack_seen := false;
-  core_request_seen := false;
+  if !HANDSHAKE_HOLDS_THROUGH_RESET then
+    core_ack := false;
+    link_ack_seen := false;
+    core_request_seen := false;
+  end;
   if !POINTERS_CLEAR_BY_HANDSHAKE then
     write_pointer := 0;
     read_pointer_copy := 0;
@@ -710,16 +794,21 @@ begin
 end;
 
 rule "core reset asserts"
-  !core_reset & (!RESETS_ONE_AT_A_TIME | !link_unit_reset() & !core_unit_reset())
+  !core_reset
 ==>
 begin
   core_reset := true;
-  core_request := true;
-  link_ack := false;
+  if !FRESH_ACK_AFTER_RESET then
+    core_request := true;
+  end;
+  core_pending := FRESH_ACK_AFTER_RESET;
   core_run := false;
   core_clear := false;
-  core_ack_seen := false;
-  link_request_seen := false;
+  if !HANDSHAKE_HOLDS_THROUGH_RESET then
+    link_ack := false;
+    core_ack_seen := false;
+    link_request_seen := false;
+  end;
   queued := 0;
   lookups := 0;
   if !POINTERS_CLEAR_BY_HANDSHAKE then

@@ -41,6 +41,8 @@ model-counterexamples:
 	$(call counterexample,release_before_pointers_zero,link_messages,RELEASE_AFTER_POINTERS_ZERO)
 	$(call counterexample,receiver_leaves_reset_first,link_messages,TRANSMITTER_LEAVES_RESET_FIRST)
 	$(call counterexample,lookups_not_counted,link_messages,COUNT_LOOKUPS_IN_FLIGHT)
+	$(call counterexample,handshake_cleared_by_reset,link_messages,HANDSHAKE_HOLDS_THROUGH_RESET)
+	$(call counterexample,request_without_fresh_ack,link_messages,FRESH_ACK_AFTER_RESET)
 	$(call counterexample,waiting_messages_not_counted,link_pipeline,COUNT_WAITING_MESSAGES)
 	$(call counterexample,read_during_map_stall,link_pipeline,READ_WAITS_FOR_LAST_LOOKUP)
 	$(call counterexample,newest_drains_first,link_pipeline,DRAIN_OLDEST_FIRST)
