@@ -143,7 +143,7 @@ diff -ruN a/tb/link_adapter_tb.sv b/tb/link_adapter_tb.sv
    localparam int DEPTH = 64;
    localparam int BEATS = 70;
    localparam int RESETS = 40;
-+  localparam int OVERLAPS = 6400;
++  localparam int OVERLAPS = 12800;   // each order of the two domains a quarter
    localparam logic [4:0] DIE = 5'd5;
    localparam logic [4:0] REMOTE_DIE = 5'd2;
    // Inputs change 100 ps after the clock edge, as in the main bench.
@@ -165,15 +165,15 @@ diff -ruN a/tb/link_adapter_tb.sv b/tb/link_adapter_tb.sv
        if (rx_expected.size() > 0 && {queue_value, queue_slot} == rx_expected[0]) begin
          void'(rx_expected.pop_front());
        end else begin
-@@ -376,6 +395,68 @@
+@@ -376,6 +395,69 @@
               skew, core_resets, link_resets, stale_beats, stale_corrections);
    endtask
  
 +  // OVERLAPPING RESETS
 +  // The partner sends a beat on every credit. A reset of one domain, about 2 ns long at
-+  // any phase, is followed 0 to 24 ns after its release by one of the other domain,
-+  // about 1 ns long. Every wire has its own delay within the bound. Once the traffic
-+  // stops and drains, the partner must hold all 64 credits again.
++  // any phase, is followed 0 to 24 ns after its release by a second one, about 1 ns long,
++  // of the other domain or of the same. Every wire has its own delay within the bound.
++  // Once the traffic stops and drains, the partner must hold all 64 credits again.
 +  int short_trials = 0;
 +
 +  task automatic pulse_reset(input bit link, input realtime width);
@@ -188,17 +188,18 @@ diff -ruN a/tb/link_adapter_tb.sv b/tb/link_adapter_tb.sv
 +      core_reset_n = 1'b1;
 +  endtask
 +
-+  task automatic overlap_trial(input int trial, input bit link_first);
++  task automatic overlap_trial(input int trial, input bit link_first, input bit link_second);
 +    realtime gap;
 +    int      waited;
 +    link_wires::drawn.delete();
-+    reset_name = $sformatf("overlap %0d, %0s reset first", trial, link_first ? "link" : "core");
++    reset_name = $sformatf("overlap %0d, %0s reset first, %0s reset second", trial, link_first ? "link" : "core",
++                           link_second ? "link" : "core");
 +    rx_to_send = 1000;
 +    #(real'($urandom_range(40000)) / 1000.0);
 +    pulse_reset(link_first, 1.5 + real'($urandom_range(1000)) / 1000.0);
 +    gap = real'($urandom_range(24000)) / 1000.0;
 +    #(gap);
-+    pulse_reset(!link_first, 0.5 + real'($urandom_range(1000)) / 1000.0);
++    pulse_reset(link_second, 0.5 + real'($urandom_range(1000)) / 1000.0);
 +    repeat (100) core_edge();
 +    rx_to_send = 0;
 +    waited = 0;
@@ -226,7 +227,7 @@ diff -ruN a/tb/link_adapter_tb.sv b/tb/link_adapter_tb.sv
 +    messages_may_drop = 1'b1;
 +    link_wires::random_wires = 1'b1;
 +    for (int trial = 0; trial < trials; trial++)
-+      overlap_trial(trial, trial % 2 == 0);
++      overlap_trial(trial, trial % 4 == 0 || trial % 4 == 3, trial % 4 == 1 || trial % 4 == 3);
 +    $display("overlap: %0d trials, %0d left the partner short of credits, %0d stale corrections",
 +             trials, short_trials, stale_corrections);
 +  endtask
@@ -234,7 +235,7 @@ diff -ruN a/tb/link_adapter_tb.sv b/tb/link_adapter_tb.sv
    // SEQUENCE
    initial begin
      string skew;
-@@ -391,6 +472,7 @@
+@@ -391,6 +473,7 @@
          link_wires::pointer_delay = 0.9;
          link_wires::late_window = 0.4;
        end
@@ -242,7 +243,7 @@ diff -ruN a/tb/link_adapter_tb.sv b/tb/link_adapter_tb.sv
        default:
          $fatal(1, "unknown skew %0s", skew);
      endcase
-@@ -402,7 +484,10 @@
+@@ -402,14 +485,18 @@
      link_reset_n = 1'b1;
      load_map();
      wait_ready();
@@ -254,7 +255,16 @@ diff -ruN a/tb/link_adapter_tb.sv b/tb/link_adapter_tb.sv
  
      if (skew == "pointer_late")
        $display("%0d bits taken an edge late", link_wires::late_samples);
-@@ -419,7 +504,7 @@
+     if (stale_beats > 0)
+       fail($sformatf("%0d stale TX beats after %0d core resets", stale_beats, core_resets));
+     if (stale_corrections > 0)
+-      fail($sformatf("%0d stale corrections after %0d link resets", stale_corrections, link_resets));
++      fail($sformatf("%0d stale corrections after %0d link resets and %0d overlaps", stale_corrections, link_resets,
++                     skew == "overlap" ? OVERLAPS : 0));
+     if (errors == 0)
+       $display("BENCH PASS");
+     else
+@@ -419,7 +506,7 @@
  
    // WATCHDOG
    initial begin

@@ -89,7 +89,9 @@ link-skew: $(ECO4_DIR)/sources.done $(BUILD)/platform/asap7.done
 # MISSES OF RELEASE 1.3
 # Release 1.4's bench part for the link fault after a core reset, and the link
 # skew bench's overlapping resets, on release 1.3's RTL, where each must fail
-# with its own message, and on release 1.4's, where each must pass.
+# with its own message, and on release 1.4's, where each must pass. The link
+# bench runs on release 1.3 without the bound checks, which would stop it at
+# the first stale pointer before any credit is counted.
 MISSES := $(BUILD)/release_1.3_misses
 MISS_PARTS := reset_core_fault:'STATUS 00000008 100 cycles after a core reset of 2 cycles'
 
@@ -108,7 +110,7 @@ release-1.3-misses: $(ECO4_DIR)/sources.done $(BUILD)/platform/asap7.done
 	for patch in eco/rtl.patch eco/rtl_1.2.patch eco/rtl_1.3.patch; do patch -s -p1 -d $(MISSES)/release_1.3 --no-backup-if-mismatch < $$patch; done
 	$(call main_bench,$(MISSES)/release_1.3,$(MISSES)/release_1.3/rtl)
 	$(call main_bench,$(MISSES)/release_1.4,$(ECO4_DIR)/rtl)
-	$(call link_bench,$(MISSES)/release_1.3,$(MISSES)/release_1.3/rtl,$(ECO4_DIR)/tb/link_adapter_tb.sv $(ECO4_DIR)/tb/bound_checks.sv)
+	$(call link_bench,$(MISSES)/release_1.3,$(MISSES)/release_1.3/rtl,$(ECO4_DIR)/tb/link_adapter_tb.sv)
 	for case in $(MISS_PARTS); do \
 		part=$${case%%:*}; message=$${case#*:}; \
 		$(MISSES)/release_1.3/obj/ising_core_tb +test=$$part +period_ns=1.0 > $(MISSES)/release_1.3/$$part.log 2>&1 || true; \
@@ -119,6 +121,7 @@ release-1.3-misses: $(ECO4_DIR)/sources.done $(BUILD)/platform/asap7.done
 			|| { echo "$$part fails on release 1.4"; exit 1; }; \
 	done
 	$(MISSES)/release_1.3/link_obj/link_adapter_tb +skew=overlap +verilator+rand+reset+2 > $(MISSES)/release_1.3/overlap.log 2>&1 || true
-	grep -m 1 'partner holds 63 credits after overlap [0-9]*, link reset first' $(MISSES)/release_1.3/overlap.log
+	grep -m 1 'partner holds 63 credits after overlap [0-9]*, link reset first, core reset second' $(MISSES)/release_1.3/overlap.log
+	grep -m 1 'stale correction .* core reset first, core reset second' $(MISSES)/release_1.3/overlap.log
 	! grep -qx 'BENCH PASS' $(MISSES)/release_1.3/overlap.log
 	echo "MISSES PASS: every new test fails on release 1.3 and passes on release 1.4"
