@@ -445,8 +445,8 @@ and passes on release 1.3's (``make release-1.2-misses``).
      - Pointers, their Gray registers and the other side's copies hold through
        the domain reset. A side clears its pointers only while it sees the
        other side stopped, and releases its request or acknowledge only once
-       it sees the other side's pointers at zero. Both requests leave reset
-       high, which gives every pointer its first value at power-on.
+       it sees the other side's pointers at zero. At power-on the same
+       handshake gives every pointer its first value.
      - link skew bench (``make link-skew``), runs ``request_late`` (16 stale
        TX beats and 28 stale corrections in 40 resets of each domain on
        release 1.2, none on release 1.3) and ``pointer_late``, the bound check
@@ -495,3 +495,50 @@ and passes on release 1.3's (``make release-1.2-misses``).
      - bench part ``reset_core_ready`` (a long reset and a pulse shorter than
        a core cycle), and the bench's ready monitor from the first edge after
        either reset falls
+   * - R38
+     - A core reset alone raised the link fault. After one beat without
+       credit, cleared from ``STATUS``, a core reset of 2 to 11 cycles with
+       the link up and the partner silent left ``STATUS`` at ``0x8``. The core
+       side detects an overflow as a change of the link side's toggle, which
+       only the link reset clears, and the core reset cleared the core side's
+       copy of the toggle and its reference.
+     - medium
+     - The toggle's synchronizer has no reset and keeps following the link
+       side. During a core reset the reference takes the copy every cycle, so
+       the core side leaves the reset with the toggle's present value,
+       whatever the synchronizer's delay.
+     - bench part ``reset_core_fault`` (``STATUS`` 0x8 after each of the ten
+       resets on release 1.3, 0 on release 1.4)
+   * - R39
+     - A core reset that began a few ns after a link reset could leave the
+       partner one credit short until the next link reset. The core reset
+       cleared the core side's acknowledge of the link request, which the link
+       side took as the end of its handshake. It started for a cycle and sent
+       a credit before it saw the core request. The core side, out of its
+       reset, saw the withdrawn link request through its synchronizer and
+       acknowledged it again, so the link side went back into its unit reset
+       and ignored the beat sent on that credit.
+     - high
+     - No reset clears a request, an acknowledge or a synchronized copy of the
+       unit reset handshake. A domain's reset stops its side and marks a
+       request as pending, and the request rises once the acknowledge of the
+       previous one is seen low. Only an acknowledge that rises after that
+       ends it. After a stop a side runs again only once it has cleared its
+       pointers.
+     - link skew bench run ``overlap`` (12,800 pairs of overlapping resets in
+       four orders, every wire with a drawn delay within the bound; 7 of the
+       3,200 with a link reset first and a core reset second left the partner
+       at 63 credits on release 1.3, none on release 1.4), and the link
+       messages model with resets at any time (*Link protocol model*)
+   * - R40
+     - Two core resets a few ns apart made the core side read stale RX words.
+       The ``overlap`` run found it on release 1.3, with 764 stale
+       corrections. In the link messages model's trace of the same order, the
+       second reset raises the core request again while the core side still
+       sees the link side's acknowledge of the first, and takes it as the
+       answer.
+     - high
+     - As R39. A new request waits until the previous acknowledge is seen
+       low.
+     - link skew bench run ``overlap``, the trials with two core resets, and
+       the link messages model's choice of a fresh acknowledge

@@ -278,6 +278,36 @@ the other value beside each, ``spare_low.u_tie`` or ``spare_high.u_tie``,
 left open. A later metal-only change moves the driver of the bit's net to
 the spare, as release 1.2 did.
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of release 1.3's link adapter and lays the top
+out again from the patched RTL on release 1.0's tile, by the same flow
+(``runs/release_1.4.rst``). The ports, pins, outline, floorplan, constraints,
+spare ties and flow stages are release 1.3's. The top's cells and wires are
+new, and the hand-off files change as in release 1.3.
+
+What the chip sees changes in two places, each now as *Ising core interface*,
+section "Resets", states it.
+
+- A core reset alone no longer raises the link fault. Before, after an odd
+  number of beats without credit since the last link reset, every core reset
+  set ``STATUS`` bit 3.
+- Resets of the two domains, or two of one domain, may overlap in any order.
+  The partner holds 64 credits once the resets are over and its beats have
+  drained, and no word is read or credited that holds no beat.
+
+``CORE_ID`` still answers ``0x1004_0103``, so software cannot tell release
+1.4 from release 1.3 by it. The release bits stay metal-programmable through
+the spare ties above.
+
+The unit reset handshake of the link FIFOs has no reset. Its requests,
+acknowledges, ``fifo_clear`` registers and their four two-flop synchronizers
+in ``u_link/u_core_control`` and ``u_link/u_link_control`` power up at any
+value, and the handshake completes from there. A four-state gate-level
+simulation holds them unknown for ever, so it must start each of them at 0
+or 1, as ``four_state_tb`` does from a seed.
+
 Hand-off files
 --------------
 
@@ -853,11 +883,13 @@ Resets
 clock domain. Each is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, and ``core_rst_n`` through a second one on
 ``axi_clk`` for the AXI slave, so the chip may release it without regard to
-the clock. Each can be asserted alone, at any time, and what each does alone
+the clock. Each can be asserted alone, at any time, also while another is
+held or its unit reset of the link FIFOs is still in progress. What each does
 is specified in *Ising core interface*, section "Resets".
 
 The rest of each domain resets synchronously from its synchronizer, so the
-domain's clock must run while its reset is held.
+domain's clock must run while its reset is held. The FIFO pointers and the
+unit reset handshake have no reset (section "Release 1.4").
 
 - No port accepts a transfer while the logic behind it is in reset.
 - SRAM contents survive every reset.
@@ -956,6 +988,3 @@ digest, and pass the view, SDC and unchanged-file checks.
   the arbiter's candidate clock gate.
 - The sign-off DRC of each run checks 305 of the top's 1,521 windows. Each
   window it drew passed.
-- Overlapping resets, where a reset begins before the unit reset of an
-  earlier one has ended, can lose a link credit (*Link protocol model*,
-  section "What the models leave out"). Releases 1.2 and 1.3 both have it.

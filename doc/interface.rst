@@ -354,8 +354,8 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer (bypassed while ``test_mode`` is high). ``core_rst_n`` has a
 second synchronizer on ``axi_clk`` for the AXI slave. Every other register is
-reset synchronously, except the FIFO pointers below, so a domain's clock must
-run while its reset is low. The synchronized reset lasts at least two cycles
+reset synchronously, except the FIFO pointers and the unit reset handshake
+below, so a domain's clock must run while its reset is low. The synchronized reset lasts at least two cycles
 after the pin is released, and the tiles' reset two cycles longer. SRAM
 contents survive every reset.
 
@@ -392,22 +392,37 @@ contents survive every reset.
        core side of the FIFOs running, so power-up leaves it clear, and so
        does a link reset within a core reset
 
-Each FIFO is reset as one unit, through a handshake between the two sides. Its
-pointers, and each side's copy of the other's, hold their values through
-either domain's reset. Each side clears its own pointers only once it sees the
+Each FIFO is reset as one unit, through a handshake between the two sides.
+Each side has a request, which its own domain's reset raises, and an
+acknowledge of the other side's request. The requests, the acknowledges, the
+pointers and each side's copies of the other side's signals hold their values
+through either domain's reset, which only stops its own side and makes it
+request a unit reset. A side raises a new request only once it sees the
+acknowledge of its previous one low, and takes as the answer only an
+acknowledge that rises after that. A reset that begins while a unit reset is
+still in progress, in either domain, therefore joins it or starts a new one
+that both sides see. Each side clears its own pointers only once it sees the
 other side stopped, and ends its part of the handshake only once it sees the
 other side's pointers at zero, so neither side takes an old word for a new
-one. At power-on both sides request a unit reset, which gives every pointer
-its first value. Neither side reads or writes the FIFO until both sides are
-out of reset and the handshake has ended. Beats written before a core reset
-may still leave in the two or three link cycles before the link side sees the
-request, and no word older than those leaves. After ``link_rst_n`` releases,
-exactly 64 initial credits are granted once both sides are out of reset, and
-beats flushed by that reset are not credited again. While a core reset holds
+one. After a stop, a side runs again only once it has cleared its pointers.
+At power-on the handshake completes from whatever values its registers take,
+and gives every pointer its first value. Neither side reads or writes the FIFO
+until both sides are out of reset and the handshake has ended. When a reset of
+one domain overlaps the unit reset of the other's, the link side can run for a
+few cycles in between. What it writes then is flushed and credited, and it
+reads only words that hold a flip. Beats written before a core reset may still
+leave in the few link cycles before the link side sees the request, and no
+word older than those leaves. After ``link_rst_n`` releases, 64 initial
+credits are granted once both sides are out of reset, and beats flushed by
+that reset are not credited again. The partner holds exactly 64 credits once
+the resets are over and its beats have drained. While a core reset holds
 the FIFO, a beat that arrives is dropped and credited without raising the link
 fault. While the link side itself is in reset, arriving beats are ignored and
 earn no credit, since the partner's link reset clears its count too. Only a
-beat that arrives at a full FIFO outside a reset raises it. The board must
+beat that arrives at a full FIFO outside a reset raises it. The link side
+counts such beats in a toggle that only the link reset clears, and the core
+side takes the toggle as it stands when it leaves a core reset, so beats
+without credit before a core reset raise no fault after it. The board must
 release the partner's transmitter from link reset no later than this receiver,
 or the first grant pulses are lost.
 

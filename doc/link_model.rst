@@ -21,8 +21,8 @@ Murphi models, checked with Rumur.
 Both run at the smallest size at which their requests collide. The messages
 model has an RX FIFO of 2 words (so a credit limit of 2), a queue of 2 entries
 and beats numbered modulo 4. It starts either after a completed unit reset with
-the FIFO empty, or at power-on with both domains in reset and every pointer and
-copy at any value. The pipeline model has a queue of 3 entries, the
+the FIFO empty, or at power-on with both domains in reset and every pointer,
+pointer copy, request and acknowledge at any value. The pipeline model has a queue of 3 entries, the
 smallest at which a beat can be read while a message of the previous beat still
 waits for its lookup.
 
@@ -39,8 +39,10 @@ The link side sees the read pointer through a synchronizer and owes one credit
 for each step it moves.
 
 A reset of either domain resets the RX FIFO as one unit. Each side has a
-request, raised by its own reset, and an acknowledge of the other side's
+request, raised after its own reset, and an acknowledge of the other side's
 request, and each of the four signals crosses through its own synchronizer.
+Resets of either domain begin and end at any time, also while a unit reset is
+in progress.
 
 - A side runs only while it sees no request or acknowledge, its own or the
   other side's, and it stops in the step in which it sees one. When the link
@@ -48,16 +50,27 @@ request, and each of the four signals crosses through its own synchronizer.
   the read pointer it has credited). A stop caused by a link reset owes
   nothing, because the link reset has already set the credits owed to the full
   depth.
+- A domain's reset stops its side and marks a request as pending. The
+  requests, the acknowledges and every synchronized copy hold through it, and
+  the copies go on following their sources.
+- A side raises a pending request only while it sees the acknowledge of its
+  previous request low. The mark clears once the request is up with that
+  acknowledge still seen low, and only a later acknowledge ends the request.
+  A request that ends while still marked is raised again.
 - A side's own pointer holds through its own domain's reset. The side clears
   it only while it sees the other side stopped, that is while it sees the
-  other side's request or the acknowledge of its own request.
+  other side's request or the acknowledge of its own request. After a stop it
+  runs again only once it has cleared.
 - A side acknowledges the other side's request once its own pointer is
   cleared. It drops its request, or its acknowledge of the other side's
   request, only when it has cleared its own pointer and sees the other side's
   pointer at zero through its synchronizer.
 
-The last rule matters because the release and the cleared pointer cross on
-different synchronizers. A release that overtook the cleared pointer would let
+The pending mark matters because a copy can still show the acknowledge of an
+earlier request. A side that took it as the answer to a new one would end its
+request before the other side had stopped and cleared. The release rule
+matters because the release and the cleared pointer cross on different
+synchronizers. A release that overtook the cleared pointer would let
 the other side start with an old copy and read, or credit, a word that holds no
 beat. With it, each side has seen the other's pointer at zero while the other
 side was still held, and the pointers stay at zero until that side runs.
@@ -151,20 +164,21 @@ threads.
      - run time
    * - messages
      - depth 2, queue 2, beats modulo 4
-     - 28,474
-     - 99,079
-     - 0.1 s
+     - 288,430
+     - 1,621,393
+     - 1 s
    * - pipeline
      - queue 3, one slot, two spins
      - 2,888
      - 26,846
      - 0.7 s
 
-``make model`` takes about 4 s with generation and compilation. Idle fields
+``make model`` takes about 7 s with generation and compilation. Idle fields
 (empty FIFO words, wire places, queue entries and pipeline stages) are left
-undefined, without which the counts grow to 462,589 and 43,374 states. We also
-ran the messages model at depth 3 (104,695 states, 0.6 s) and the pipeline
-model with the full queue of 8 (153,548 states, 34 s), and both pass.
+undefined, which keeps the counts down. We also ran the messages model at
+depth 3 (946,937 states, 4 s on two threads), and it passes. The pipeline
+model passed with the full queue of 8 (153,548 states, 34 s) in an earlier
+run, and its text has not changed since.
 
 Decisions
 ---------
@@ -196,13 +210,22 @@ Messages model:
   holds, as the release 1.2 RTL did.
 - A side releases its request or acknowledge only once its own pointer is
   cleared and it sees the other side's pointer at zero.
-- The handshake registers and their synchronizers are cleared by their own
-  domain's reset, and the reset raises that side's request.
+- No reset clears a request, an acknowledge or a synchronized copy. A
+  domain's reset marks a request as pending. Under the old rule, switched
+  off, it instead clears its side's acknowledge and its copies of the other
+  side's request and acknowledge, and raises its request at once.
+- A side raises a pending request only while it sees the previous
+  acknowledge low. Under the old rule, switched off, it raises the request at
+  once and takes any acknowledge it sees as the answer.
+- The acknowledges and the clearing go on during the side's own reset. A
+  request can end, and a side can start, only outside its reset.
+- At power-on both resets last longer than the synchronizer delay, so each
+  copy of a request or acknowledge starts at its source's value. Pointer
+  copies start at any value.
 - A side stops in the step in which it sees a request or an acknowledge, since
   its run register falls with the register that sees it.
 - A stop caused by a link reset returns no credit.
-- A reset begins only once the unit reset of any earlier reset has ended (see
-  What the models leave out).
+- Resets begin at any time, in either domain, also during a unit reset.
 - The TX FIFO is not in the model. Its handshake is the same with the sides
   swapped, so a core reset against the TX FIFO is the case of a link reset
   against the RX FIFO.
@@ -270,14 +293,33 @@ traces are below, with the test that each becomes.
        stale beat or correction, and so does the bound check
        ``pointer_copy_check``
    * - release after the pointer is seen at zero
-     - the core frees more beats than the link side holds
-     - at power-on the link side clears, drops its request and starts while its
-       copy of the core read pointer still shows 1, and credits a beat it never
-       held
+     - core reads a word that holds no beat
+     - at power-on the core side, whose copy of the link write pointer starts
+       at 1, ends its request and starts before the copy shows the cleared
+       pointer, and reads word 0
      - ``link_adapter_tb +skew=pointer_late``, the pointer 0.8 ns behind the
        release and its bits an edge late at random, which fails with 65
        credits granted after a link reset when the core side's check is
        taken out of the RTL
+   * - handshake held through resets
+     - credits not conserved
+     - a link reset is acknowledged, a core reset clears that acknowledge, and
+       the link side drops its request on the acknowledge it saw before,
+       starts and returns a credit. The core side, out of its reset,
+       acknowledges the old request again, and the link side ignores the beat
+       sent on that credit
+     - ``link_adapter_tb +skew=overlap``, 12,800 pairs of overlapping resets
+       in four orders with a drawn delay on every wire. On release 1.3's RTL 7
+       of the 3,200 with a link reset first and a core reset second leave the
+       partner at 63 credits
+   * - a new request waits for the previous acknowledge to fall
+     - no rule enabled
+     - a second core reset comes while the core side still sees the link
+       side's acknowledge of the first. The core side ends its new request on
+       that old acknowledge, and the link side, stopped by the request but
+       never cleared, cannot start again
+     - as above. On release 1.3's RTL two core resets a few ns apart read 764
+       stale corrections
    * - transmitter leaves reset first
      - credit to a transmitter in reset
      - the receiver finishes its unit reset and grants while the partner's
@@ -328,18 +370,14 @@ What the models leave out
 - The TX FIFO and its credit count. Its unit reset is covered by symmetry, as
   said under Decisions.
 - Power-on in the pipeline model, which starts empty.
-- Resets that overlap. A reset that begins before the unit reset of an earlier
-  one has ended is left out (``RESETS_ONE_AT_A_TIME``). With it let in, the
-  checker fails on lost credits. A link reset is acknowledged by the core side,
-  a core reset then clears that acknowledge, and the link side drops its
-  request on the acknowledge it saw before. The core side, out of its reset,
-  acknowledges the old request again, so the link side counts itself in its own
-  unit reset for a while and ignores a beat that the partner sent on a credit.
-  The handshake registers are cleared by their own domain's reset, and a new
-  request does not wait for the previous acknowledge to fall. This is open.
-- Bounds on the synchronizer delay. Every copy can lag for any time, which is
-  more than the 1.0 ns bound allows, so some traces need a longer lag than the
-  constraints give.
+- Bounds on the synchronizer delay. Every copy can lag for any time, also
+  across a whole reset of either domain, which is more than the 1.0 ns bound
+  allows, so some traces need a longer lag than the constraints give. What the
+  model then leaves out is a copy that takes a value its source never had. At
+  power-on each copy of a request or acknowledge starts at its source's value,
+  since both synchronized resets last at least two cycles after their pins
+  release. A copy that powered up at another value and was used before it
+  first sampled its source is not in the model.
 - Liveness under fairness. We check that some rule is always enabled, not that
   the transmitter sends again in bounded time.
 - The AXI path, field arithmetic, more than one boundary slot and map contents
@@ -364,10 +402,10 @@ which the models needed and the text does not settle.
 - The FIFO pointers hold through their own domain's reset. Each side clears
   its pointer only while it sees the other side stopped, and releases its
   request or acknowledge only once it sees the other side's pointer at zero. At
-  power-on both requests leave reset high, so the same handshake gives every
-  pointer its first value.
-- What a reset does that begins before the unit reset of an earlier one has
-  ended, in the same domain or the other.
+  power-on the same handshake gives every pointer its first value.
+- A reset that begins before the unit reset of an earlier one has ended, in
+  the same domain or the other, joins it or starts a new one that both sides
+  see. *Ising core interface*, section "Resets", now states how.
 - The lookups in flight include the messages of the beat at the FIFO output not
   yet looked up, and an invalid message counts.
 - A host map access that delays the lookup of a beat's last message also delays
