@@ -28,7 +28,7 @@ ifneq ($(TOP_DIR),$(ECO4_DIR))
 TILE_FINALS := $(TILE_DIR)/final.gds $(TILE_DIR)/views/spin_tile.lef \
 	$(foreach corner,slow typical fast,$(TILE_DIR)/views/spin_tile_$(corner).lib $(TILE_DIR)/views/spin_tile_$(corner)_early.lib)
 ECO4_MAKE = $(MAKE) --no-print-directory -o $(BUILD)/stamps/platform $(addprefix -o ,$(TILE_FINALS)) \
-	TOP_DIR=$(ECO4_DIR) TOP_RTL='$(ECO4_RTL)'
+	TOP_DIR=$(ECO4_DIR) TOP_RTL='$(ECO4_RTL)' TOP_TILE_RESET_AT_PINS=1
 
 .PHONY: eco4-synth eco4-place eco4-cts eco4-route eco4-finish
 eco4-synth: $(ECO4_DIR)/sources.done

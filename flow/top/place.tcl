@@ -16,14 +16,61 @@ unset_case_analysis [get_ports test_mode]
 remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density 0.6
+
+# TILE RESET REGISTER
+# With TOP_TILE_RESET_AT_PINS set, the register of the tiles' reset and the
+# cells between it and the tiles move to the middle of the four tiles' reset
+# pins, in the channel crossing. The placer put them at the die's left edge
+# beside the core reset synchronizer, 155 um from the pins, and in release
+# 1.4's first placement that wire missed setup into the tiles by 99 ps at
+# global route. Detailed placement moves them to the nearest free sites.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(TOP_TILE_RESET_AT_PINS)] && $::env(TOP_TILE_RESET_AT_PINS)} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "spin_tile"} {
+      lappend pins [$inst findITerm core_rst_n]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  set middle_x [expr {$sum_x / [llength $pins]}]
+  set middle_y [expr {$sum_y / [llength $pins]}]
+  set net [[lindex $pins 0] getNet]
+  set moved {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    $driver setLocation $middle_x $middle_y
+    lappend moved [$driver getName]
+    if {[regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} break
+    set net NULL
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set net [$term getNet]
+      }
+    }
+  }
+  utl::info FLW 24 [format "tile reset cells at %.1f %.1f um: %s" \
+    [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}] [join $moved]]
+}
 estimate_parasitics -placement
 
 # TILE OUTPUTS
 # A tile output whose loads lie more than 25 um from its pin gets a buffer
 # beside the pin. The tile's view drives the top's wire with the slew of
 # its own output cell, and one such wire of 54 um missed the slew limit.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "spin_tile"} continue

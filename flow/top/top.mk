@@ -12,13 +12,16 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregf
 TOP_MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 TOP_LIBS = $(TOP_MEMORY_LIBS) $(TOP_VIEWS)/spin_tile_slow.lib
 TOP_CORNER_LIBS = $(TOP_LIBS) $(TOP_VIEWS)/spin_tile_fast.lib
+# Release 1.4's top sets it to 1, and placement then puts the tiles' reset
+# register by the tiles' reset pins.
+TOP_TILE_RESET_AT_PINS ?= 0
 
 # $(call top_stage,NAME,SCRIPT,INPUT) runs one OpenROAD stage and keeps its log.
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 		TOP_LEFS='$(TOP_LEFS)' TOP_LIBS='$(TOP_LIBS)' TOP_MEMORY_LIBS='$(TOP_MEMORY_LIBS)' TOP_VIEWS=$(TOP_VIEWS) \
-		REPORTS_DIR=$(TOP_DIR)/reports \
+		REPORTS_DIR=$(TOP_DIR)/reports TOP_TILE_RESET_AT_PINS=$(TOP_TILE_RESET_AT_PINS) \
 		INPUT_DB=$(3) OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
 		$(TIMER) $(OPENROAD) $(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log
 endef
