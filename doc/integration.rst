@@ -11,11 +11,12 @@ and 100 C.
 These notes are for the chip team that places the core on the die. What is
 seen at the ports and in the registers is specified in *Ising core
 interface*, and the design behind it in *Ising core plan*. The core is
-released as 1.3. Release 1.1 added the register ``CORE_ID`` to release 1.0
+released as 1.4. Release 1.1 added the register ``CORE_ID`` to release 1.0
 by a functional ECO, and release 1.2 set its release field to 1.2 by a
-metal-only change of release 1.1. Release 1.3 mends five faults of the top's
-RTL and lays the top out again on release 1.0's tile. The section "Open
-work" below lists what is left.
+metal-only change of release 1.1. Release 1.3 mended five faults of the
+top's RTL and laid the top out again on release 1.0's tile, and release 1.4
+mends two faults of the link adapter and lays it out once more. The section
+"Open work" below lists what is left.
 
 Hand-over
 ---------
@@ -33,8 +34,8 @@ The constraint files are part of the checkout.
      - target
    * - GDS
      - ``build/spin_tile/final.gds``
-     - ``build/ising_core_eco3/final.gds``
-     - ``tile-finish``, ``eco3-finish``
+     - ``build/ising_core_eco4/final.gds``
+     - ``tile-finish``, ``eco4-finish``
    * - LEF
      - ``build/spin_tile/views/spin_tile.lef``
      - ``build/handoff/ising_core/ising_core.lef``
@@ -47,16 +48,16 @@ The constraint files are part of the checkout.
      - ``tile-views``, ``handoff``
    * - netlist
      - ``build/spin_tile/final.v``
-     - ``build/ising_core_eco3/final.v``
-     - ``tile-finish``, ``eco3-finish``
+     - ``build/ising_core_eco4/final.v``
+     - ``tile-finish``, ``eco4-finish``
    * - SPEF
      - ``build/spin_tile/final.spef``
-     - ``build/ising_core_eco3/final.spef``
-     - ``tile-finish``, ``eco3-finish``
+     - ``build/ising_core_eco4/final.spef``
+     - ``tile-finish``, ``eco4-finish``
    * - DEF, database
      - ``build/spin_tile/final.def``, ``final.odb``
-     - ``build/ising_core_eco3/final.def``, ``final.odb``
-     - ``tile-finish``, ``eco3-finish``
+     - ``build/ising_core_eco4/final.def``, ``final.odb``
+     - ``tile-finish``, ``eco4-finish``
    * - SDC, functional
      - ``constraints/spin_tile.func.sdc``
      - ``constraints/ising_core.func.sdc``

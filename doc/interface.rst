@@ -626,8 +626,8 @@ Control and results:
      - ``CORE_ID``
      - RO, release 1.1 and later
      - 31 to 20 spins on the die (256), 19 to 16 tiles (4), 15 to 8 major
-       release (1), 7 to 0 minor release (3 in release 1.3, 2 in 1.2, 1 in
-       1.1)
+       release (1), 7 to 0 minor release (3 in releases 1.3 and 1.4, 2 in
+       1.2, 1 in 1.1)
 
 ``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
 refused. When a bit is set and cleared in one cycle it stays set.
@@ -636,8 +636,8 @@ schedule has ended. ``STEP_COUNT`` values above 16 act as 16 and read back as
 written. ``core_irq`` is ``(done and enable 4) or (link fault and enable
 5)``.
 
-``CORE_ID`` reads ``0x1004_0103`` in release 1.3, ``0x1004_0102`` in release
-1.2 and ``0x1004_0101`` in release 1.1, with OKAY at any time the core
+``CORE_ID`` reads ``0x1004_0103`` in releases 1.3 and 1.4, ``0x1004_0102``
+in release 1.2 and ``0x1004_0101`` in release 1.1, with OKAY at any time the core
 answers, running or not, and is never refused. A write to it answers SLVERR
 and changes nothing. A read cut by a core reset answers SLVERR with data 0, as
 at any address. The AXI slave answers ``CORE_ID`` itself, in place of the

@@ -1,0 +1,129 @@
+Release 1.4
+===========
+
+Release 1.4 mends two faults of release 1.3's link adapter and lays the top
+out again from the patched RTL with release 1.0's top flow, on release 1.0's
+tile. The RTL and bench changes are the fourth patch pair in ``eco/``,
+applied after the first three to a copy in ``build/ising_core_eco4``.
+``CORE_ID`` still reads ``0x1004_0103``. This record holds the tests of the
+two faults and what the builds gave.
+
+The faults
+----------
+
+Both come from one cause. A reset of one domain cleared that domain's copies
+of state that the other domain keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rule broken
+     - cause
+     - mend
+   * - a core reset alone raises the link fault (R38)
+     - *Ising core interface*, "Resets": after a core reset every register
+       of the core domain reads 0, and only a beat at a full FIFO outside a
+       reset raises the fault
+     - the core reset cleared the core side's copy of the link side's
+       overflow toggle and its reference, so a toggle left at 1 by an odd
+       number of beats without credit read as a new overflow
+     - ``link_core_control``
+   * - a core reset shortly after a link reset leaves the partner one credit
+       short (R39)
+     - "Resets": exactly 64 credits once both sides are out of reset, and
+       each reset may come alone at any time
+     - each side's reset cleared its acknowledge and its copies of the other
+       side's request and acknowledge, so the link side took a cleared
+       acknowledge as the end of its handshake, and the core side
+       acknowledged a request that was already withdrawn
+     - ``link_core_control``, ``link_side_control``
+   * - two core resets a few ns apart read stale RX words (R40)
+     - "Resets": no word older than the reset is read
+     - the second request was raised at once and ended on the
+       acknowledge of the first
+     - as above
+
+The third case was not reported. The link skew bench's new ``overlap`` run
+found it on release 1.3's RTL, and the same mend covers it.
+
+In release 1.4 no reset clears the handshake. A domain's reset stops its
+side and marks a request as pending. The request rises once the previous
+acknowledge is seen low, the mark clears once the request is up with that
+acknowledge still low, and only a later acknowledge ends it. A side runs
+again after a stop only once it has cleared its pointers. The overflow
+toggle's synchronizer has no reset either, and its copy is the reference
+on every cycle of a core reset.
+
+Tests
+-----
+
+``make release-1.3-misses`` builds release 1.4's bench on release 1.3's RTL
+and on release 1.4's, and needs the new part to fail on the first with its
+own message and pass on the second. It runs the link skew bench's
+``overlap`` run on release 1.3's RTL, without the bound checks, and needs
+both the credit and the stale-word failure. CI runs it. The link skew bench
+on release 1.4's RTL (``make link-skew``) runs ``request_late``,
+``pointer_late`` and ``overlap`` with the bound checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - on release 1.3's RTL
+     - on release 1.4's RTL
+   * - bench part ``reset_core_fault``: after one beat without credit,
+       cleared from ``STATUS``, core resets of 2 to 11 cycles with the link
+       up and the partner silent, ``STATUS`` read 100 cycles after each
+     - ``STATUS 00000008`` after each of the ten resets
+     - ``BENCH PASS``
+   * - link skew bench, ``+skew=overlap``: 12,800 trials in four orders
+       (link then core, core then link, core then core, link then link),
+       the first reset about 2 ns, the second about 1 ns and 0 to 24 ns
+       after the first's release, every wire its own delay drawn between 0
+       and 1.0 ns for each trial, the partner sending on every credit
+     - 7 trials left the partner at 63 credits, each with a link reset first
+       and a core reset second, the first ``overlap 72``, 5.715 ns apart.
+       764 stale corrections after two core resets (``overlap 714``)
+     - ``BENCH PASS``, 0 short, 0 stale
+   * - the same run with the bound checks
+     - stops at ``pointer copy moves from 1 to 0 while running`` in the
+       receiver's read pointer check
+     - ``BENCH PASS``
+   * - ``request_late`` and ``pointer_late``
+     - ``BENCH PASS`` (release 1.3's mend)
+     - ``BENCH PASS``
+
+An earlier form of the ``overlap`` run, with 6,400 trials of the two orders
+across domains only, left the partner at 63 credits in 15 trials on release
+1.3's RTL, all with the link reset first, and in none on release 1.4's.
+
+The link messages model now lets resets of either domain begin at any time
+and passes (288,430 states at depth 2, 946,937 at depth 3). Its two new
+choices each fail when switched off: with the handshake cleared by its own
+domain's reset, credits are not conserved along the issue's trace, and with
+a new request that takes any acknowledge, a second core reset leaves the
+link side stopped and uncleared for ever (*Link protocol model*).
+
+The four-state check starts the handshake's 14 registers without a reset
+from a seeded draw, since an unknown there would never resolve. It passed
+for seeds 1 to 16. Before the mend of the first cycle's unknown reset, the
+draw left ``link_rx_credit`` unknown in four of eight seeds.
+
+Function checks
+---------------
+
+``signoff run signoff/ising_core_eco4.toml --only
+lock,design,bench,coverage,mutants`` in CI on commit 8862cd5 passed every
+group. The bench ran 9 of 9 items, with 9 cycles a trial and 8 corrections
+a trial in ``workload``. Coverage reached 100% of lines (1,038) and 99.6%
+of branches (450 of 452). Mutants reached 96.7% of the draw (29 of 30, one
+more proved equivalent) and 95% in control (19 of 20, three more proved
+equivalent), and 85% in control by the design's own bench alone.
+
+- Survivor 0 is release 1.0's mutant 0 in ``tile_noise.v``.
+- Survivor 108 in control is release 1.3's mutant 110 under a new number,
+  ``tx_read_pointer_zero`` stuck at 1 in ``link_pointers_zero``. We ran the
+  link skew bench's three runs on the mutated RTL of release 1.4, the
+  ``overlap`` run with its drawn delay on every pointer wire included, and
+  all passed. It stays a survivor.
