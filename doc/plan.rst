@@ -573,18 +573,27 @@ interface*, section "Resets". The design behind it:
   core reset on ``axi_clk`` for the AXI slave's ready outputs, assert
   asynchronously and release through two flops. Each sits behind a wrapper,
   and ``test_mode`` bypasses it.
-- All other flops reset synchronously, except the link FIFO pointers. The core
+- All other flops reset synchronously, except the link FIFO pointers and the
+  unit reset handshake. The core
   reset reaches the tiles from a second register that sits at the channel
   crossing, and inside each tile it goes straight to the flops through a
   buffer tree. It is timed as data at 1.0 ns.
 - Each FIFO resets as one unit. Each side sends its reset request to the other
-  through a synchronizer. The pointers and their synchronized copies have no
-  reset and hold through either domain's reset. A side clears its pointers
-  once it sees the other side stopped, and ends the handshake once it sees the
-  other side's pointers at zero, so a pointer that crosses faster than the
-  request is never read as a new one. Neither side moves until both are out of
-  reset. Both sides request at power-on, which gives the pointers their first
-  value.
+  through a synchronizer, and the other side acknowledges it through another.
+  The requests, the acknowledges, the pointers and all their synchronized
+  copies have no reset and hold through either domain's reset. A domain's
+  reset stops its side and marks a request as pending, which rises once the
+  acknowledge of the previous one is seen low and ends only on a later
+  acknowledge. A side clears its pointers once it sees the other side
+  stopped, ends the handshake once it sees the other side's pointers at zero,
+  and runs again after a stop only once it has cleared, so a pointer that
+  crosses faster than the request is never read as a new one, and resets
+  that overlap join or restart the unit reset. Neither side moves until both
+  are out of reset. At power-on the handshake completes from whatever values
+  its registers take, which gives the pointers their first value.
+- The link fault's overflow toggle crosses through a synchronizer with no
+  reset, and the core side takes its copy as the reference on every cycle of
+  a core reset.
 - A clock gate's enable is ORed with the synchronous reset to let gated flops
   see the reset.
 - No port accepts a transfer while the logic behind it is in reset. AXI ready

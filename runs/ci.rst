@@ -174,6 +174,10 @@ sign-off runs:
    * - 66869b1, release 1.3 records, machine otherwise idle
      - 842
      - function, ``ising_core_eco3`` (808 s)
+   * - 8862cd5, release 1.4 RTL and bench, beside release 1.4's first
+       layout
+     - 1,063
+     - function, ``ising_core_eco4`` (1,031 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

@@ -127,3 +127,67 @@ equivalent), and 85% in control by the design's own bench alone.
   link skew bench's three runs on the mutated RTL of release 1.4, the
   ``overlap`` run with its drawn delay on every pointer wire included, and
   all passed. It stays a survivor.
+
+Layout
+------
+
+The top is built by release 1.0's stages from release 1.4's synthesized
+netlist (18,322 cells, 0% SLVT) on the routed tile's views, in
+``build/ising_core_eco4``. The figures are the flow's own, from the builds
+in the project's checkout.
+
+The first layout, of commit 8862cd5, stopped at the route stage's gate, with
+register paths 93.3 ps short at SS after global routing (116 endpoints). The
+worst were the four paths from ``u_reset/tile_reset_n`` into the tiles'
+``core_rst_n`` (-99.4 ps). The placer had left that register at the die's
+left edge beside the core reset synchronizer, 155 um from the tiles' reset
+pins in the channel crossing, and the clock tree's repair had put a third
+buffer on the wire. Release 1.3's layout had the register in the same corner
+and the path at -5.1 ps at the same point. The other misses were the core
+reset synchronizer's wide fan-out, up to -31 ps.
+
+Since commit c2c1204, release 1.4's placement moves the register and the
+cells between it and the tiles to the middle of the four reset pins
+(235.8, 174.4 um) before legalization, when ``TOP_TILE_RESET_AT_PINS`` is
+1. *Ising core plan*, section "Resets", puts that register at the channel
+crossing, which no earlier placement did. Only release 1.4's make sets the
+variable, and release 1.0's top takes the code path it always took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``core_clk`` setup at SS
+     - hold at FF
+     - notes
+   * - placement
+     - +9.2 ps
+     - not timed
+     - ideal clocks, utilization 69.1%
+   * - clock tree, before repair
+     - -203.7 ps (112 endpoints)
+     - -86.2 ps
+     - port registers at 588.4 ps against the tiles' 618.2 ps
+   * - clock tree, after repair
+     - +3.0 ps
+     - +14.8 ps
+     -
+   * - global route, after repair
+     - -36.8 ps (144 endpoints, TNS -2,648 ps)
+     - +19.7 ps
+     - 4.23% of resources, no overflow
+   * - detailed route, threshold swap (32 cells)
+     - +1.8 ps
+     - -3.3 ps
+     - 0 router violations after the seventh pass
+   * - final database and GDS
+     - +1.8 ps
+     - -3.3 ps
+     -
+
+The flow's one hold miss at FF is the ``scan_en`` port into the scan enable
+of ``u_host/cfg_valid``, which the flow SDC leaves free so that hold is
+repaired on the shift paths too. Sign-off holds ``scan_en`` at 0 in the
+functional mode and at 1 in shift, and the tester changes it only between
+shift and capture. ``axi_clk`` and ``link_clk`` keep over 190 ps of setup
+and 16 ps of hold.

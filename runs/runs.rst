@@ -723,3 +723,35 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - ising_core_eco4 first layout in the project's checkout (commit 8862cd5), global route
+     - stopped by the route stage's gate, register paths 93.3 ps short, worst ``u_reset/tile_reset_n`` into the tiles' ``core_rst_n`` (-99.4 ps), the register 155 um from the tiles' reset pins
+     - -93.3
+     - -1,912
+     - +7.4
+     - 0
+     - not run
+     - not read
+   * - ising_core_eco4 second layout, tiles' reset register placed by the tiles' reset pins (commit c2c1204), global route
+     - detailed route, 0 violations after the seventh pass
+     - -36.7
+     - -2,646
+     - +9.0
+     - 0
+     - 0
+     - not read
+   * - ising_core_eco4 second layout, threshold swap (32 cells) and finish, flow SDC
+     - final database and GDS; one hold miss of the flow SDC on the ``scan_en`` port path, which the sign-off's modes hold constant
+     - +1.8
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - not read
+   * - ising_core_eco4 whole run on the second layout in the project's checkout, ``-j 8``
+     - SIGNOFF FAIL, 28 passed. ``levels`` had no tile run in that folder, ``record`` had no row yet
+     - +1.8
+     - 0
+     - +7.1
+     - 0
+     - 0 (drc)
+     - not read
