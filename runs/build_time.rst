@@ -1,6 +1,70 @@
 Build time
 ==========
 
+Release build of commit c2c1204, release 1.4
+---------------------------------------------
+
+One ``make signoff`` on an empty build folder, from a clean checkout of
+commit c2c1204, took 2 h 45 min (165.3 min) from the first start to the
+last end (exit status 0). It built the tile, release 1.4's top and, at low
+priority beside it, release 1.0's top for its record. CI ran beside the
+tile's ECO at nice 5, and nothing else. Release 1.0's top reached its GDS
+in the same minute as release 1.4's, so its record did not hold up release
+1.4's sign-off this time. The table is ``make stage-times`` on that build, with
+stages under 0.5 min folded into their neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start (min)
+     - time (min)
+   * - three syntheses (tile, release 1.0 and 1.4 tops)
+     - 0
+     - 1.3
+   * - tile floorplan, grid, scan, placement
+     - 1.3
+     - 2.3
+   * - tile tree
+     - 3.6
+     - 3.0
+   * - tile route
+     - 6.6
+     - 40.7
+   * - tile ECO (extraction, repair, route from the guides)
+     - 47.4
+     - 35.3
+   * - tile threshold swap, finish, GDS
+     - 82.6
+     - 2.3
+   * - tile views, three corners side by side
+     - 84.9
+     - 4.7
+   * - tile sign-off, beside the tops' flows
+     - 89.6
+     - 24.7
+   * - release 1.4 top floorplan, grid, scan, placement
+     - 89.6
+     - 3.1
+   * - release 1.4 top tree
+     - 92.8
+     - 6.1
+   * - release 1.4 top route
+     - 98.9
+     - 41.3
+   * - release 1.4 top threshold swap, finish, GDS
+     - 140.1
+     - 1.7
+   * - release 1.0 top, beside it at low priority, and its record
+     - 89.6
+     - 52.2
+   * - release 1.4 top sign-off, ``-j 12``
+     - 142.0
+     - 23.3
+   * - own checks on release 1.4's top, beside it
+     - 142.0
+     - 13.2
+
 Release build of commit 25a6f39, release 1.3
 ---------------------------------------------
 

@@ -178,6 +178,10 @@ sign-off runs:
        layout
      - 1,063
      - function, ``ising_core_eco4`` (1,031 s)
+   * - 63f2ef0, release 1.4 with the placement of the tiles' reset
+       register, at nice 5 beside the release build's tile ECO
+     - 953
+     - function, ``ising_core_eco4`` (919 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

@@ -524,3 +524,53 @@ intermediate files and deleted them at its end, since we had passed them as
 old with ``-o``. The finish stage and the stream wrote them again with the
 same content digests as the hand-off copies.
 
+
+Release 1.4
+-----------
+
+Release 1.4 is ``ising_core_eco4``, a new layout of the top from release
+1.3's RTL with the fourth patch pair, on release 1.0's tile. We ran ``make
+signoff`` at commit c2c1204 in a fresh clone with an empty build folder
+(start 06:06, end 08:52, wall time 2 h 45 min, exit status 0). An earlier
+clean build, at commit 72614d6, was stopped by us in its tile ECO once the
+first build in the project's checkout had stopped at global route on the
+tiles' reset register. The placement change touches no input of the tile.
+CI ran beside the tile ECO at nice 5. The clone has no lock beside it, so
+``lock`` did not apply there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` whole run, ``-j 4``, beside the tops' flows
+     - ``SIGNOFF PASS spin_tile: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record``
+     - 1,482
+   * - ``make release-record``
+     - ``RECORD PASS: 14 of 14 files equal the record`` (the rebuilt tile
+       and release 1.0's top)
+     - not timed
+   * - ``ising_core_eco4`` whole run, ``-j 12``, with ``--record``
+     - ``SIGNOFF PASS ising_core_eco4: 28 passed; not applicable: lock,
+       frozen, antenna, rebuilt, faults, record``
+     - 1,396
+   * - own checks on release 1.4's top, beside it
+     - scan shift on all 4 tile chains and all 19 top chains, four-state,
+       flat timing in both modes at SS and FF, SLVT share 0.0% and 0.2%,
+       withdrawn macro, all passing
+     - 792
+   * - ``make ir-sum``
+     - ``PASS static IR drop 0.62% tile + 1.57% top = 2.19%, limit 3.0%``
+     - not timed
+
+``runs/signoff.csv`` gained the rows of ``ising_core_eco4`` from this run,
+and the tile's rows came out unchanged. The finals of release 1.4's top
+equal those of the second build in the project's checkout by content
+digest (``runs/release_1.4.digest``), and so does the layout picture. The
+top's setup is +1.8 ps at SS, from ``u_arbiter/upd_row[4]`` to
+``u_spin_state/g_word[7].image_word[2]``, and its hold +7.1 ps at FF, from
+``u_arbiter/done_event`` to the scan input of
+``u_host/initial_energy[30]``. The drop is 1.57% and the power on the
+workload 212.0 mW, with each tile at its own run's 48.25 mW.

@@ -67,6 +67,23 @@ ising_core_eco3,setup_slack_ns,0.006078
 ising_core_eco3,synth_cells,18307
 ising_core_eco3,timed_endpoints,12704
 ising_core_eco3,wire_length_um,189147
+ising_core_eco4,bench_corrections_per_trial,8
+ising_core_eco4,bench_cycles_per_trial,9
+ising_core_eco4,bench_workload_end_ns,313717
+ising_core_eco4,bench_workload_start_ns,304679
+ising_core_eco4,cell_area_um2,2806.3
+ising_core_eco4,core_area_um2,142884
+ising_core_eco4,die_area_um2,146169
+ising_core_eco4,excepted_endpoints,156
+ising_core_eco4,exceptions,14
+ising_core_eco4,hold_slack_ns,0.007147
+ising_core_eco4,max_delays_ns,1
+ising_core_eco4,period_ns,1
+ising_core_eco4,power_mw,211.955
+ising_core_eco4,setup_slack_ns,0.001829
+ising_core_eco4,synth_cells,18322
+ising_core_eco4,timed_endpoints,12720
+ising_core_eco4,wire_length_um,187571
 spin_tile,bench_corrections_per_trial,8
 spin_tile,bench_cycles_per_trial,9
 spin_tile,bench_workload_end_ns,313717
