@@ -974,18 +974,21 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-Release 1.3 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco3`` in
-the whole runs of ``make signoff``, and every own check passes
-(``runs/release_build.rst``, section "Release 1.3"). The top's release
-run has not run on release 1.3. Its hand-off views were written from the
-finals of our first build, which equal the release build's by content
-digest, and pass the view, SDC and unchanged-file checks.
+Release 1.4 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco4`` in
+the whole runs of ``make signoff`` from an empty build folder, and every own
+check passes (``runs/release_build.rst``, section "Release 1.4").
+``make release`` in the same build folder gave SIGNOFF PASS in ``signoff run
+--release`` at both levels and wrote every hand-off view, which pass the
+view, SDC and unchanged-file checks.
 ``signoff/pending`` is empty. What is left lies within its limits.
 
-- The top's thinnest hold path has 0.7 ps at FF, from
-  ``u_host/map_write_data[26]`` into the data pins of the boundary map
-  macro, whose timing view is typical-only.
-- The worst slew is 314.7 ps at SS against 320 ps, on the test enable of
-  the arbiter's candidate clock gate.
+- The top's setup is +1.8 ps at SS, from ``u_arbiter/upd_row[4]`` into the
+  spin image, the thinnest of any release.
+- The worst slew is 309.3 ps at SS against 320 ps, on an input of the AXI
+  slave's logic.
+- ``CORE_ID`` reads ``0x1004_0103`` as in release 1.3. A metal-only change
+  through the spare ties can set the minor release to 4.
+- The unit reset handshake's registers have no reset, so a four-state
+  gate-level simulation must start them at 0 or 1 (section "Release 1.4").
 - The sign-off DRC of each run checks 305 of the top's 1,521 windows. Each
   window it drew passed.

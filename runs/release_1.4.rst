@@ -191,3 +191,36 @@ repaired on the shift paths too. Sign-off holds ``scan_en`` at 0 in the
 functional mode and at 1 in shift, and the tester changes it only between
 shift and capture. ``axi_clk`` and ``link_clk`` keep over 190 ps of setup
 and 16 ps of hold.
+
+The release build of commit c2c1204 from an empty build folder gave the
+same finals by content digest (``runs/release_1.4.digest``).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``ising_core_eco4``, second build in the project's checkout
+     - SIGNOFF FAIL, 28 passed; ``levels`` (no tile run in that folder) and
+       ``record`` (no row yet) failed
+   * - ``spin_tile``, release build
+     - SIGNOFF PASS, 27 passed
+   * - ``ising_core_eco4``, release build, ``--record``
+     - SIGNOFF PASS, 28 passed; setup +1.8 ps at SS, hold +7.1 ps at FF,
+       212.0 mW, drop 1.57%, mutants 29 of 30 and 19 of 20, coverage 100%
+       of lines and 99.6% of branches
+   * - own checks, release build
+     - all passing, IR sum 2.19%
+   * - ``spin_tile`` ``--release``, ``make release`` in the same folder
+     - SIGNOFF PASS, 28 passed
+   * - ``ising_core_eco4`` ``--release``, same
+     - SIGNOFF PASS, 29 passed, record 19 of 19
+   * - hand-off views and their checks, same
+     - view checks 0 of 2,608 and 0 of 4,048 arcs beyond 5 ps, SDC check
+       within 0.001 ps, 16 of 16 unchanged files
+
+``runs/release_build.rst``, section "Release 1.4", gives the verdict lines
+and times.

@@ -574,3 +574,44 @@ top's setup is +1.8 ps at SS, from ``u_arbiter/upd_row[4]`` to
 ``u_arbiter/done_event`` to the scan input of
 ``u_host/initial_energy[30]``. The drop is 1.57% and the power on the
 workload 212.0 mW, with each tile at its own run's 48.25 mW.
+
+Release steps
+~~~~~~~~~~~~~
+
+``make release`` ran in the same build folder of the same clone right after
+``make signoff`` (start 08:52, end 09:53, wall time 1 h 1 min, exit status
+0), with nothing else on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` ``--release``, ``-j 4``, beside the hand-off
+     - ``SIGNOFF PASS spin_tile: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+     - 1,481
+   * - ``make handoff``, release 1.4's Liberty views (three corners side by
+       side, 4 threads each)
+     - every file of both levels written
+     - about 990 for the views
+   * - ``make handoff-sdc-check``
+     - all 8 rows within 0.001 ps of the project's SDC
+     - not timed
+   * - ``make handoff-unchanged-check``
+     - ``RECORD PASS: 16 of 16 files equal the record`` (the tile's 15
+       files and the top's LEF against release 1.0's)
+     - not timed
+   * - ``make view-check-tile``, ``make view-check-top``
+     - ``VIEW CHECK PASS`` at SS, TT and FF (0 of 2,608 and 0 of 4,048 arcs
+       beyond 5 ps)
+     - not timed
+   * - ``ising_core_eco4`` ``--release``, ``-j 12``, after them
+     - ``SIGNOFF PASS ising_core_eco4: 29 passed; not applicable: lock,
+       frozen, antenna, rebuilt, faults``, record 19 of 19
+     - 1,570
+
+The content digests of release 1.4's hand-off files of the top are in
+``runs/release_1.4_handoff.digest``. Its GDS equals the final one of the
+release build.

@@ -755,3 +755,35 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - spin_tile whole run, release 1.4's ``make signoff`` at commit c2c1204 from an empty build folder
+     - SIGNOFF PASS, 27 checks passed, lock not applicable in the clone
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco4 whole run with ``--record``, same build
+     - SIGNOFF PASS, 28 checks passed, lock not applicable in the clone; finals equal the second build's in the project's checkout
+     - +1.8
+     - 0
+     - +7.1
+     - 0
+     - 0 (drc)
+     - not read
+   * - spin_tile ``signoff run --release``, release 1.4's ``make release`` in the same folder
+     - SIGNOFF PASS, 28 checks passed
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco4 ``signoff run --release``, same
+     - SIGNOFF PASS, 29 checks passed, record 19 of 19
+     - +1.8
+     - 0
+     - +7.1
+     - 0
+     - 0 (drc)
+     - not read
