@@ -182,6 +182,9 @@ sign-off runs:
        register, at nice 5 beside the release build's tile ECO
      - 953
      - function, ``ising_core_eco4`` (919 s)
+   * - e047964, release 1.4 records, machine otherwise idle
+     - 857
+     - function, ``ising_core_eco4`` (831 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.
