@@ -44,7 +44,7 @@ of state that the other domain keeps.
        acknowledge of the first
      - as above
 
-The third case was not reported. The link skew bench's new ``overlap`` run
+The third case is new. The link skew bench's new ``overlap`` run
 found it on release 1.3's RTL, and the same mend covers it.
 
 In release 1.4 no reset clears the handshake. A domain's reset stops its
@@ -101,7 +101,7 @@ across domains only, left the partner at 63 credits in 15 trials on release
 The link messages model now lets resets of either domain begin at any time
 and passes (288,430 states at depth 2, 946,937 at depth 3). Its two new
 choices each fail when switched off: with the handshake cleared by its own
-domain's reset, credits are not conserved along the issue's trace, and with
+domain's reset, credits are not conserved along the trace of R39, and with
 a new request that takes any acknowledge, a second core reset leaves the
 link side stopped and uncleared for ever (*Link protocol model*).
 
@@ -127,6 +127,11 @@ equivalent), and 85% in control by the design's own bench alone.
   link skew bench's three runs on the mutated RTL of release 1.4, the
   ``overlap`` run with its drawn delay on every pointer wire included, and
   all passed. It stays a survivor.
+
+The ``overlap`` run pushes no flips, so it checks the receive FIFO and its
+credits only. The transmit FIFO under overlapping resets rests on the
+messages model's symmetry argument (*Link protocol model*, Decisions) and
+on ``request_late`` and ``pointer_late``, which reset one domain at a time.
 
 Layout
 ------
