@@ -208,7 +208,7 @@ SIGNOFF_JOBS ?= 12
 # and the top's about four, whose mutants wait on proofs more than on
 # simulation. The early runs and the own checks are short and fill the gaps.
 # Release 1.0's top has locked RTL and bench, so the function checks run on
-# release 1.4's configuration, and release 1.0 keeps lock and design.
+# release 1.5's configuration, and release 1.0 keeps lock and design.
 FUNCTION_TILE_JOBS ?= 7
 FUNCTION_TOP_JOBS ?= 4
 EARLY_JOBS ?= 2
@@ -216,8 +216,8 @@ EARLY_JOBS ?= 2
 CI_FUNCTION := lock,design,bench,coverage,mutants
 # A comma in call's arguments splits them, so lists go in variables.
 CI_TOP_ONLY := lock,design
-CI_PARTS := ci-function-tile ci-function-top ci-function-eco4 ci-release-misses ci-tile-place ci-top-synth \
-	ci-eco4-synth ci-flow-checks ci-early-tile ci-early-top ci-early-eco4 ci-design-checks ci-cases
+CI_PARTS := ci-function-tile ci-function-top ci-function-eco5 ci-release-misses ci-tile-place ci-top-synth \
+	ci-eco5-synth ci-flow-checks ci-early-tile ci-early-top ci-early-eco5 ci-design-checks ci-cases
 
 # Parts that call make take the platform, and the placed tile where they read
 # it, as built. Each make walks the stamps below them, and several at once
@@ -264,12 +264,12 @@ ci-function-tile:
 ci-function-top:
 	$(call ci_part,signoff run signoff/ising_core.toml --only $(CI_TOP_ONLY) --out $(CI_OUT)/ising_core -j 1)
 
-ci-function-eco4: ci-eco4-synth
-	$(call ci_part,signoff run signoff/ising_core_eco4.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ising_core_eco4 -j $(FUNCTION_TOP_JOBS))
+ci-function-eco5: ci-eco5-synth
+	$(call ci_part,signoff run signoff/ising_core_eco5.toml --only $(CI_FUNCTION) --out $(CI_OUT)/ising_core_eco5 -j $(FUNCTION_TOP_JOBS))
 
-# The link skew bench, and each new test on release 1.3's RTL and on 1.4's.
-ci-release-misses: ci-eco4-synth
-	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) -o $(ECO4_DIR)/sources.done link-skew release-1.3-misses)
+# The link skew bench, and the new test on release 1.4's RTL and on 1.5's.
+ci-release-misses: ci-eco5-synth
+	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) -o $(ECO5_DIR)/sources.done link-skew release-1.4-misses)
 
 # FLOW
 ci-tile-place:
@@ -278,10 +278,10 @@ ci-tile-place:
 ci-top-synth:
 	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) top-synth)
 
-# The patched sources come with release 1.4's synthesis, so that one make
+# The patched sources come with release 1.5's synthesis, so that one make
 # writes them.
-ci-eco4-synth:
-	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) eco4-synth)
+ci-eco5-synth:
+	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) eco5-synth)
 
 ci-flow-checks: ci-tile-place
 	$(call ci_part,$(MAKE) $(CI_MAKE_FLAGS) -o $(TILE_DIR)/5_place.odb ci-flow)
@@ -293,15 +293,15 @@ ci-early-tile: ci-tile-place
 ci-early-top: ci-top-synth
 	$(call ci_part,signoff run signoff/ising_core.toml --early $(TOP_DIR)/1_synth.v --out $(CI_OUT)/ising_core.early -j $(EARLY_JOBS))
 
-ci-early-eco4: ci-eco4-synth
-	$(call ci_part,signoff run signoff/ising_core_eco4.toml --early $(ECO4_DIR)/1_synth.v --out $(CI_OUT)/ising_core_eco4.early -j $(EARLY_JOBS))
+ci-early-eco5: ci-eco5-synth
+	$(call ci_part,signoff run signoff/ising_core_eco5.toml --early $(ECO5_DIR)/1_synth.v --out $(CI_OUT)/ising_core_eco5.early -j $(EARLY_JOBS))
 
 # CHECKS
-ci-design-checks: ci-tile-place ci-top-synth ci-eco4-synth
-	$(call ci_part,scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v $(ECO4_DIR)/1_synth.v \
+ci-design-checks: ci-tile-place ci-top-synth ci-eco5-synth
+	$(call ci_part,scripts/check_withdrawn_macro.sh $(TILE_DIR)/1_synth.v $(TOP_DIR)/1_synth.v $(ECO5_DIR)/1_synth.v \
 		&& python3 scripts/check_slvt_share.py $(TILE_DIR)/1_synth.v spin_tile \
 		&& python3 scripts/check_slvt_share.py $(TOP_DIR)/1_synth.v ising_core \
-		&& python3 scripts/check_slvt_share.py $(ECO4_DIR)/1_synth.v ising_core \
+		&& python3 scripts/check_slvt_share.py $(ECO5_DIR)/1_synth.v ising_core \
 		&& openroad -python -no_splash -exit scripts/check_floorplan.py $(TILE_DIR)/5_place.odb spin_tile)
 
 ci-cases: ci-tile-place
@@ -310,26 +310,26 @@ ci-cases: ci-tile-place
 -include flow/checks.mk
 
 # SIGNOFF
-# The tile from its RTL to GDS, then release 1.4's top and release 1.0's top
+# The tile from its RTL to GDS, then release 1.5's top and release 1.0's top
 # on the routed tile's views, the sign-off command on the tile and on release
-# 1.4's top, and the project's own scripts on that top. The top syntheses go
+# 1.5's top, and the project's own scripts on that top. The top syntheses go
 # alongside the tile's stages, the tile's run alongside the tops' flows, and
 # the own checks alongside the top's run, each with its output in a log that
 # is shown once it ends. Release 1.0's top is rebuilt at low priority beside
-# release 1.4's and compared with its record. The IR sum reads both runs'
+# release 1.5's and compared with its record. The IR sum reads both runs'
 # reports, so it comes last. A failure does not stop the later runs; the
 # target fails at the end. Releases 1.1 and 1.2 were metal changes of the
-# earlier tops, and release 1.3 a layout that release 1.4 replaces. Their
-# scripts run at the commits that the README names.
+# earlier tops, and releases 1.3 and 1.4 layouts that release 1.5 replaces.
+# Their scripts run at the commits that the README names.
 CHECKS_BESIDE := scan-shift-tile scan-shift-top four-state flat-timing slvt-share withdrawn-macro
-ECO4_CHECKS = CHECK_TOP_DIR=$(ECO4_DIR) CHECKS=$(BUILD)/checks_eco4 FOUR_STATE_DESIGN=designs/ising_core_eco4.json FOUR_STATE_BENCH=$(ECO4_DIR)/tb/four_state_tb.v
+ECO5_CHECKS = CHECK_TOP_DIR=$(ECO5_DIR) CHECKS=$(BUILD)/checks_eco5 FOUR_STATE_DESIGN=designs/ising_core_eco5.json FOUR_STATE_BENCH=$(ECO5_DIR)/tb/four_state_tb.v
 BUILT_TILE = -o $(BUILD)/stamps/platform $(addprefix -o ,$(TILE_FINALS))
 
 .PHONY: signoff signoff-release-1.0
 signoff:
 	$(MAKE) --no-print-directory platform
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform top-synth eco4-synth > $(BUILD)/logs/top_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform top-synth eco5-synth > $(BUILD)/logs/top_synth.log 2>&1 & synth=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory -o $(BUILD)/stamps/platform tile-finish tile-views || status=1; \
 	wait $$synth || status=1; \
@@ -340,19 +340,19 @@ signoff:
 		> $(BUILD)/logs/signoff_spin_tile.log 2>&1 & tile=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory $(BUILT_TILE) top-finish TOP_VIEWS=$(TILE_DIR)/views \
 		> $(BUILD)/logs/release_1.0_top.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco4-finish TOP_VIEWS=$(TILE_DIR)/views || status=1; \
+	$(MAKE) --no-print-directory eco5-finish TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	wait $$release || status=1; \
 	tail -n 5 $(BUILD)/logs/release_1.0_top.log; \
 	$(MAKE) -k --no-print-directory release-record || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/logs/signoff_spin_tile.log; \
-	$(TIMER) $(MAKE) -k --no-print-directory $(CHECKS_BESIDE) $(ECO4_CHECKS) TOP_VIEWS=$(TILE_DIR)/views \
+	$(TIMER) $(MAKE) -k --no-print-directory $(CHECKS_BESIDE) $(ECO5_CHECKS) TOP_VIEWS=$(TILE_DIR)/views \
 		> $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
-	$(TIMER) signoff run signoff/ising_core_eco4.toml --out $(BUILD)/signoff/ising_core_eco4 -j $(SIGNOFF_JOBS) --record \
-		2>&1 | tee $(BUILD)/logs/signoff_ising_core_eco4.log || status=1; \
+	$(TIMER) signoff run signoff/ising_core_eco5.toml --out $(BUILD)/signoff/ising_core_eco5 -j $(SIGNOFF_JOBS) --record \
+		2>&1 | tee $(BUILD)/logs/signoff_ising_core_eco5.log || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/logs/checks.log; \
-	$(MAKE) --no-print-directory ir-sum TOP_REPORT=$(BUILD)/signoff/ising_core_eco4/report.json || status=1; \
+	$(MAKE) --no-print-directory ir-sum TOP_REPORT=$(BUILD)/signoff/ising_core_eco5/report.json || status=1; \
 	exit $$status
 
 # Release 1.0, whose inputs are frozen, on the finals of make signoff.
@@ -362,8 +362,8 @@ signoff-release-1.0:
 		2>&1 | tee $(BUILD)/logs/signoff_ising_core.log
 
 # RELEASE
-# The release bars at the tile and release 1.4's top, and the hand-off of
-# release 1.4, on the finals that make signoff left in the same build
+# The release bars at the tile and release 1.5's top, and the hand-off of
+# release 1.5, on the finals that make signoff left in the same build
 # folder. The tile's run goes beside the hand-off and the view checks, the
 # top's after them, since DRC takes most of its hour.
 # Bring the finals up to date before the tile's run starts, since the
@@ -371,7 +371,7 @@ signoff-release-1.0:
 .PHONY: release
 release:
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory tile-finish tile-views eco4-finish
+	$(MAKE) --no-print-directory tile-finish tile-views eco5-finish
 	status=0; \
 	$(TIMER) signoff run signoff/spin_tile.toml --release --out $(BUILD)/release/spin_tile -j 4 \
 		> $(BUILD)/logs/release_spin_tile.log 2>&1 & tile=$$!; \
@@ -379,8 +379,8 @@ release:
 		TOP_VIEWS=$(TILE_DIR)/views || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/logs/release_spin_tile.log; \
-	$(TIMER) signoff run signoff/ising_core_eco4.toml --release --out $(BUILD)/release/ising_core_eco4 -j $(SIGNOFF_JOBS) \
-		2>&1 | tee $(BUILD)/logs/release_ising_core_eco4.log || status=1; \
+	$(TIMER) signoff run signoff/ising_core_eco5.toml --release --out $(BUILD)/release/ising_core_eco5 -j $(SIGNOFF_JOBS) \
+		2>&1 | tee $(BUILD)/logs/release_ising_core_eco5.log || status=1; \
 	exit $$status
 
 # Wall time of each stage, read from the logs of the last build.
@@ -389,6 +389,6 @@ stage-times:
 	python3 scripts/stage_times.py $(BUILD)
 
 -include model/model.mk
--include flow/top/eco4.mk
+-include flow/top/eco5.mk
 -include flow/handoff.mk
 -include flow/views_check.mk

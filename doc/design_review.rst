@@ -542,3 +542,36 @@ and passes on release 1.3's (``make release-1.2-misses``).
        low.
      - link skew bench run ``overlap``, the trials with two core resets, and
        the link messages model's choice of a fresh acknowledge
+   * - R41
+     - A link reset within a core reset raised the link fault. After an odd
+       number of beats without credit, a link reset falling over the end of a
+       core reset or just after it, while the synchronized core reset still
+       held the core domain, left ``STATUS`` at ``0x8``. The link reset
+       clears the overflow toggle, and the clear reached the core side's copy
+       after the core reset had ended. The core side took it for a beat
+       without credit, although it had not run since the core reset.
+     - medium
+     - The core side takes a change of the toggle's copy as a beat without
+       credit only while it runs. Its acknowledge of a link request waits for
+       the copy to show the link reset's clear, so the core side does not run
+       before the clear has arrived, whatever the toggle's wire delay.
+     - bench part ``reset_link_in_core_fault`` (32 pairs, the link reset
+       over the end of the core reset and just after its release; ``STATUS``
+       0x8 after nearly every pair on release 1.4, 0 on release 1.5), and the
+       link skew bench run ``toggle_late``, with the toggle's wire delay at
+       40 ns
+   * - R42
+     - With only the mend of R41, a link reset that outlasted the core side's
+       acknowledge of its request still raised the link fault. The link side
+       took an acknowledge that rose within its own reset for a stale one,
+       dropped its request and raised it again. The core side, with its own
+       handshake done, ran for a few cycles in between and then saw the new
+       request, which raises the fault by its own term.
+     - medium
+     - A request raised during a reset against a low acknowledge counts as
+       answered by the next acknowledge, within that reset or after it. A
+       reset marks a request as pending only while the request is down, so a
+       reset that meets a handshake in progress joins it.
+     - bench part ``reset_link_in_core_fault`` (the pairs with the longest
+       link resets) and the link skew bench run ``toggle_late``, and the link
+       messages model with the pending mark taken up in a reset

@@ -11,12 +11,12 @@ and 100 C.
 These notes are for the chip team that places the core on the die. What is
 seen at the ports and in the registers is specified in *Ising core
 interface*, and the design behind it in *Ising core plan*. The core is
-released as 1.4. Release 1.1 added the register ``CORE_ID`` to release 1.0
+released as 1.5. Release 1.1 added the register ``CORE_ID`` to release 1.0
 by a functional ECO, and release 1.2 set its release field to 1.2 by a
 metal-only change of release 1.1. Release 1.3 mended five faults of the
-top's RTL and laid the top out again on release 1.0's tile, and release 1.4
-mends two faults of the link adapter and lays it out once more. The section
-"Open work" below lists what is left.
+top's RTL and laid the top out again on release 1.0's tile. Releases 1.4
+and 1.5 mend faults of the link adapter's resets, each with a new layout
+of the top. The section "Open work" below lists what is left.
 
 Hand-over
 ---------
@@ -34,8 +34,8 @@ The constraint files are part of the checkout.
      - target
    * - GDS
      - ``build/spin_tile/final.gds``
-     - ``build/ising_core_eco4/final.gds``
-     - ``tile-finish``, ``eco4-finish``
+     - ``build/ising_core_eco5/final.gds``
+     - ``tile-finish``, ``eco5-finish``
    * - LEF
      - ``build/spin_tile/views/spin_tile.lef``
      - ``build/handoff/ising_core/ising_core.lef``
@@ -48,16 +48,16 @@ The constraint files are part of the checkout.
      - ``tile-views``, ``handoff``
    * - netlist
      - ``build/spin_tile/final.v``
-     - ``build/ising_core_eco4/final.v``
-     - ``tile-finish``, ``eco4-finish``
+     - ``build/ising_core_eco5/final.v``
+     - ``tile-finish``, ``eco5-finish``
    * - SPEF
      - ``build/spin_tile/final.spef``
-     - ``build/ising_core_eco4/final.spef``
-     - ``tile-finish``, ``eco4-finish``
+     - ``build/ising_core_eco5/final.spef``
+     - ``tile-finish``, ``eco5-finish``
    * - DEF, database
      - ``build/spin_tile/final.def``, ``final.odb``
-     - ``build/ising_core_eco4/final.def``, ``final.odb``
-     - ``tile-finish``, ``eco4-finish``
+     - ``build/ising_core_eco5/final.def``, ``final.odb``
+     - ``tile-finish``, ``eco5-finish``
    * - SDC, functional
      - ``constraints/spin_tile.func.sdc``
      - ``constraints/ising_core.func.sdc``
@@ -279,35 +279,41 @@ the other value beside each, ``spare_low.u_tie`` or ``spare_high.u_tie``,
 left open. A later metal-only change moves the driver of the bit's net to
 the spare, as release 1.2 did.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 mends two faults of release 1.3's link adapter and lays the top
-out again from the patched RTL on release 1.0's tile, by the same flow
-(``runs/release_1.4.rst``). The ports, pins, outline, floorplan, constraints,
-spare ties and flow stages are release 1.3's. The top's cells and wires are
-new, and the hand-off files change as in release 1.3.
+Release 1.5 mends one more fault of the link adapter's resets and lays the
+top out again from the patched RTL on release 1.0's tile, by the same flow
+(``runs/release_1.5.rst``). The ports, pins, outline, floorplan, constraints,
+spare ties and flow stages are release 1.4's. The top's cells and wires are
+new, and the hand-off files change as in release 1.4.
 
-What the chip sees changes in two places, each now as *Ising core interface*,
-section "Resets", states it.
+What the chip sees changes as *Ising core interface*, section "Resets",
+states it. These hold since the release named.
 
-- A core reset alone no longer raises the link fault. Before, after an odd
-  number of beats without credit since the last link reset, every core reset
-  set ``STATUS`` bit 3.
-- Resets of the two domains, or two of one domain, may overlap in any order.
-  The partner holds 64 credits once the resets are over and its beats have
-  drained, and no word is read or credited that holds no beat.
+- Release 1.5. A link reset within a core reset, over its end or just
+  after its release, no longer raises the link fault. Before, after an odd
+  number of beats without credit since the last link reset, such a pair set
+  ``STATUS`` bit 3.
+- Release 1.4. A core reset alone does not raise the link fault.
+- Release 1.4. Resets of the two domains, or two of one domain, may overlap
+  in any order. The partner holds 64 credits once the resets are over and
+  its beats have drained, and no word is read or credited that holds no
+  beat.
 
-``CORE_ID`` still answers ``0x1004_0103``, so software cannot tell release
-1.4 from release 1.3 by it. The release bits stay metal-programmable through
-the spare ties above.
+``CORE_ID`` still answers ``0x1004_0103``, so software cannot tell releases
+1.4 and 1.5 from release 1.3 by it. The release bits stay metal-programmable
+through the spare ties above.
 
-The unit reset handshake of the link FIFOs has no reset. Its requests,
-acknowledges, ``fifo_clear`` registers and their four two-flop synchronizers
-in ``u_link/u_core_control`` and ``u_link/u_link_control`` power up at any
-value, and the handshake completes from there. A four-state gate-level
-simulation holds them unknown for ever, so it must start each of them at 0
-or 1, as ``four_state_tb`` does from a seed.
+The unit reset handshake of the link FIFOs has no reset value. Its
+requests, acknowledges, pending marks and ``fifo_clear`` registers in
+``u_link/u_core_control`` and ``u_link/u_link_control``, their four two-flop
+synchronizers, and the FIFO pointers with their synchronizers power up at
+any value, and the handshake completes from there. A pending mark takes
+the acknowledge's copy while its domain is in reset. A four-state
+gate-level simulation holds these registers unknown for ever, so it must
+set each of them to 0 or 1 once both clocks have run two edges into the
+resets, as ``four_state_tb`` does from a seed.
 
 Hand-off files
 --------------
@@ -890,7 +896,7 @@ is specified in *Ising core interface*, section "Resets".
 
 The rest of each domain resets synchronously from its synchronizer, so the
 domain's clock must run while its reset is held. The FIFO pointers and the
-unit reset handshake have no reset (section "Release 1.4").
+unit reset handshake have no reset (section "Release 1.5").
 
 - No port accepts a transfer while the logic behind it is in reset.
 - SRAM contents survive every reset.

@@ -399,7 +399,7 @@ pointers and each side's copies of the other side's signals hold their values
 through either domain's reset, which only stops its own side and makes it
 request a unit reset. A side raises a new request only once it sees the
 acknowledge of its previous one low, and takes as the answer only an
-acknowledge that rises after that. A reset that begins while a unit reset is
+acknowledge that rises after that, within its reset or after it. A reset that begins while a unit reset is
 still in progress, in either domain, therefore joins it or starts a new one
 that both sides see. Each side clears its own pointers only once it sees the
 other side stopped, and ends its part of the handshake only once it sees the
@@ -420,9 +420,11 @@ the FIFO, a beat that arrives is dropped and credited without raising the link
 fault. While the link side itself is in reset, arriving beats are ignored and
 earn no credit, since the partner's link reset clears its count too. Only a
 beat that arrives at a full FIFO outside a reset raises it. The link side
-counts such beats in a toggle that only the link reset clears, and the core
-side takes the toggle as it stands when it leaves a core reset, so beats
-without credit before a core reset raise no fault after it. The board must
+counts such beats in a toggle that only the link reset clears. The core side
+takes a change of its copy of the toggle as such a beat only while its side
+of the FIFOs runs, and after a link request it runs again only once the copy
+shows the link reset's clear. Beats without credit before a core reset
+therefore raise no fault after it, and neither does the clear. The board must
 release the partner's transmitter from link reset no later than this receiver,
 or the first grant pulses are lost.
 
@@ -626,7 +628,7 @@ Control and results:
      - ``CORE_ID``
      - RO, release 1.1 and later
      - 31 to 20 spins on the die (256), 19 to 16 tiles (4), 15 to 8 major
-       release (1), 7 to 0 minor release (3 in releases 1.3 and 1.4, 2 in
+       release (1), 7 to 0 minor release (3 in releases 1.3 to 1.5, 2 in
        1.2, 1 in 1.1)
 
 ``STATUS`` is a write-one-to-clear register for bits 2 and 3 and is never
@@ -636,7 +638,7 @@ schedule has ended. ``STEP_COUNT`` values above 16 act as 16 and read back as
 written. ``core_irq`` is ``(done and enable 4) or (link fault and enable
 5)``.
 
-``CORE_ID`` reads ``0x1004_0103`` in releases 1.3 and 1.4, ``0x1004_0102``
+``CORE_ID`` reads ``0x1004_0103`` in releases 1.3 to 1.5, ``0x1004_0102``
 in release 1.2 and ``0x1004_0101`` in release 1.1, with OKAY at any time the core
 answers, running or not, and is never refused. A write to it answers SLVERR
 and changes nothing. A read cut by a core reset answers SLVERR with data 0, as

@@ -21,8 +21,9 @@ Murphi models, checked with Rumur.
 Both run at the smallest size at which their requests collide. The messages
 model has an RX FIFO of 2 words (so a credit limit of 2), a queue of 2 entries
 and beats numbered modulo 4. It starts either after a completed unit reset with
-the FIFO empty, or at power-on with both domains in reset and every pointer,
-pointer copy, request and acknowledge at any value. The pipeline model has a queue of 3 entries, the
+the FIFO empty, or at power-on with both domains in reset, every pointer,
+request, acknowledge and pending mark at any value, and every copy at its
+source's value. The pipeline model has a queue of 3 entries, the
 smallest at which a beat can be read while a message of the previous beat still
 waits for its lookup.
 
@@ -50,13 +51,14 @@ in progress.
   the read pointer it has credited). A stop caused by a link reset owes
   nothing, because the link reset has already set the credits owed to the full
   depth.
-- A domain's reset stops its side and marks a request as pending. The
-  requests, the acknowledges and every synchronized copy hold through it, and
-  the copies go on following their sources.
+- A domain's reset stops its side and, while its request is down, marks a
+  request as pending. The requests, the acknowledges and every synchronized
+  copy hold through it, and the copies go on following their sources.
 - A side raises a pending request only while it sees the acknowledge of its
   previous request low. The mark clears once the request is up with that
-  acknowledge still seen low, and only a later acknowledge ends the request.
-  A request that ends while still marked is raised again.
+  acknowledge still seen low, within the reset or after it, and only a later
+  acknowledge ends the request. A request that ends while still marked is
+  raised again.
 - A side's own pointer holds through its own domain's reset. The side clears
   it only while it sees the other side stopped, that is while it sees the
   other side's request or the acknowledge of its own request. After a stop it
@@ -164,8 +166,8 @@ threads.
      - run time
    * - messages
      - depth 2, queue 2, beats modulo 4
-     - 288,430
-     - 1,621,393
+     - 303,082
+     - 1,708,228
      - 1 s
    * - pipeline
      - queue 3, one slot, two spins
@@ -176,7 +178,7 @@ threads.
 ``make model`` takes about 7 s with generation and compilation. Idle fields
 (empty FIFO words, wire places, queue entries and pipeline stages) are left
 undefined, which keeps the counts down. We also ran the messages model at
-depth 3 (946,937 states, 4 s on two threads), and it passes. The pipeline
+depth 3 (804,750 states, 4 s on two threads), and it passes. The pipeline
 model passed with the full queue of 8 (153,548 states, 34 s) in an earlier
 run, and its text has not changed since.
 
@@ -217,11 +219,13 @@ Messages model:
 - A side raises a pending request only while it sees the previous
   acknowledge low. Under the old rule, switched off, it raises the request at
   once and takes any acknowledge it sees as the answer.
-- The acknowledges and the clearing go on during the side's own reset. A
-  request can end, and a side can start, only outside its reset.
+- The acknowledges, the clearing and the taking up of a pending request go
+  on during the side's own reset. A request can end, and a side can start,
+  only outside its reset.
 - At power-on both resets last longer than the synchronizer delay, so each
-  copy of a request or acknowledge starts at its source's value. Pointer
-  copies start at any value.
+  copy starts at its source's value, of a pointer as of a request or an
+  acknowledge. The pending marks start at any value, and the reset then
+  marks a request as pending if it is down.
 - A side stops in the step in which it sees a request or an acknowledge, since
   its run register falls with the register that sees it.
 - A stop caused by a link reset returns no credit.
@@ -294,9 +298,10 @@ traces are below, with the test that each becomes.
        ``pointer_copy_check``
    * - release after the pointer is seen at zero
      - core reads a word that holds no beat
-     - at power-on the core side, whose copy of the link write pointer starts
-       at 1, ends its request and starts before the copy shows the cleared
-       pointer, and reads word 0
+     - at power-on the core request and the link side's acknowledge start
+       high with no pending mark and the link write pointer at 1. The core
+       side ends its request on that acknowledge before the link side has
+       cleared its pointer, starts, and reads word 0
      - ``link_adapter_tb +skew=pointer_late``, the pointer 0.8 ns behind the
        release and its bits an edge late at random, which fails with 65
        credits granted after a link reset when the core side's check is
@@ -374,10 +379,16 @@ What the models leave out
   across a whole reset of either domain, which is more than the 1.0 ns bound
   allows, so some traces need a longer lag than the constraints give. What the
   model then leaves out is a copy that takes a value its source never had. At
-  power-on each copy of a request or acknowledge starts at its source's value,
-  since both synchronized resets last at least two cycles after their pins
-  release. A copy that powered up at another value and was used before it
-  first sampled its source is not in the model.
+  power-on each copy starts at its source's value, since both synchronized
+  resets last at least two cycles after their pins release. A copy that
+  powered up at another value and was used before it first sampled its
+  source is not in the model. With a pending mark that powers up clear, the
+  model fails when a pointer copy starts at any value (power-on trace as in
+  the row "release after the pointer is seen at zero", with the release rule
+  in place, since the copy reads zero while the pointer is not).
+- The overflow toggle and the link fault. The fault's rules rest on the
+  bench parts ``reset_core_fault`` and ``reset_link_in_core_fault`` and the
+  link skew bench's ``toggle_late`` run.
 - Liveness under fairness. We check that some rule is always enabled, not that
   the transmitter sends again in bounded time.
 - The AXI path, field arithmetic, more than one boundary slot and map contents

@@ -582,9 +582,9 @@ interface*, section "Resets". The design behind it:
   through a synchronizer, and the other side acknowledges it through another.
   The requests, the acknowledges, the pointers and all their synchronized
   copies have no reset and hold through either domain's reset. A domain's
-  reset stops its side and marks a request as pending, which rises once the
-  acknowledge of the previous one is seen low and ends only on a later
-  acknowledge. A side clears its pointers once it sees the other side
+  reset stops its side and, while its request is down, marks a request as
+  pending, which rises once the acknowledge of the previous one is seen low
+  and ends only on a later acknowledge, within the reset or after it. A side clears its pointers once it sees the other side
   stopped, ends the handshake once it sees the other side's pointers at zero,
   and runs again after a stop only once it has cleared, so a pointer that
   crosses faster than the request is never read as a new one, and resets
@@ -592,8 +592,10 @@ interface*, section "Resets". The design behind it:
   are out of reset. At power-on the handshake completes from whatever values
   its registers take, which gives the pointers their first value.
 - The link fault's overflow toggle crosses through a synchronizer with no
-  reset, and the core side takes its copy as the reference on every cycle of
-  a core reset.
+  reset. The core side takes a change of its copy as a beat without credit
+  only while its side runs, and holds its acknowledge of a link request until
+  the copy shows the link reset's clear, so it never runs before that clear
+  has arrived.
 - A clock gate's enable is ORed with the synchronous reset to let gated flops
   see the reset.
 - No port accepts a transfer while the logic behind it is in reset. AXI ready
@@ -609,7 +611,10 @@ The bench parts ``reset_core``, ``reset_axi`` and ``reset_link`` assert each
 reset alone in mid-traffic and make an access in the first cycle after it
 ends. ``reset_core_ready`` drops the core reset between two AXI edges, and the
 link skew bench delays each reset request against the pointers within their
-bound (*Ising core interface*, section "Resets"). A short four-state
+bound (*Ising core interface*, section "Resets"). ``reset_core_fault`` and
+``reset_link_in_core_fault`` check that resets raise no link fault that the
+interface does not name, and the link skew bench's ``toggle_late`` run does
+so with the toggle's wire far beyond its bound. A short four-state
 simulation checks that no control output is unknown after reset.
 
 Scan and clock gating

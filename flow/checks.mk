@@ -3,8 +3,8 @@
 # databases, or on the placed ones with CHECK_STAGE=5_place.
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= final
-# The top that the checks read: release 1.0's, or release 1.4's with
-# CHECK_TOP_DIR=$(ECO4_DIR), its own CHECKS folder, FOUR_STATE_DESIGN and
+# The top that the checks read: release 1.0's, or release 1.5's with
+# CHECK_TOP_DIR=$(ECO5_DIR), its own CHECKS folder, FOUR_STATE_DESIGN and
 # FOUR_STATE_BENCH.
 CHECK_TOP_DIR ?= $(TOP_DIR)
 FOUR_STATE_DESIGN ?= designs/ising_core.json

@@ -15,9 +15,9 @@ HANDOFF_SDC_CORNERS := slow fast
 
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(TILE_DIR)/views
 
-# Release 1.4 hands off its top with release 1.0's tile.
+# Release 1.5 hands off its top with release 1.0's tile.
 # HANDOFF_TOP_DIR=$(TOP_DIR) writes release 1.0's top instead.
-HANDOFF_TOP_DIR ?= $(ECO4_DIR)
+HANDOFF_TOP_DIR ?= $(ECO5_DIR)
 HANDOFF_NETLIST := $(HANDOFF_DIR)/netlists/ising_core.v
 
 $(HANDOFF_NETLIST): $(HANDOFF_TOP_DIR)/final.odb scripts/write_netlist.tcl
@@ -107,7 +107,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call standalone_sdc,spin_tile,$(TILE_DI
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call standalone_sdc,ising_core,$(HANDOFF_TOP_DIR),$(mode),$(TILE_DIR)/views/spin_tile_%.lib)))
 
 # UNCHANGED FILES
-# The tile's files and the top's LEF of release 1.4 equal release 1.0's.
+# The tile's files and the top's LEF of release 1.5 equal release 1.0's.
 .PHONY: handoff-unchanged-check
 handoff-unchanged-check: $(call handoff_files,spin_tile) $(HANDOFF_TOP)/ising_core.lef
 	python3 scripts/content_digest.py --check runs/release_1.0_handoff.digest

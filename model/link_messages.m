@@ -36,7 +36,7 @@ var
 
   -- LINK SIDE, WRITE END
   link_reset : boolean;
-  link_pending : boolean;               -- no acknowledge seen low since the last link reset
+  link_pending : boolean;               -- the link reset's request not yet up against a low acknowledge
   link_request : boolean;
   core_ack : boolean;
   link_run : boolean;
@@ -56,7 +56,7 @@ var
 
   -- CORE SIDE, READ END
   core_reset : boolean;
-  core_pending : boolean;               -- no acknowledge seen low since the last core reset
+  core_pending : boolean;               -- the core reset's request not yet up against a low acknowledge
   core_request : boolean;
   link_ack : boolean;
   core_run : boolean;
@@ -167,7 +167,7 @@ end;
 
 function can_take_up_link_request() : boolean;
 begin
-  return !link_reset & link_pending & link_request & !link_ack_seen;
+  return link_pending & link_request & !link_ack_seen;
 end;
 
 function can_drop_link_request() : boolean;
@@ -214,7 +214,7 @@ end;
 
 function can_take_up_core_request() : boolean;
 begin
-  return !core_reset & core_pending & core_request & !core_ack_seen;
+  return core_pending & core_request & !core_ack_seen;
 end;
 
 function can_drop_core_request() : boolean;
@@ -398,11 +398,11 @@ begin
   link_request_seen := false;
 end;
 
--- Every pointer and copy starts at any value, with both domains and the transmitter in reset.
--- Under the held handshake the requests and acknowledges start at any value. Both resets
--- last longer than the synchronizer delay, so each copy of them starts at its source's value.
-ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_copy : pointer_t;
-        handshake : 0..15 do
+-- Every pointer starts at any value, with both domains and the transmitter in reset. Under
+-- the held handshake the requests, acknowledges and pending marks start at any value, and a
+-- reset marks a request as pending while it is down. Both power-on resets last longer than
+-- the synchronizer delay, so each copy starts at its source's value.
+ruleset written : pointer_t; read : pointer_t; handshake : 0..63 do
   startstate "power-on"
   begin
     clear_record();
@@ -415,7 +415,7 @@ ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_co
     link_run := false;
     link_clear := false;
     write_pointer := written;
-    read_pointer_copy := read_copy;
+    read_pointer_copy := read;
     read_pointer_seen := 0;
     credits_owed := DEPTH;
     link_ack_seen := false;
@@ -428,7 +428,7 @@ ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_co
     core_run := false;
     core_clear := false;
     read_pointer := read;
-    write_pointer_copy := written_copy;
+    write_pointer_copy := written;
     core_ack_seen := false;
     link_request_seen := false;
 
@@ -437,7 +437,9 @@ ruleset written : pointer_t; read : pointer_t; written_copy : pointer_t; read_co
       link_request := handshake % 2 = 1 | !FRESH_ACK_AFTER_RESET;
       core_ack := handshake / 2 % 2 = 1;
       core_request := handshake / 4 % 2 = 1 | !FRESH_ACK_AFTER_RESET;
-      link_ack := handshake / 8 = 1;
+      link_ack := handshake / 8 % 2 = 1;
+      link_pending := FRESH_ACK_AFTER_RESET & (handshake / 16 % 2 = 1 | !link_request);
+      core_pending := FRESH_ACK_AFTER_RESET & (handshake / 32 = 1 | !core_request);
       link_ack_seen := link_ack;
       core_request_seen := core_request;
       core_ack_seen := core_ack;
@@ -764,7 +766,7 @@ begin
   if !FRESH_ACK_AFTER_RESET then
     link_request := true;
   end;
-  link_pending := FRESH_ACK_AFTER_RESET;
+  link_pending := FRESH_ACK_AFTER_RESET & (link_pending | !link_request);
   link_run := false;
   link_clear := false;
   read_pointer_seen := 0;
@@ -801,7 +803,7 @@ begin
   if !FRESH_ACK_AFTER_RESET then
     core_request := true;
   end;
-  core_pending := FRESH_ACK_AFTER_RESET;
+  core_pending := FRESH_ACK_AFTER_RESET & (core_pending | !core_request);
   core_run := false;
   core_clear := false;
   if !HANDSHAKE_HOLDS_THROUGH_RESET then
