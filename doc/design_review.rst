@@ -557,7 +557,7 @@ and passes on release 1.3's (``make release-1.2-misses``).
        before the clear has arrived, whatever the toggle's wire delay.
      - bench part ``reset_link_in_core_fault`` (32 pairs, the link reset
        over the end of the core reset and just after its release; ``STATUS``
-       0x8 after nearly every pair on release 1.4, 0 on release 1.5), and the
+       0x8 after each pair on release 1.4, 0 on release 1.5), and the
        link skew bench run ``toggle_late``, with the toggle's wire delay at
        40 ns
    * - R42

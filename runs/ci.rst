@@ -185,6 +185,10 @@ sign-off runs:
    * - e047964, release 1.4 records, machine otherwise idle
      - 857
      - function, ``ising_core_eco4`` (831 s)
+   * - a06f14e, release 1.5 RTL and bench, at nice 5 beside the release
+       build's tile route and the own checks on the first layout
+     - 1,129
+     - function, ``ising_core_eco5`` (1,082 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

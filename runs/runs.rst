@@ -787,3 +787,27 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - ising_core_eco5 layout in the project's checkout (commit a06f14e), global route
+     - detailed route, 0 violations after the fifth pass
+     - -36.2
+     - -476
+     - +9.8
+     - 0
+     - 0
+     - 98,985
+   * - ising_core_eco5, threshold swap (27 cells) and finish, flow SDC
+     - final database and GDS
+     - +0.1
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - 98,985
+   * - ising_core_eco5 timing groups of the sign-off on the same finals, ``--only`` corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+     - SIGNOFF PARTIAL, 8 of 8 groups passed
+     - +0.06
+     - 0
+     - +0.03
+     - not read
+     - not run
+     - not read
