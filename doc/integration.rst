@@ -980,21 +980,32 @@ to the board and must be confirmed there.
 Open work
 ---------
 
-Release 1.4 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco4`` in
+Release 1.5 gives SIGNOFF PASS at ``spin_tile`` and ``ising_core_eco5`` in
 the whole runs of ``make signoff`` from an empty build folder, and every own
-check passes (``runs/release_build.rst``, section "Release 1.4").
+check passes (``runs/release_build.rst``, section "Release 1.5").
 ``make release`` in the same build folder gave SIGNOFF PASS in ``signoff run
 --release`` at both levels and wrote every hand-off view, which pass the
 view, SDC and unchanged-file checks.
-``signoff/pending`` is empty. What is left lies within its limits.
+``signoff/pending`` is empty. What is left lies within its limits, except
+the first item, which breaks a rule of the interface that no check covers.
 
-- The top's setup is +1.8 ps at SS, from ``u_arbiter/upd_row[4]`` into the
-  spin image, the thinnest of any release.
-- The worst slew is 309.3 ps at SS against 320 ps, on an input of the AXI
-  slave's logic.
+- A second link reset that begins while the core side still acknowledges
+  the first link reset's request can raise the link fault although it finds
+  the core side stopped. The new request waits until that acknowledge
+  falls, and the core side runs for a few cycles in between. A probe found
+  it with the second reset 7.3 to 11.9 ns after the first's release, the
+  first lying over the end of a core reset. Software that resets the link
+  twice in quick succession should clear ``STATUS`` bit 3 afterwards.
+- The top's setup is +0.06 ps at SS, from
+  ``u_schedule/g_step[11].entry[31]`` into ``u_schedule/temperature[10]``,
+  and its hold +0.03 ps at FF, from ``u_arbiter/cand_spin_held`` into
+  ``u_host``'s response registers, the thinnest of any release.
+- The worst slew is 284.3 ps at SS against 320 ps, on an input of the
+  host logic.
 - ``CORE_ID`` reads ``0x1004_0103`` as in release 1.3. A metal-only change
-  through the spare ties can set the minor release to 4.
-- The unit reset handshake's registers have no reset, so a four-state
-  gate-level simulation must start them at 0 or 1 (section "Release 1.4").
+  through the spare ties can set the minor release to 5.
+- The unit reset handshake's registers and the FIFO pointers have no reset
+  value, so a four-state gate-level simulation must set them to 0 or 1
+  (section "Release 1.5").
 - The sign-off DRC of each run checks 305 of the top's 1,521 windows. Each
   window it drew passed.

@@ -1,6 +1,70 @@
 Build time
 ==========
 
+Release build of commit a06f14e, release 1.5
+---------------------------------------------
+
+One ``make signoff`` on an empty build folder, from a clean checkout of
+commit a06f14e, took 3 h 9 min (188.9 min) from the first start to the
+last end (exit status 0). It built the tile, release 1.5's top and, at low
+priority beside it, release 1.0's top for its record. Beside it ran the
+layout of the top in the project's checkout and its own checks and
+sign-off groups, and CI at nice 5, during the tile's route and ECO. The
+top's clock tree stage took 25.6 min against 6.1 in release 1.4's build,
+and its sign-off 27.7 min against 23.3, with the longer bench in the
+mutants group. The table is ``make stage-times`` on that build, with stages
+under 0.5 min folded into their neighbours. The release 1.0 top's stages
+share the ``ising_core`` rows with release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start (min)
+     - time (min)
+   * - three syntheses (tile, release 1.0 and 1.5 tops)
+     - 0
+     - 1.3
+   * - tile floorplan, grid, scan, placement
+     - 1.3
+     - 2.9
+   * - tile tree
+     - 4.2
+     - 2.9
+   * - tile route
+     - 7.1
+     - 34.6
+   * - tile ECO (extraction, repair, route from the guides)
+     - 41.7
+     - 32.9
+   * - tile threshold swap, finish, GDS
+     - 74.6
+     - 2.9
+   * - tile views, three corners side by side
+     - 77.5
+     - 5.5
+   * - tile sign-off, beside the tops' flows
+     - 83.0
+     - 35.6
+   * - tops' floorplan, grid, scan, placement
+     - 83.0
+     - 9.8
+   * - tops' trees
+     - 92.8
+     - 25.6
+   * - tops' routes
+     - 118.4
+     - 40.6
+   * - release 1.5 top threshold swap, finish, GDS
+     - 158.9
+     - 2.1
+   * - release 1.5 top sign-off, ``-j 12``
+     - 161.2
+     - 27.7
+   * - own checks on release 1.5's top, beside it
+     - 161.2
+     - 15.9
+
 Release build of commit c2c1204, release 1.4
 ---------------------------------------------
 

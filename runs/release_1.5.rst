@@ -170,3 +170,35 @@ The sign-off's timing groups on these finals gave setup +0.06 ps at SS and
 hold +0.03 ps at FF, and the own flat timing +0.1 ps and 0.0 ps. Both
 margins are the thinnest of any release. The thinnest hold paths run from
 ``u_arbiter/cand_spin_held`` into ``u_host``'s response registers.
+
+The release build of commit a06f14e from an empty build folder gave the
+same finals by content digest (``runs/release_1.5.digest``).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``ising_core_eco5``, whole run on the build in the project's checkout,
+       ``-j 8``
+     - SIGNOFF FAIL, 28 passed; ``levels`` (no tile run in that folder) and
+       ``record`` (no row yet) failed
+   * - own checks on the same build (flat timing, top scan shift,
+       four-state, SLVT share, withdrawn macro)
+     - all passing
+   * - ``spin_tile``, release build
+     - SIGNOFF PASS, 27 passed
+   * - ``ising_core_eco5``, release build, ``--record``
+     - SIGNOFF PASS, 28 passed; setup +0.06 ps at SS, hold +0.03 ps at FF,
+       211.9 mW, drop 1.57%, mutants 29 of 30 and 20 of 20, coverage 100%
+       of lines and 99.6% of branches
+   * - own checks, release build
+     - all passing, IR sum 2.19%
+   * - ``spin_tile`` ``--release``, ``make release`` in the same folder
+     - SIGNOFF PASS, 28 passed
+
+``runs/release_build.rst``, section "Release 1.5", gives the verdict lines
+and times.

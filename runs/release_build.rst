@@ -615,3 +615,51 @@ Release steps
 The content digests of release 1.4's hand-off files of the top are in
 ``runs/release_1.4_handoff.digest``. Its GDS equals the final one of the
 release build.
+
+Release 1.5
+-----------
+
+Release 1.5 is ``ising_core_eco5``, a new layout of the top from release
+1.4's RTL with the fifth patch pair, on release 1.0's tile. We ran ``make
+signoff`` at commit a06f14e in a fresh clone with an empty build folder
+(start 16:09, end 19:18, wall time 3 h 9 min, exit status 0). The layout
+of the top in the project's checkout, its own checks and sign-off runs, and
+CI at nice 5 ran beside the tile's stages. The clone has no lock beside it,
+so ``lock`` did not apply there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` whole run, ``-j 4``, beside the tops' flows
+     - ``SIGNOFF PASS spin_tile: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record``
+     - 2,138
+   * - ``make release-record``
+     - ``RECORD PASS: 14 of 14 files equal the record`` (the rebuilt tile
+       and release 1.0's top)
+     - not timed
+   * - ``ising_core_eco5`` whole run, ``-j 12``, with ``--record``
+     - ``SIGNOFF PASS ising_core_eco5: 28 passed; not applicable: lock,
+       frozen, antenna, rebuilt, faults, record``
+     - 1,664
+   * - own checks on release 1.5's top, beside it
+     - scan shift on all 4 tile chains and all 19 top chains, four-state,
+       flat timing in both modes at SS and FF, SLVT share 0.0% and 0.1%,
+       withdrawn macro, all passing
+     - 955
+   * - ``make ir-sum``
+     - ``PASS static IR drop 0.62% tile + 1.57% top = 2.19%, limit 3.0%``
+     - not timed
+
+``runs/signoff.csv`` gained the rows of ``ising_core_eco5`` from this run,
+and the tile's rows came out unchanged. The finals of release 1.5's top
+equal those of the build in the project's checkout by content digest
+(``runs/release_1.5.digest``), and so does the layout picture. The top's
+setup is +0.06 ps at SS, from ``u_schedule/g_step[11].entry[31]`` to
+``u_schedule/temperature[10]``, and its hold +0.03 ps at FF, from
+``u_arbiter/cand_spin_held[7]`` to ``u_host/rsp_valid_held[0]``. The drop
+is 1.57% and the power on the workload 211.9 mW, with each tile at its own
+run's 48.25 mW.

@@ -811,3 +811,27 @@ DRC count is the detailed router's last figure. Area is
      - not read
      - not run
      - not read
+   * - spin_tile whole run, release 1.5's ``make signoff`` at commit a06f14e from an empty build folder
+     - SIGNOFF PASS, 27 checks passed, lock not applicable in the clone
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - not read
+   * - ising_core_eco5 whole run with ``--record``, same build
+     - SIGNOFF PASS, 28 checks passed, lock not applicable in the clone; finals equal the build's in the project's checkout
+     - +0.06
+     - 0
+     - +0.03
+     - 0
+     - 0 (drc)
+     - not read
+   * - spin_tile ``signoff run --release``, release 1.5's ``make release`` in the same folder
+     - SIGNOFF PASS, 28 checks passed
+     - +8.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - not read

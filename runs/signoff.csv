@@ -84,6 +84,23 @@ ising_core_eco4,setup_slack_ns,0.001829
 ising_core_eco4,synth_cells,18322
 ising_core_eco4,timed_endpoints,12720
 ising_core_eco4,wire_length_um,187571
+ising_core_eco5,bench_corrections_per_trial,8
+ising_core_eco5,bench_cycles_per_trial,9
+ising_core_eco5,bench_workload_end_ns,313717
+ising_core_eco5,bench_workload_start_ns,304679
+ising_core_eco5,cell_area_um2,2786.03
+ising_core_eco5,core_area_um2,142884
+ising_core_eco5,die_area_um2,146169
+ising_core_eco5,excepted_endpoints,156
+ising_core_eco5,exceptions,14
+ising_core_eco5,hold_slack_ns,3.4e-05
+ising_core_eco5,max_delays_ns,1
+ising_core_eco5,period_ns,1
+ising_core_eco5,power_mw,211.93
+ising_core_eco5,setup_slack_ns,6.1e-05
+ising_core_eco5,synth_cells,18321
+ising_core_eco5,timed_endpoints,12720
+ising_core_eco5,wire_length_um,187214
 spin_tile,bench_corrections_per_trial,8
 spin_tile,bench_cycles_per_trial,9
 spin_tile,bench_workload_end_ns,313717
