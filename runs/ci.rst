@@ -189,6 +189,9 @@ sign-off runs:
        build's tile route and the own checks on the first layout
      - 1,129
      - function, ``ising_core_eco5`` (1,082 s)
+   * - b4a220f, release 1.5 records, at nice 5 beside the release steps
+     - 1,042
+     - function, ``ising_core_eco5`` (1,015 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

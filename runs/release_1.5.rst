@@ -199,6 +199,11 @@ Sign-off
      - all passing, IR sum 2.19%
    * - ``spin_tile`` ``--release``, ``make release`` in the same folder
      - SIGNOFF PASS, 28 passed
+   * - ``ising_core_eco5`` ``--release``, same
+     - SIGNOFF PASS, 29 passed, record 19 of 19
+   * - hand-off views and their checks, same
+     - view checks 0 of 2,608 and 0 of 4,048 arcs beyond 5 ps, SDC check
+       within 0.001 ps, 16 of 16 unchanged files
 
 ``runs/release_build.rst``, section "Release 1.5", gives the verdict lines
 and times.

@@ -663,3 +663,38 @@ setup is +0.06 ps at SS, from ``u_schedule/g_step[11].entry[31]`` to
 ``u_arbiter/cand_spin_held[7]`` to ``u_host/rsp_valid_held[0]``. The drop
 is 1.57% and the power on the workload 211.9 mW, with each tile at its own
 run's 48.25 mW.
+
+Release steps
+~~~~~~~~~~~~~
+
+``make release`` ran in the same build folder of the same clone right after
+``make signoff`` (start 19:18, end 20:26, wall time 1 h 8 min, exit status
+0), with CI at nice 5 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict line
+     - time (s)
+   * - ``spin_tile`` ``--release``, ``-j 4``, beside the hand-off
+     - ``SIGNOFF PASS spin_tile: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+     - 1,668
+   * - ``make handoff``, ``make handoff-sdc-check``
+     - every file of both levels written, all 8 rows within 0.001 ps of the
+       project's SDC
+     - not timed
+   * - ``make handoff-unchanged-check``
+     - ``RECORD PASS: 16 of 16 files equal the record`` (the tile's files
+       and the top's LEF, against release 1.0's)
+     - not timed
+   * - ``make view-check-tile``, ``make view-check-top``
+     - 0 of 2,608 and 0 of 4,048 arcs beyond 5 ps at SS, TT and FF
+     - not timed
+   * - ``ising_core_eco5`` ``--release``, ``-j 12``
+     - ``SIGNOFF PASS ising_core_eco5: 29 passed; not applicable: lock,
+       frozen, antenna, rebuilt, faults``, record 19 of 19
+     - 1,774
+
+``runs/release_1.5_handoff.digest`` gives the top's hand-off files.

@@ -835,3 +835,11 @@ DRC count is the detailed router's last figure. Area is
      - 0
      - 0 (drc)
      - not read
+   * - ising_core_eco5 ``signoff run --release``, same
+     - SIGNOFF PASS, 29 checks passed, record 19 of 19
+     - +0.06
+     - 0
+     - +0.03
+     - 0
+     - 0 (drc)
+     - not read
