@@ -192,6 +192,9 @@ sign-off runs:
    * - b4a220f, release 1.5 records, at nice 5 beside the release steps
      - 1,042
      - function, ``ising_core_eco5`` (1,015 s)
+   * - e2a918d, release 1.5 records, machine otherwise idle
+     - 860
+     - function, ``ising_core_eco5`` (831 s)
 
 Every part passed in each. The run of commit fa57199 before it failed
 ``ci-function-top``, whose ``--only`` list a comma had cut to ``lock``.

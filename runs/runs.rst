@@ -811,6 +811,14 @@ DRC count is the detailed router's last figure. Area is
      - not read
      - not run
      - not read
+   * - ising_core_eco5 whole run on the layout in the project's checkout, ``-j 8``
+     - SIGNOFF FAIL, 28 passed. ``levels`` had no tile run in that folder, ``record`` had no row yet
+     - +0.06
+     - 0
+     - +0.03
+     - 0
+     - 0 (drc)
+     - not read
    * - spin_tile whole run, release 1.5's ``make signoff`` at commit a06f14e from an empty build folder
      - SIGNOFF PASS, 27 checks passed, lock not applicable in the clone
      - +8.6
